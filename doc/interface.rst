@@ -1,0 +1,128 @@
+=======================
+iqcal: interface
+=======================
+
+1. Ports
+========
+
+The ports are listed below. Every data port is registered at the block
+edge.
+
+=============== ===== ====== ============ =========================================
+Port            Dir   Width  Clock        Function
+=============== ===== ====== ============ =========================================
+clk_sample      in    1                   sample clock, 122.88 MHz
+clk_ctrl        in    1                   control clock, 40 MHz
+rst_sample_n    in    1      async        sample-domain reset, active low
+rst_ctrl_n      in    1      async        control-domain reset, active low
+tx_in_i         in    12     clk_sample   I from the upconverter
+tx_in_q         in    12     clk_sample   Q from the upconverter
+tx_out_i        out   12     clk_sample   corrected I to the DAC interface
+tx_out_q        out   12     clk_sample   corrected Q to the DAC interface
+det_data        in    12     clk_sample   detector ADC sample, unsigned
+reg_req         in    1      clk_ctrl     register request
+reg_write       in    1      clk_ctrl     1 for a write
+reg_addr        in    8      clk_ctrl     register address
+reg_wdata       in    32     clk_ctrl     write data
+reg_ack         out   1      clk_ctrl     acknowledge
+reg_rdata       out   32     clk_ctrl     read data, valid while reg_ack is high
+bist_en         in    1      clk_sample   BIST mode for all six SRAMs
+bist_sel        in    3      clk_sample   SRAM selected for the access
+bist_men        in    1      clk_sample   access enable
+bist_wen        in    1      clk_sample   write enable
+bist_ren        in    1      clk_sample   read enable
+bist_addr       in    9      clk_sample   word address
+bist_wdata      in    32     clk_sample   write data
+bist_bm         in    32     clk_sample   bit write mask, 1 writes the bit
+bist_rdata      out   32     clk_sample   read data
+scan_en         in    1      tester       scan shift enable
+scan_mode       in    1      tester       scan test mode
+scan_in         in    8      tester       scan chain inputs
+scan_out        out   8      tester       scan chain outputs
+=============== ===== ====== ============ =========================================
+
+2. Register port
+================
+
+2.1 Handshake
+-------------
+
+The register port is a four-phase handshake on ``clk_ctrl``. The master sets
+``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``. It
+holds them until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers
+``reg_ack`` after ``reg_req`` falls. ``reg_rdata`` is valid while ``reg_ack``
+is high. A new request may be raised once ``reg_ack`` is low. The front end
+takes a request only when the sample domain has dropped the acknowledge of
+the previous one, so a request raised early waits and is not lost.
+
+2.2 Register map
+----------------
+
+Addresses are word addresses. Unlisted addresses read as 0 and ignore
+writes. Taps read sign-extended to 32 bits, and a tap write takes bits
+[11:0].
+
+======= ============ ==== ============ ==============================================
+Address Name         Type Reset        Content
+======= ============ ==== ============ ==============================================
+0x00    ID           RO   0x1AC001xx   [7:0] TAPS
+0x01    CTRL         RW   0x00000008   [0] START, [1] ABORT, [2] SWAP (write 1, read 0);
+                                       [3] AUTO_SWAP
+0x02    STATUS       RO   0x00000000   [0] BUSY, [1] DONE, [2] ERROR, [7:4] error code,
+                                       [12:8] point being measured
+0x03    NPOINTS      RW   8            [5:0] frequency points, TAPS to 32
+0x04    FSTART       RW   0x020000     [23:0] tone-1 increment of point 0
+0x05    FSTEP        RW   0x020000     [23:0] tone-1 increment step
+0x06    BEAT         RW   0x008000     [23:0] tone-2 increment minus tone-1 increment
+0x07    LEVEL_HI     RW   0x700        [10:0] first drive level
+0x08    LEVEL_LO     RW   0x380        [10:0] second drive level
+0x09    CAP_DELAY    RW   64           [15:0] clocks from first generator sample to capture
+0x0A    PIVOT_MIN    RW   0x00010000   [31:0] least LDL pivot, signed, scale 2^20
+0x10+m  ACTIVE_QQ    RO   identity     active Q-over-Q tap m, m < TAPS
+0x18+m  ACTIVE_QI    RO   0            active Q-over-I tap m, m < TAPS
+0x20+m  SHADOW_QQ    RW   identity     shadow Q-over-Q tap m, m < TAPS
+0x28+m  SHADOW_QI    RW   0            shadow Q-over-I tap m, m < TAPS
+======= ============ ==== ============ ==============================================
+
+The identity set is 0x400 at Q-over-Q tap 2 and 0 elsewhere. DONE and ERROR
+are cleared by a START that is accepted.
+
+2.3 Requests that meet
+----------------------
+
+The outcome of each case where a request meets other activity is given
+below.
+
+=================================================== ===============================================
+Case                                                Outcome
+=================================================== ===============================================
+START while BUSY                                    ignored
+START with NPOINTS below TAPS or above 32           refused, ERROR with code POINTS
+SWAP while BUSY                                     ignored
+SWAP while idle                                     shadow set copied to the active set at once
+shadow tap write while BUSY                         ignored, so the solver's taps stand
+shadow tap write while idle                         written
+ABORT while BUSY                                    calibration ends, ERROR with code ABORT
+ABORT while idle                                    ignored
+``bist_en`` high during a calibration               calibration ends, ERROR with code BIST
+START while ``bist_en`` is high                     calibration ends at once, ERROR with code BIST
+START and SWAP in one write                         START acts, SWAP is ignored
+=================================================== ===============================================
+
+3. SRAM BIST
+============
+
+``bist_en`` switches all six SRAMs to their BIST port. ``bist_sel`` selects
+the SRAM of an access: 0 is ``u_sram_meas``, 1 ``u_sram_norm``, 2 to 5
+``u_sram_cap0a``, ``u_sram_cap0b``, ``u_sram_cap1a`` and ``u_sram_cap1b``; 6 and
+7 select none. The solver SRAMs use ``bist_addr[7:0]``.
+
+The BIST ports are registered at the south edge and again beside each SRAM.
+An access whose inputs are sampled at edge e is performed by the SRAM at
+edge e + 2. The read data appears on ``bist_rdata`` from edge e + 4 on.
+
+The SRAMs forbid an access in the clock before and after ``A_BIST_EN``
+changes. The block holds both the functional and the BIST enables of every
+SRAM low for those clocks, so the controller must leave ``bist_men`` low for
+the two clocks before and the two clocks after each change of ``bist_en``.
+An access requested in those clocks is not performed.

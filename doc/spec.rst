@@ -1,0 +1,361 @@
+===========================================
+iqcal: IQ imbalance calibrator specification
+===========================================
+
+1. Design
+=========
+
+``iqcal`` is the frequency-dependent IQ imbalance calibrator of a
+single-chain wideband transmitter. It is hardened as one macro on IHP SG13G2
+and runs at the transmit sample rate of 122.88 MHz.
+
+In normal operation the compensator corrects every transmitted complex
+sample. I passes through a matched delay and Q is replaced by the sum of two
+real FIR filters, one over Q and one over I. During a calibration a tone-pair
+generator drives the compensator, an envelope detector returns the
+transmitted envelope through the detector ADC, and the block derives a new
+set of taps from the captured envelope. The new taps are written into the
+shadow tap set and swapped into the active set.
+
+The number of taps per filter is the package constant ``TAPS`` (6). Every
+format in this document is bit-exact against the reference model
+(``model/iqc_model.py``).
+
+The block is divided into the units below.
+
+=========================== ============ =========== ====================
+Unit                        Module       Instance    Clock
+=========================== ============ =========== ====================
+Compensator                 iqc_comp     u_comp      clk_sample
+Tone-pair generator         iqc_gen      u_gen       clk_sample, gated
+Capture                     iqc_capture  u_capture   clk_sample
+Correlator                  iqc_corr     u_corr      clk_sample, gated
+Solver and sequencer        iqc_solver   u_solver    clk_sample, gated
+Register file               iqc_regs     u_regs      clk_sample
+Register port front end     iqc_regport  u_regport   clk_ctrl
+SRAM BIST access            iqc_bist     u_bist      clk_sample
+=========================== ============ =========== ====================
+
+2. Notation
+===========
+
+Every value is a two's-complement integer unless it is called unsigned.
+A value in format s\ *a*.\ *b* has *a* integer bits including the sign and
+*b* fraction bits. The operations below are used throughout.
+
+================== ===========================================================
+Operation          Definition
+================== ===========================================================
+floor(x / 2^k)     arithmetic right shift by k
+rhu(x, k)          rounding half up, floor((x + 2^(k-1)) / 2^k)
+satN(x)            x limited to the range -2^(N-1) to 2^(N-1) - 1
+nar(x)             sat24(floor(x / 2^4)), a 32-bit value narrowed for the multiplier
+div(a, b)          sign(a) sign(b) floor(abs(a) / abs(b)), a 64-bit dividend and a
+                   32-bit divisor; it overflows when floor(abs(a) / abs(b)) >= 2^31
+================== ===========================================================
+
+3. Compensator
+==============
+
+3.1 Function
+------------
+
+The compensator takes one complex sample per clock. Its input is ``tx_in_i``
+and ``tx_in_q``, or the generator output while a calibration runs. With the
+newest input sample at index n, the outputs are
+
+.. code-block:: text
+
+   I_out[n] = I[n - 2]
+   Q_out[n] = sat12(rhu(sum(m = 0 .. TAPS-1) hqq[m] Q[n - m]
+                      + sum(m = 0 .. TAPS-1) hqi[m] I[n - m], 10))
+
+Taps ``hqq`` (Q over Q) and ``hqi`` (Q over I) are s2.10 in 12 bits, so 1.0
+is 1024. The products and their sum are kept at full precision. The reference
+tap is tap 2, so the filters reach two samples ahead of the reference and
+``TAPS - 3`` behind it. The identity set is hqq[2] = 1024 with every other
+tap 0. With the identity set the outputs equal the inputs delayed, bit for
+bit.
+
+3.2 Tap sets
+------------
+
+The active set feeds the multipliers and the shadow set is written by the
+register port or by the solver. A swap copies the shadow set into the active
+set in one clock. Every product of one output sample is formed in the same
+clock from the active set, so a swap applies to whole samples. Both sets
+reset to the identity set.
+
+While the generator is selected, the multipliers use the identity set in
+place of the active set. The stored sets do not change. A calibration
+therefore always measures the analog path alone, and a second calibration
+gives the same taps as the first.
+
+3.3 Pipeline and latency
+------------------------
+
+The generator select lies ahead of the input register, which is the head of
+both delay lines. The register stages are listed below.
+
+===== ========= ===============================================
+Edge  Register  Content
+===== ========= ===============================================
+0     input     selected input sample, delay-line head (tap 0)
+1, 2  delay     delay line, tap 2 after edge 2
+3     product   all 2 x TAPS products
+4     sum A     partial sums of the products
+5     sum B     two partial sums
+6     result    final add, rounding, saturation, delayed I
+7     output    ``tx_out_i``, ``tx_out_q``
+===== ========= ===============================================
+
+An input sample that the upconverter launches at edge -1 is taken at edge 0
+and leaves the output register at edge 7. The pin-to-pin latency is
+therefore 8 sample clocks, counted from the launching edge of the input to
+the launching edge of the output. The latency does not depend on ``TAPS``.
+
+4. Sine table
+=============
+
+One quarter-wave table of 256 unsigned 10-bit entries serves the generator,
+the correlator and the solver.
+
+.. code-block:: text
+
+   T[i] = floor(1023 sin(pi/2 (i + 0.5) / 256) + 0.5),   i = 0 .. 255
+
+A 24-bit phase p reads the table with its quadrant q = p[23:22] and index
+i = p[21:14]. The result is s2.10 in 12 bits.
+
+===== =============
+q     sin(p)
+===== =============
+0     T[i]
+1     T[255 - i]
+2     -T[i]
+3     -T[255 - i]
+===== =============
+
+cos(p) is sin((p + 2^22) mod 2^24). Each read is one instance of
+``iqc_sine_table``.
+
+5. Tone-pair generator
+======================
+
+Two 24-bit phase accumulators give tone 1 and tone 2. A restart loads the
+increments ``inc1`` and ``inc2`` and the drive level L (11 bits, unsigned)
+and clears both phases. Sample n after a restart is
+
+.. code-block:: text
+
+   p1 = n inc1 mod 2^24,  p2 = n inc2 mod 2^24
+   g_i[n] = sat12(rhu(L (cos(p1) + cos(p2)), 11))
+   g_q[n] = sat12(rhu(L (sin(p1) + sin(p2)), 11))
+
+The solver restarts the generator at every measurement, that is at every
+change of frequency point or of drive level. If the restart is taken at edge
+s, sample g[n] is held in the generator output register from edge s + 2 + n.
+
+6. Capture
+==========
+
+The detector ADC gives one unsigned 12-bit sample on ``det_data`` each
+sample clock. It is registered at the east edge. A capture writes 2,048
+consecutive samples into one ping-pong pair of 512x32 SRAMs. Sample 2w goes
+to bits [11:0] and sample 2w + 1 to bits [27:16] of word w, with zeros
+elsewhere. Words 0 to 511 are in SRAM a of the pair and words 512 to 1023 in
+SRAM b.
+
+The solver starts the capture in the same clock as the generator restart.
+If both are taken at edge s, captured sample j is the value that the
+``det_data`` input register takes at edge s + 2 + CAP_DELAY + j, for j = 0 to
+2047. CAP_DELAY therefore counts sample clocks from the generator's first
+sample to the first captured sample. It must cover the compensator latency
+and the external loop through the DAC, front end and detector.
+
+Measurement m (section 8.1) uses pair m mod 2. Pair 0 is ``u_sram_cap0a``
+and ``u_sram_cap0b``, pair 1 is ``u_sram_cap1a`` and ``u_sram_cap1b``.
+
+7. Correlator
+=============
+
+The correlator reads the 2,048 samples x[j] of one capture, one each clock,
+and forms four 40-bit sums from two beat phases that start at zero at the
+first sample.
+
+.. code-block:: text
+
+   b1 = j inc_b1 mod 2^24,   b2 = j inc_b2 mod 2^24
+   A1re = sum x[j] cos(b1)     A1im = -sum x[j] sin(b1)
+   A2re = sum x[j] cos(b2)     A2im = -sum x[j] sin(b2)
+   W = sat32(rhu(A, 4))        for each of the four sums
+
+The samples are unsigned. The beat increments are inc_b1 = BEAT, the
+tone-pair difference, and inc_b2 = 2 inc1 mod 2^24, the image beat of
+tone 1. The four words W are the correlator's result.
+
+8. Solver
+=========
+
+8.1 Calibration sequence
+------------------------
+
+A calibration runs over N = NPOINTS frequency points. Point k uses
+
+.. code-block:: text
+
+   inc1(k) = FSTART + k FSTEP mod 2^24
+   inc2(k) = inc1(k) + BEAT mod 2^24
+
+Each point is measured at LEVEL_HI and then at LEVEL_LO, so measurement
+m = 2k + l has level LEVEL_HI for l = 0 and LEVEL_LO for l = 1. For each
+measurement the solver restarts the generator and starts a capture into pair
+m mod 2. When a capture ends, the correlator is started on it and the next
+measurement starts into the other pair. The correlator's four words of
+measurement m are written to the measurement SRAM at address
+{k[4:0], l, c[1:0]}, with c = 0 to 3 for A1re, A1im, A2re and A2im.
+
+After the last measurement the solver derives the error per point, builds
+the normal equations, factors them and writes the taps. Frequencies on the
+grid of fs/2048 (increments that are multiples of 8,192) make the two beats
+orthogonal over one capture. tone 1 below fs/4 keeps the image beat below
+fs/2.
+
+8.2 Error per frequency
+-----------------------
+
+The level difference removes the part of the detector output that does not
+scale with the drive, such as the detector's own second-order response to
+other signals. For point k, with hi and lo words of each correlation,
+
+.. code-block:: text
+
+   D1re = sat24(floor((W1re_hi - W1re_lo) / 2^8))      and likewise D1im, D2re, D2im
+   num_re = D2re D1re + D2im D1im
+   num_im = D2im D1re - D2re D1im
+   den    = D1re^2 + D1im^2
+   b      = floor(den / 2^16)
+   E_re   = div(num_re 2^4, b),   E_im = div(num_im 2^4, b)
+
+E is the image beat relative to the tone-pair beat, in scale 2^20. A zero b
+ends the calibration with error REF_ZERO and an overflow with DIV_OVF. The
+target response of the Q path at point k is
+
+.. code-block:: text
+
+   R_re(k) = sat24(2^20 + 2 E_re),   R_im(k) = sat24(2 E_im)
+
+E_re and E_im are stored in the normal-equation SRAM at addresses 152 + 2k
+and 153 + 2k.
+
+8.3 Normal equations
+--------------------
+
+The unknowns are the n = 2 TAPS taps, t[m] = hqq[m] and t[TAPS + m] = hqi[m].
+With d_m = m - 2 and the table values c = cos(inc1(k) d_m mod 2^24) and
+s = sin(inc1(k) d_m mod 2^24), point k gives two rows
+
+.. code-block:: text
+
+   a_re = [ c_0 .. c_(TAPS-1),  s_0 .. s_(TAPS-1) ]
+   a_im = [ -s_0 .. -s_(TAPS-1), c_0 .. c_(TAPS-1) ]
+
+and the normal matrix and right-hand side are
+
+.. code-block:: text
+
+   M[i][j] = sum(k) a_re[i] a_re[j] + a_im[i] a_im[j]                 (exact, scale 2^20)
+   v[i]    = sum(k) floor((a_re[i] R_re(k) + a_im[i] R_im(k)) / 2^10)  (scale 2^20)
+
+M is stored as a packed lower triangle, entry (i, j) with i >= j at address
+i (i + 1) / 2 + j, and v at address 136 + i.
+
+8.4 LDL factorization and solution
+----------------------------------
+
+M = L D L^T is factored in place. L[i][j] (s4.20 in 24 bits) overwrites
+M[i][j] and D[j] (scale 2^20, 32 bits) overwrites M[j][j]. W is a row of
+n 24-bit words held in the solver.
+
+.. code-block:: text
+
+   for j = 0 .. n-1
+     W[k]  = sat24(floor(L[j][k] nar(D[k]) / 2^20))                 k < j
+     D[j]  = sat32(floor((M[j][j] 2^16 - sum(k<j) L[j][k] W[k]) / 2^16))
+     D[j] < PIVOT_MIN ends the calibration with error PIVOT
+     for i = j+1 .. n-1
+       r       = sat32(floor((M[i][j] 2^16 - sum(k<j) L[i][k] W[k]) / 2^16))
+       L[i][j] = sat24(div(r 2^20, D[j]))                          overflow: DIV_OVF
+
+   y[i] = sat32(floor((v[i] 2^16 - sum(k<i) L[i][k] nar(y[k])) / 2^16))     i = 0 .. n-1
+   z[i] = div(y[i] 2^20, D[i])                                              overflow: DIV_OVF
+   t[i] = sat32(floor((z[i] 2^16 - sum(k>i) L[k][i] nar(t[k])) / 2^16))     i = n-1 .. 0
+   tap  = sat12(rhu(t[i], 10))
+
+PIVOT_MIN compares as a signed value, so a negative pivot always fails.
+Sums inside one formula are exact.
+
+8.5 Ending a calibration
+------------------------
+
+A successful calibration writes all 2 TAPS taps into the shadow set, sets
+DONE and, when AUTO_SWAP is set, swaps the shadow set into the active set.
+A calibration is refused at once with error POINTS when NPOINTS is below
+TAPS or above 32, because each point gives two equations for 2 TAPS unknowns.
+On any error, on an abort and on a BIST enable, the solver sets ERROR and the
+error code, leaves the shadow and active sets unchanged, and requests no
+swap. The generator is deselected when the calibration ends.
+
+=========== ===== ===================================================
+Error       Code  Cause
+=========== ===== ===================================================
+POINTS      1     NPOINTS below TAPS or above 32
+ABORT       2     ABORT written during a calibration
+BIST        3     ``bist_en`` high during a calibration
+REF_ZERO    4     reference beat of a point too small (b = 0)
+DIV_OVF     5     quotient overflow in the divider
+PIVOT       6     LDL pivot below PIVOT_MIN
+=========== ===== ===================================================
+
+9. Clocks and resets
+====================
+
+``clk_sample`` runs at 122.88 MHz (8.138 ns) and clocks every unit except
+the register port front end, which runs on ``clk_ctrl`` at 40 MHz (25 ns).
+The two clocks are asynchronous. The generator, correlator and solver clocks
+are gated off outside a calibration.
+
+Each domain has an asynchronous active-low reset, asserted at once and
+released through a two-flop reset synchronizer on its own clock. The
+sample-domain reset is also synchronized onto ``clk_ctrl`` for the front
+end. ``scan_mode`` bypasses the synchronizers.
+
+A reset of the sample domain alone returns the register file, both tap sets
+(identity), the generator, capture, correlator and solver to their reset
+state. The front end withdraws a request that is not yet acknowledged, holds
+``reg_ack`` low for a request that was not acknowledged, and carries out a
+request still held once the sample domain is out of reset. A request that
+was already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls and
+is not repeated.
+
+A reset of the control domain alone clears only the front end's request and
+handshake state. Configuration, taps and a running calibration are not
+changed. A write whose request had reached the sample domain is completed
+whole, and one whose request had not is not performed. The holding registers
+for address, data and read data have no reset, so neither outcome writes a
+mixed value. After the reset the front end accepts no request until the
+sample domain has dropped its acknowledge.
+
+Both resets must be held low for at least 100 ns with both clocks running.
+That covers the compensator pipeline flush of 8 sample clocks (65.1 ns), the
+two-stage synchronizers on either clock and the handshake's acknowledge
+path (two ``clk_ctrl`` periods, 50 ns).
+
+10. Modes and test
+==================
+
+In the functional mode ``func``, ``scan_en`` and ``scan_mode`` are 0. In the
+scan shift mode ``shift`` both are 1 and both clock ports carry the 25 MHz
+tester clock. The scan chains are inserted in layout. The SRAM enables are
+held off while ``scan_mode`` is 1, and the clock gates pass the clock while
+``scan_en`` is 1.
