@@ -1,0 +1,148 @@
+=====================
+iqcal: design review
+=====================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and again later from a second reading of the same
+documents. Each row below gives a failing case that was worked through the
+plan, its severity, the fix that the specification now carries or the reason
+for none, and the test or run that must show the fix holding. Rows R1 to R9
+come from the first review and rows S1 to S6 from the second.
+
+1. Findings
+===========
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 30
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - R1
+     - high
+     - With the identity tap at Q-over-Q tap 0 and I delayed by the Q latency
+       alone, the filters reach only past samples. A fit to a Q/I gain ratio
+       of 1 + 0.05 cos w over 0.8 of the band left an image of -26.9 dB,
+       against -90.9 dB with the reference at tap 2.
+     - Reference tap at delay 2. I is delayed by the Q pipeline plus two
+       samples and the identity set is Q-over-Q tap 2 = 1.0.
+     - ``model/fit_image.py`` (residual image for both references); bench run
+       ``test=calibrate`` through a loop with frequency-dependent imbalance,
+       taps equal to the model's.
+   * - R2
+     - low
+     - A latency of 7 with an eighth clock in reserve would move the modem's
+       fixed capture offset if the reserve were used after RTL freeze.
+     - Latency fixed in the RTL at exactly 8 pin to pin (see S2).
+     - Bench ``test=workload`` prints ``FIGURE latency_cycles`` from an
+       impulse; locked goal of at most 8.
+   * - R3
+     - low
+     - 31,000 cells at ``TAPS`` = 6 and 1,500 cells per step give 28,000 to
+       34,000 cells over ``TAPS`` = 4 to 8, not 25,000 to 34,000.
+     - Range corrected. The first synthesis count per unit replaces the plan's
+       estimate in the specification before ``TAPS`` is set.
+     - Synthesis cell report per unit.
+   * - R4
+     - high
+     - Chains cut at equal lengths of the strip put about 1,200 flops in the
+       chain over the compensator, against 440 allowed.
+     - Flops are ordered by x and chains are cut at equal counts, with the
+       scan pins near the chain ends.
+     - Floorplan and scan check in CI (chain lengths within 10%); scan shift
+       simulation through every chain.
+   * - R5
+     - high
+     - A sample-domain reset while the acknowledge is in the control-side
+       synchronizer raised ``reg_ack`` during the reset with read data that
+       the reset had cleared, or a mix of old and cleared bits.
+     - The sample-domain reset state is synchronized onto ``clk_ctrl`` and
+       clears the acknowledge synchronizer. The holding registers have no
+       reset. A request still held is carried out after the reset.
+     - Bench run ``test=reset_sample``.
+   * - R6
+     - high
+     - A control-domain reset while a request is in the sample-side
+       synchronizer cleared address and data under it, so a mixed write could
+       reach the control register.
+     - Holding registers are not reset. An in-flight write completes whole or
+       not at all. No new request is accepted until the acknowledge is low.
+     - Bench run ``test=reset_ctrl``.
+   * - R7
+     - medium
+     - Fewer points than ``TAPS``, or repeated points, give zero or tiny LDL
+       pivots, and meaningless taps would be swapped into the transmit path.
+     - Start refused below ``TAPS`` points. The divider flags a zero divisor
+       and overflow, and each pivot is compared with PIVOT_MIN. On a failure
+       the taps stay and no swap is made.
+     - Bench run ``test=cal_errors`` with cases ``cal_few_points`` and
+       ``cal_repeated``; model tests of the same cases.
+   * - R8
+     - low
+     - ``bist_en`` rising during a calibration changes ``A_BIST_EN`` while a
+       capture SRAM is in use, and corrupted captures lead to swapped taps.
+     - The first BIST register stage holds the functional enables off across
+       the change, and ``bist_en`` during a calibration ends it with error
+       BIST (see S6 for the BIST enables).
+     - Bench run ``test=bist``; assertion in the SRAM wrappers.
+   * - R9
+     - medium
+     - The SRAM row and a 410 um west region used the whole core width, and
+       the compensator alone would have filled the west region to 74%.
+     - The compensator spreads east under the solver SRAMs, and the solver and
+       register file move east. Region widths are recomputed from the
+       synthesized area.
+     - Density map and per-region utilization of the first placement in the
+       run records.
+   * - S1
+     - high
+     - The generator's tones pass through the active taps, so a second
+       calibration measures the residual and swaps the uncorrected set back
+       in. Calibrations then alternate between corrected and uncorrected.
+     - While the generator is selected, the multipliers use the identity set.
+       The stored sets are unchanged. The model does the same.
+     - Bench run ``test=calibrate`` calibrates twice and requires equal taps.
+   * - S2
+     - high
+     - Input register, two delays for tap 2 and six further stages give 9
+       clocks pin to pin, one over the fixed limit.
+     - The generator select moved ahead of the input register, which is now
+       the head of the delay lines. The latency is 8 counted from the input's
+       launching edge.
+     - Bench run ``test=workload`` measures the latency from pin to pin.
+   * - S3
+     - high
+     - The reset tap set (Q-over-Q tap 0) put Q two samples ahead of I after
+       every reset, a 58.6 degree error at 10 MHz.
+     - Both tap sets reset to the identity set at tap 2.
+     - Bench run ``test=stream`` checks I/Q alignment straight after reset.
+   * - S4
+     - medium
+     - The beat phase between the two drive-level captures was undefined, so
+       the subtracted correlations could be rotated against each other.
+     - Both tone accumulators restart at every measurement, and the
+       correlator's beat phases start at zero at the first captured sample.
+       The capture delay counts from the generator's first sample.
+     - Model and bench run ``test=calibrate`` with a capture delay that is not
+       a multiple of the beat period.
+   * - S5
+     - high
+     - A sample-domain reset after the acknowledge of a START write, with
+       ``reg_req`` still high, repeated the write and started a calibration.
+     - Completion is recorded in the control domain. ``reg_ack`` stays high
+       until ``reg_req`` falls, and only requests not yet acknowledged are
+       carried out after a reset.
+     - Bench run ``test=reset_sample``.
+   * - S6
+     - medium
+     - The guard around ``A_BIST_EN`` held only the functional enable, so a
+       BIST access in the same clock as the enable change reached the SRAM in
+       the forbidden cycle.
+     - The BIST enables are held off too, and the interface gives the idle
+       clocks that the controller must leave around a ``bist_en`` change.
+     - Bench run ``test=bist``; assertion in the SRAM wrappers.
