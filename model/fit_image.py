@@ -2,7 +2,12 @@
 # ============================================================================
 # fit_image.py : residual image of fitted taps per reference tap
 # ============================================================================
+import os
 import sys
+
+# The fits are small, so keep the linear algebra on one thread
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
 
 import numpy as np
 
