@@ -430,7 +430,6 @@ def loop_capture(config, loop, inc1, inc2, level, hqq=None, hqi=None):
         out_i = [g[0] for g in generated]
         out_q = [g[1] for g in generated]
     else:
-        # Window reaches TAPS - 3 samples behind the reference and two ahead
         behind = len(hqq) - 1 - REF_TAP
         if first - behind < 0:
             raise ValueError("capture starts inside the compensator window")
@@ -438,10 +437,8 @@ def loop_capture(config, loop, inc1, inc2, level, hqq=None, hqi=None):
         generated = [generator_sample(n, inc1, inc2, level) for n in span]
         comp_i, comp_q = compensate_stream([g[0] for g in generated], [g[1] for g in generated], hqq, hqi)
         # Output n of the stream has its reference at input n - 2
-        out_i = comp_i[behind + REF_TAP:]
-        out_q = comp_q[behind + REF_TAP:]
-        out_i = out_i[:CAP_SAMPLES + 1]
-        out_q = out_q[:CAP_SAMPLES + 1]
+        out_i = comp_i[behind + REF_TAP:][:CAP_SAMPLES + 1]
+        out_q = comp_q[behind + REF_TAP:][:CAP_SAMPLES + 1]
 
     samples = []
     for j in range(CAP_SAMPLES):
