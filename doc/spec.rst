@@ -170,8 +170,16 @@ The solver starts the capture in the same clock as the generator restart.
 If both are taken at edge s, captured sample j is the value that the
 ``det_data`` input register takes at edge s + 2 + CAP_DELAY + j, for j = 0 to
 2047. CAP_DELAY therefore counts sample clocks from the generator's first
-sample to the first captured sample. It must cover the compensator latency
-and the external loop through the DAC, front end and detector.
+sample to the first captured sample.
+
+The correlator's beat phases start at zero at the first captured sample, so
+that sample must come from a generator sample at which every grid tone is
+at phase zero. CAP_DELAY is therefore programmed to the loop latency (the
+compensator's 8 clocks plus the external path through the DAC, front end and
+detector) plus 2,048. The 2,048 clocks also let the external path settle on
+the new tones. Any other value rotates each point's error by
+(2 inc1 - BEAT) n0, where n0 is the generator sample of the first captured
+sample.
 
 Measurement m (section 8.1) uses pair m mod 2. Pair 0 is ``u_sram_cap0a``
 and ``u_sram_cap0b``, pair 1 is ``u_sram_cap1a`` and ``u_sram_cap1b``.
@@ -217,9 +225,15 @@ measurement m are written to the measurement SRAM at address
 
 After the last measurement the solver derives the error per point, builds
 the normal equations, factors them and writes the taps. Frequencies on the
-grid of fs/2048 (increments that are multiples of 8,192) make the two beats
-orthogonal over one capture. tone 1 below fs/4 keeps the image beat below
-fs/2.
+grid of fs/2048 (increments that are multiples of 8,192) make the beats
+orthogonal over one capture. The points must lie on both sides of zero
+frequency (increments above 2^23 are negative frequencies), because for
+positive frequencies alone the Q-over-Q and Q-over-I filters are nearly
+interchangeable and the normal matrix is singular. A spread of tone 1 over
+about -0.4 fs to +0.4 fs, with no point at zero, serves every ``TAPS`` from 4
+to 8. The image beat 2 inc1 wraps modulo 2^24, which the correlator follows.
+No image beat may fall on another term of the envelope (the tone-pair beat,
+the other images or zero).
 
 8.2 Error per frequency
 -----------------------
@@ -292,8 +306,12 @@ n 24-bit words held in the solver.
    t[i] = sat32(floor((z[i] 2^16 - sum(k>i) L[k][i] nar(t[k])) / 2^16))     i = n-1 .. 0
    tap  = sat12(rhu(t[i], 10))
 
-PIVOT_MIN compares as a signed value, so a negative pivot always fails.
-Sums inside one formula are exact.
+PIVOT_MIN compares as a signed value and must be programmed above zero, so
+that a zero or negative pivot fails. A zero divisor in div() counts as an
+overflow. Sums inside one formula are exact. The first fault in the order of
+the sequence ends the calibration: the points in order, then the
+factorization column by column, then the forward, diagonal and backward
+passes.
 
 8.5 Ending a calibration
 ------------------------
