@@ -18,13 +18,15 @@ module iqc_comp
   output logic [11:0]            tx_out_q
 );
 
-  localparam int PROD_W  = SAMPLE_W + TAP_W;
-  localparam int GROUPS  = (NCOEF + 3) / 4;
-  localparam int HALF    = (GROUPS + 1) / 2;
-  localparam int SUM_A_W = PROD_W + 2;
-  localparam int SUM_B_W = SUM_A_W + $clog2(HALF);
-  localparam int TOTAL_W = SUM_B_W + 1;
-  localparam int ROUND   = 512;
+  localparam int PROD_W   = SAMPLE_W + TAP_W;
+  localparam int GROUPS   = (NCOEF + 3) / 4;
+  localparam int HALF     = (GROUPS + 1) / 2;
+  localparam int SUM_A_W  = PROD_W + 2;
+  localparam int SUM_B_W  = SUM_A_W + $clog2(HALF);
+  localparam int TOTAL_W  = SUM_B_W + 1;
+  localparam int ROUND    = 512;
+  localparam int I_RESULT = 5;
+  localparam int I_DEPTH  = (TAPS - 1 > I_RESULT) ? TAPS - 1 : I_RESULT;
 
   localparam logic signed [TOTAL_W-11:0] OUT_MAX = 2047;
   localparam logic signed [TOTAL_W-11:0] OUT_MIN = -2048;
@@ -55,7 +57,9 @@ module iqc_comp
   end
 
   // ---------------------------------------------------------- delay lines
-  logic signed [SAMPLE_W-1:0] delay_i_q [1:TAPS-1];
+  // The I line doubles as the matched delay, so it runs at least to the
+  // delay that feeds the result stage, past the last I tap when TAPS is small.
+  logic signed [SAMPLE_W-1:0] delay_i_q [1:I_DEPTH];
   logic signed [SAMPLE_W-1:0] delay_q_q [1:TAPS-1];
   logic signed [SAMPLE_W-1:0] line_i    [TAPS];
   logic signed [SAMPLE_W-1:0] line_q    [TAPS];
@@ -63,8 +67,10 @@ module iqc_comp
   always_ff @(posedge clk) begin
     delay_i_q[1] <= in_i_q;
     delay_q_q[1] <= in_q_q;
-    for (int m = 2; m < TAPS; m++) begin
+    for (int m = 2; m <= I_DEPTH; m++) begin
       delay_i_q[m] <= delay_i_q[m-1];
+    end
+    for (int m = 2; m < TAPS; m++) begin
       delay_q_q[m] <= delay_q_q[m-1];
     end
   end
@@ -143,16 +149,6 @@ module iqc_comp
     sum_b_q <= sum_b_next;
   end
 
-  // ------------------------------------------------------ matched I delay
-  // Tap 3 of the I delay line already holds the reference sample one clock
-  // after tap 2, so the matched delay continues from it.
-  logic signed [SAMPLE_W-1:0] align_i_q [2];
-
-  always_ff @(posedge clk) begin
-    align_i_q[0] <= delay_i_q[3];
-    align_i_q[1] <= align_i_q[0];
-  end
-
   // --------------------------------------------------------------- result
   logic signed [TOTAL_W-1:0]  total;
   logic signed [TOTAL_W-11:0] rounded;
@@ -163,7 +159,7 @@ module iqc_comp
   assign rounded = (TOTAL_W-10)'(total >>> 10);
 
   always_ff @(posedge clk) begin
-    result_i_q <= align_i_q[1];
+    result_i_q <= delay_i_q[I_RESULT];
     if (rounded > OUT_MAX) begin
       result_q_q <= OUT_MAX[SAMPLE_W-1:0];
     end else if (rounded < OUT_MIN) begin
