@@ -14,7 +14,7 @@ module iqc_gen
   output logic [11:0]        gen_q
 );
 
-  localparam int TONE_W  = SAMPLE_W + 1;
+  localparam int TONE_W  = SAMPLE_W;
   localparam int SCALE_W = TONE_W + LEVEL_W + 1;
   localparam int ROUND   = 1024;
 
@@ -84,6 +84,8 @@ module iqc_gen
   );
 
   // ------------------------------------------------------------ tone sums
+  // Table values stay within 1023 in magnitude, so the sum of two fits the
+  // sample width without a carry bit.
   logic signed [TONE_W-1:0] tone_i_q;
   logic signed [TONE_W-1:0] tone_q_q;
 
