@@ -12,6 +12,8 @@
     "rtl/iqc_gen.sv",
     "rtl/iqc_capture.sv",
     "rtl/iqc_corr.sv",
+    "rtl/iqc_solver_mac.sv",
+    "rtl/iqc_solver_divider.sv",
     "rtl/iqc_solver.sv",
     "rtl/iqc_regport.sv",
     "rtl/iqc_regs.sv",
