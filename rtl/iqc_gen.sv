@@ -94,8 +94,8 @@ module iqc_gen
       tone_i_q <= '0;
       tone_q_q <= '0;
     end else begin
-      tone_i_q <= TONE_W'(cos1) + TONE_W'(cos2);
-      tone_q_q <= TONE_W'(sin1) + TONE_W'(sin2);
+      tone_i_q <= cos1 + cos2;
+      tone_q_q <= sin1 + sin2;
     end
   end
 
