@@ -107,6 +107,9 @@ ABORT while idle                                    ignored
 ``bist_en`` high during a calibration               calibration ends, ERROR with code BIST
 START while ``bist_en`` is high                     calibration ends at once, ERROR with code BIST
 START and SWAP in one write                         START acts, SWAP is ignored
+``reg_req`` held high across a control reset        taken as a new request once the sample
+                                                    domain has dropped its acknowledge
+solver tap write and port tap write in one clock    the solver's write stands
 =================================================== ===============================================
 
 3. SRAM BIST
