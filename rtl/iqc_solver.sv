@@ -265,8 +265,9 @@ module iqc_solver
   logic [7:0]                 dot_load_addr;
   logic [7:0]                 dot_a_addr;
   logic [7:0]                 dot_b_addr;
-  logic [11:0]                table_sin;
-  logic [11:0]                table_cos;
+  logic [11:0]                table_value;
+  logic [11:0]                table_sine;
+  logic signed [11:0]         tap_next;
 
   logic                       acc_clear;
   logic                       div_start;
@@ -294,14 +295,10 @@ module iqc_solver
   assign acc_q10     = 32'(acc >>> 10);
 
   // --------------------------------------------------------- table lookup
-  iqc_sine_table u_table_sin (
-    .phase (table_phase[23:14]),
-    .value (table_sin)
-  );
-
-  iqc_sine_table u_table_cos (
-    .phase (table_phase[23:14] + 10'h100),
-    .value (table_cos)
+  // One table serves both reads: sine while which is low, cosine after.
+  iqc_sine_table u_table (
+    .phase (table_phase[23:14] + {1'b0, which, 8'h00}),
+    .value (table_value)
   );
 
   // --------------------------------------------------- dot product ranges
@@ -329,6 +326,16 @@ module iqc_solver
         dot_b_addr    = W_BASE + 8'(kk);
       end
     endcase
+  end
+
+  // ------------------------------------------------------------ tap select
+  always_comb begin
+    tap_next = '0;
+    for (int t = 0; t < NCOEF; t++) begin
+      if (kk == 5'(t)) begin
+        tap_next = taps_q[t];
+      end
+    end
   end
 
   // ================================================================ errors
@@ -622,8 +629,10 @@ module iqc_solver
     end
 
     // taps
-    if (tap_capture) begin
-      taps_q[ii[3:0]] <= sat12((64'(acc_q16) + 64'sd512) >>> 10);
+    for (int t = 0; t < NCOEF; t++) begin
+      if (tap_capture && ii == 5'(t)) begin
+        taps_q[t] <= sat12((64'(acc_q16) + 64'sd512) >>> 10);
+      end
     end
   end
 
@@ -667,6 +676,7 @@ module iqc_solver
       which         <= 1'b0;
       inc_k         <= '0;
       table_phase   <= '0;
+      table_sine    <= '0;
       issue_m       <= '0;
       corr_m        <= '0;
       capture_ready <= 1'b0;
@@ -903,17 +913,23 @@ module iqc_solver
           S_T_INIT: begin
             table_phase <= -(inc_k << 1);
             step        <= '0;
+            which       <= 1'b0;
             state       <= S_T_WRITE;
           end
 
           S_T_WRITE: begin
-            meas_men    <= 1'b1;
-            meas_wen    <= 1'b1;
-            meas_addr   <= {pt, step};
-            meas_din    <= {8'd0, table_cos, table_sin};
-            table_phase <= table_phase + inc_k;
-            step        <= step + 3'd1;
-            if (step == 3'(TAPS - 1)) begin
+            which <= !which;
+            if (!which) begin
+              table_sine <= table_value;
+            end else begin
+              meas_men    <= 1'b1;
+              meas_wen    <= 1'b1;
+              meas_addr   <= {pt, step};
+              meas_din    <= {8'd0, table_value, table_sine};
+              table_phase <= table_phase + inc_k;
+              step        <= step + 3'd1;
+            end
+            if (which && step == 3'(TAPS - 1)) begin
               if (pt == last_point) begin
                 state <= S_M_K;
                 pt    <= '0;
@@ -1156,7 +1172,7 @@ module iqc_solver
           S_TAPS: begin
             tap_we    <= 1'b1;
             tap_index <= {kk >= 5'(TAPS), tap_of(kk)};
-            tap_data  <= taps_q[kk[3:0]];
+            tap_data  <= tap_next;
             kk        <= kk + 5'd1;
             if (kk == LAST_UNKNOWN) begin
               state <= S_SWAP;
