@@ -30,7 +30,11 @@ module iqc_corr
 
   // ---------------------------------------------------------- read issue
   // One word is read every second clock, because each word holds two samples.
-  logic issuing;
+  // The increments are copied at the start, since the solver drives them
+  // from the far end of the strip.
+  logic               issuing;
+  logic [PHASE_W-1:0] step1;
+  logic [PHASE_W-1:0] step2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,11 +42,15 @@ module iqc_corr
       rd_en   <= 1'b0;
       rd_pair <= 1'b0;
       rd_addr <= '0;
+      step1   <= '0;
+      step2   <= '0;
     end else if (start) begin
       issuing <= 1'b1;
       rd_en   <= 1'b1;
       rd_pair <= pair;
       rd_addr <= '0;
+      step1   <= inc_b1;
+      step2   <= inc_b2;
     end else if (issuing) begin
       if (rd_en) begin
         rd_en <= 1'b0;
@@ -101,8 +109,8 @@ module iqc_corr
       sample_first <= 1'b0;
       sample_index <= sample_index + 11'd1;
       if (!sample_first) begin
-        phase1 <= phase1 + inc_b1;
-        phase2 <= phase2 + inc_b2;
+        phase1 <= phase1 + step1;
+        phase2 <= phase2 + step2;
       end
     end else begin
       sample_valid <= 1'b0;
@@ -195,19 +203,23 @@ module iqc_corr
   end
 
   // -------------------------------------------------------- accumulators
-  // The sine sums are subtracted, so they hold A1im and A2im directly
+  // The sine sums are subtracted, so they hold A1im and A2im directly. Each
+  // sum starts at 8, the rounding constant of the result, which leaves only
+  // a shift and a saturation after the last sample.
+  localparam logic signed [ACC_W-1:0] ROUND_HALF = ACC_W'(8);
+
   logic signed [ACC_W-1:0] accum [4];
   logic                    accum_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        accum[k] <= '0;
+        accum[k] <= ROUND_HALF;
       end
       accum_last <= 1'b0;
     end else if (start) begin
       for (int k = 0; k < 4; k++) begin
-        accum[k] <= '0;
+        accum[k] <= ROUND_HALF;
       end
       accum_last <= 1'b0;
     end else begin
@@ -221,24 +233,18 @@ module iqc_corr
     end
   end
 
-  // ---------------------------------------------------- rounding to words
-  localparam logic signed [ACC_W-4:0] WORD_MAX = (ACC_W-3)'(32'sh7FFF_FFFF);
-  localparam logic signed [ACC_W-4:0] WORD_MIN = (ACC_W-3)'(32'sh8000_0000);
-
-  logic signed [ACC_W:0]   rounded_sum [4];
-  logic signed [ACC_W-4:0] rounded [4];
-  logic [31:0]             word [4];
+  // -------------------------------------------------------- result words
+  // The shifted sum fits 32 bits when bits [ACC_W-1:35] all equal bit 35
+  logic [31:0] word [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rounded_sum[k] = (ACC_W+1)'(accum[k]) + (ACC_W+1)'(8);
-      rounded[k]     = rounded_sum[k][ACC_W:4];
-      if (rounded[k] > WORD_MAX) begin
-        word[k] = 32'h7FFF_FFFF;
-      end else if (rounded[k] < WORD_MIN) begin
+      if (accum[k][ACC_W-1:35] == '0 || accum[k][ACC_W-1:35] == '1) begin
+        word[k] = accum[k][35:4];
+      end else if (accum[k][ACC_W-1]) begin
         word[k] = 32'h8000_0000;
       end else begin
-        word[k] = rounded[k][31:0];
+        word[k] = 32'h7FFF_FFFF;
       end
     end
   end
