@@ -62,7 +62,8 @@ module iqc_solver
   localparam int ACC_WIDTH = 54;
   localparam logic [4:0] LAST_UNKNOWN = 5'(NCOEF - 1);
 
-  // Normal-equation SRAM map. W and y use the words above the errors.
+  // Normal-equation SRAM map. The W row and y, then z and t in place of y,
+  // use the words above the errors, so M and v stay readable after a run.
   localparam logic [7:0] V_BASE = 8'd136;
   localparam logic [7:0] E_BASE = 8'd152;
   localparam logic [7:0] W_BASE = 8'd216;
@@ -277,7 +278,6 @@ module iqc_solver
   logic signed [31:0]         div_quotient;
   logic                       val_clear;
   logic                       val_fold;
-  logic                       val_from_acc;
   logic                       divisor_from_den;
   logic                       divisor_from_acc;
   logic                       tap_capture;
@@ -314,9 +314,9 @@ module iqc_solver
       DOT_BACKWARD: begin
         dot_first     = ii + 5'd1;
         dot_end       = 5'(NCOEF);
-        dot_load_addr = V_BASE + 8'(ii);
+        dot_load_addr = Y_BASE + 8'(ii);
         dot_a_addr    = tri_addr(kk, ii);
-        dot_b_addr    = V_BASE + 8'(kk);
+        dot_b_addr    = Y_BASE + 8'(kk);
       end
       default: begin
         dot_first     = 5'd0;
@@ -385,7 +385,6 @@ module iqc_solver
     div_dividend     = 64'(acc) <<< 4;
     val_clear        = 1'b0;
     val_fold         = 1'b0;
-    val_from_acc     = 1'b0;
     divisor_from_den = 1'b0;
     divisor_from_acc = 1'b0;
     tap_capture      = 1'b0;
@@ -509,9 +508,6 @@ module iqc_solver
       S_DOT_DONE: begin
         if (pipe_empty) begin
           unique case (dot_mode)
-            DOT_FORWARD: begin
-              val_from_acc = 1'b1;
-            end
             DOT_BACKWARD: begin
               tap_capture = 1'b1;
             end
@@ -527,10 +523,10 @@ module iqc_solver
         end
       end
       S_F_DIVISOR: begin
-        issue.valid  = (step == 3'd0);
+        issue.valid  = (step <= 3'd1);
         issue.read   = 1'b1;
-        issue.dest   = DST_DIVISOR;
-        div_start    = (step != 3'd0) && pipe_empty;
+        issue.dest   = step[0] ? DST_VAL : DST_DIVISOR;
+        div_start    = (step == 3'd2) && pipe_empty;
         div_dividend = 64'(val) <<< 20;
       end
       default: ;
@@ -615,8 +611,6 @@ module iqc_solver
       val <= '0;
     end else if (val_fold) begin
       val <= val + acc_q10;
-    end else if (val_from_acc) begin
-      val <= acc_q16;
     end
 
     // divisor
@@ -1091,12 +1085,18 @@ module iqc_solver
                   norm_addr <= Y_BASE + 8'(ii);
                   norm_din  <= acc_q16;
                   step      <= '0;
-                  state     <= S_F_DIVISOR;
+                  if (ii == LAST_UNKNOWN) begin
+                    ii    <= '0;
+                    state <= S_F_DIVISOR;
+                  end else begin
+                    ii    <= ii + 5'd1;
+                    state <= S_DOT_LOAD;
+                  end
                 end
                 DOT_BACKWARD: begin
                   norm_men  <= 1'b1;
                   norm_wen  <= 1'b1;
-                  norm_addr <= V_BASE + 8'(ii);
+                  norm_addr <= Y_BASE + 8'(ii);
                   norm_din  <= acc_q16;
                   if (ii == 5'd0) begin
                     kk    <= '0;
@@ -1148,6 +1148,9 @@ module iqc_solver
             if (step == 3'd0) begin
               norm_addr <= tri_addr(ii, ii);
               step      <= 3'd1;
+            end else if (step == 3'd1) begin
+              norm_addr <= Y_BASE + 8'(ii);
+              step      <= 3'd2;
             end else if (pipe_empty) begin
               state <= S_F_WAIT;
             end
@@ -1157,14 +1160,16 @@ module iqc_solver
             if (div_done) begin
               norm_men  <= 1'b1;
               norm_wen  <= 1'b1;
-              norm_addr <= V_BASE + 8'(ii);
+              norm_addr <= Y_BASE + 8'(ii);
               norm_din  <= div_quotient;
+              step      <= '0;
               if (ii == LAST_UNKNOWN) begin
                 dot_mode <= DOT_BACKWARD;
+                state    <= S_DOT_LOAD;
               end else begin
-                ii <= ii + 5'd1;
+                ii    <= ii + 5'd1;
+                state <= S_F_DIVISOR;
               end
-              state <= S_DOT_LOAD;
             end
           end
 
