@@ -23,8 +23,8 @@ module iqc_sram_512x32 (
 );
 
   // --------------------------------------------------- BIST second stage
-  // These registers sit beside the macro and have no reset. u_bist's first
-  // stage is reset, so they are flushed one clock into a reset.
+  // These registers sit beside the macro and have no reset. They load from
+  // u_bist every clock, so they follow its outputs one clock later.
   logic        bist_en_q;
   logic        bist_men_q;
   logic        bist_wen_q;
