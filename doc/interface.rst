@@ -101,8 +101,12 @@ START with NPOINTS below TAPS or above 32           refused, ERROR with code POI
 SWAP while BUSY                                     ignored
 SWAP while idle                                     shadow set copied to the active set at once
 shadow tap write while BUSY                         ignored, so the solver's taps stand
+configuration write (CTRL[3], 0x03 to 0x0A) while   ignored, because the solver reads the
+BUSY                                                configuration throughout a calibration
 shadow tap write while idle                         written
-ABORT while BUSY                                    calibration ends, ERROR with code ABORT
+ABORT while BUSY                                    calibration ends, ERROR with code ABORT, except
+                                                    in the last 2 TAPS + 2 clocks, while the taps
+                                                    are written, where it is ignored
 ABORT while idle                                    ignored
 ``bist_en`` high during a calibration               calibration ends, ERROR with code BIST
 START while ``bist_en`` is high                     calibration ends at once, ERROR with code BIST
@@ -120,6 +124,10 @@ the SRAM of an access: 0 is ``u_sram_meas``, 1 ``u_sram_norm``, 2 to 5
 ``u_sram_cap0a``, ``u_sram_cap0b``, ``u_sram_cap1a`` and ``u_sram_cap1b``; 6 and
 7 select none. The solver SRAMs use ``bist_addr[7:0]``.
 
+After a calibration, words 216 to 247 of ``u_sram_norm`` hold the solver's
+working row and solution, and ``u_sram_meas`` holds the table values of the
+last solve in place of the correlations.
+
 The BIST ports are registered at the south edge and again beside each SRAM.
 An access whose inputs are sampled at edge e is performed by the SRAM at
 edge e + 2. The read data appears on ``bist_rdata`` from edge e + 4 on.
@@ -128,4 +136,6 @@ The SRAMs forbid an access in the clock before and after ``A_BIST_EN``
 changes. The block holds both the functional and the BIST enables of every
 SRAM low for those clocks, so the controller must leave ``bist_men`` low for
 the two clocks before and the two clocks after each change of ``bist_en``.
-An access requested in those clocks is not performed.
+An access requested in the clock in which the change of ``bist_en`` is
+sampled, or in the two clocks after it, is not performed. The functional
+enables stay off for as long as ``bist_en`` is high.

@@ -92,7 +92,7 @@ module iqc_regs
       cfg_level_lo  <= 11'h380;
       cfg_cap_delay <= 16'd64;
       cfg_pivot_min <= 32'h00010000;
-    end else if (write) begin
+    end else if (write && !solver_busy) begin
       case (port_addr)
         ADDR_CTRL:      cfg_auto_swap <= port_wdata[3];
         ADDR_NPOINTS:   cfg_npoints   <= port_wdata[5:0];

@@ -253,10 +253,16 @@ module iqcal
   logic        cap_start;
   logic        cap_pair;
   logic        cap_done;
+  logic        corr_rd_request;
   logic        corr_rd_en;
   logic        corr_rd_pair;
   logic [9:0]  corr_rd_addr;
   logic [31:0] corr_rd_data;
+
+  // A correlation cut short by the end of a calibration leaves its read
+  // request frozen behind the stopped clock, so the request is qualified by
+  // the clock enable.
+  assign corr_rd_en = corr_rd_request & corr_clk_en;
 
   iqc_capture u_capture (
     .clk        (clk_sample),
@@ -293,7 +299,7 @@ module iqcal
     .pair    (corr_pair),
     .inc_b1  (corr_inc_b1),
     .inc_b2  (corr_inc_b2),
-    .rd_en   (corr_rd_en),
+    .rd_en   (corr_rd_request),
     .rd_pair (corr_rd_pair),
     .rd_addr (corr_rd_addr),
     .rd_data (corr_rd_data),
