@@ -1,0 +1,101 @@
+# ============================================================================
+# Makefile : iqcal from netlist to layout, checks and hand-off views
+# ============================================================================
+
+# Tool commands (SYNTH, PNR, SIM, EQ) and the synthesis rule
+include tools/tools.mk
+include flow/config.mk
+
+BUILD     ?= build
+PNR_DIR    = $(BUILD)/pnr
+NETLIST   ?= $(BUILD)/synth/iqcal.v
+export BUILD_DIR = $(PNR_DIR)
+export NETLIST
+export FLOW_DIR  = flow
+
+SHELL       = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+.PHONY: all floorplan place cts route finish ci-flow check-floorplan test-floorplan-check \
+        picture tcl clean-pnr FORCE
+
+all: finish
+
+# ------------------------------------------------------------ stage inputs
+FLOW_COMMON = flow/config.mk flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc
+
+INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/slices.tcl flow/pdn.tcl
+INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+INPUTS_cts       = $(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl
+INPUTS_route     = $(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
+INPUTS_finish    = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py
+
+# --------------------------------------------------------- stage hashing
+# A stage reruns only when the content of its inputs changes: its hash file
+# holds a digest of the input files and of every setting its scripts read,
+# and is rewritten only when that digest differs.
+stage_vars = $(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Z_0-9]*)' $(filter %.tcl,$(1)) /dev/null)))
+
+$(PNR_DIR)/%.hash: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(INPUTS_$*); $(foreach v,$(call stage_vars,$(INPUTS_$*)),echo '$(v)=$($(v))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $*: inputs changed"; fi
+
+$(PNR_DIR)/floorplan.hash: $(NETLIST)
+$(PNR_DIR)/place.hash:     $(PNR_DIR)/2_floorplan.odb
+$(PNR_DIR)/cts.hash:       $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/route.hash:     $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/finish.hash:    $(PNR_DIR)/5_route.odb
+
+# ------------------------------------------------------------------ stages
+run_stage = taskset -c $(PNR_CPUS) $(PNR) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/logs/$(1).log
+
+$(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.hash
+	$(call run_stage,floorplan)
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.hash
+	$(call run_stage,place)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
+	$(call run_stage,cts)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
+	$(call run_stage,route)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.hash
+	$(call run_stage,finish)
+
+floorplan: $(PNR_DIR)/2_floorplan.odb
+place:     $(PNR_DIR)/3_place.odb
+cts:       $(PNR_DIR)/4_cts.odb
+route:     $(PNR_DIR)/5_route.odb
+finish:    $(PNR_DIR)/6_final.odb
+
+# ------------------------------------------------------------------ checks
+OPENROAD ?= openroad
+CHECK     = $(OPENROAD) -no_init -no_splash -exit
+
+check-floorplan: $(PNR_DIR)/3_place.odb
+	$(CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
+
+# The check must reject a placed design with one SRAM turned and one pin
+# moved to the north edge.
+test-floorplan-check: $(PNR_DIR)/3_place.odb
+	CHECK_DEF=tests/cases/floorplan_bad.def $(CHECK) scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_bad.log 2>&1 \
+	  && { echo "check_floorplan passed a bad floorplan"; exit 1; } || true
+	grep -q "FAIL macro u_sram_cap0b orientation" $(PNR_DIR)/logs/check_bad.log
+	grep -q "FAIL pin tx_in_q\[5\] side" $(PNR_DIR)/logs/check_bad.log
+	@echo "check_floorplan rejects the bad floorplan"
+
+ci-flow: check-floorplan test-floorplan-check
+
+picture: $(PNR_DIR)/3_place.odb
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -gui -exit scripts/layout_picture.tcl
+
+# Any script in the router with the flow's settings, such as a look at a stage
+tcl:
+	taskset -c $(PNR_CPUS) $(PNR) $(SCRIPT)
+
+clean-pnr:
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.hash

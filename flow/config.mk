@@ -1,0 +1,102 @@
+# ============================================================================
+# config.mk : layout settings of iqcal by flow stage
+# ============================================================================
+
+# ---------------------------------------------------------------- kit views
+export PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF         ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SC_GDS         ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+export SRAMS           = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export SRAM_LEFS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export SRAM_GDS        = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export RC_TCL         ?= $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES      ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export LAYER_MAP      ?= $(PLATFORM_DIR)/sg13g2.map
+export KLAYOUT_TECH   ?= $(PLATFORM_DIR)/sg13g2.lyt
+
+# ------------------------------------------------------------------ design
+export DESIGN_NAME     = iqcal
+export FLOW_SDC       ?= constraints/iqcal_func.sdc
+export SDC_STRICT     ?= 1
+export PNR_THREADS    ?= 6
+export PNR_CPUS       ?= 9-14
+
+# Probe cells, the hold-keeper and the ungated latch stay out of repair.
+# Decap cells break the kit's rule M1.b, so fill uses plain fillers only.
+export DONT_USE_CELLS  = sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_decap_4 sg13g2_decap_8
+export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export OCV_DERATE      = 0.05
+
+# --------------------------------------------------------------- floorplan
+# Core of 6,261 sites by 159 rows (3,005.28 x 601.02 um, 5.0:1), derived in
+# the specification's floorplan section.
+export CORE_SITES     ?= 6261
+export CORE_ROWS      ?= 159
+# Margins are whole tracks across and whole rows up
+export CORE_MARGIN_X   = 10.08
+export CORE_MARGIN_Y   = 11.34
+export TARGET_UTIL     = 53
+export ASPECT_RATIO    = 5.0
+export SRAM_ORDER      = u_sram_meas u_sram_norm u_sram_cap0a u_sram_cap0b u_sram_cap1a u_sram_cap1b
+export SRAM_GAP        = 10.08
+export MACRO_HALO      = 5.04
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export PIN_LAYER_H     = Metal3
+export PIN_LAYER_V     = Metal2
+export SOUTH_PIN_PITCH = 5.04
+
+# ------------------------------------------------------------- power grid
+export RAIL_WIDTH      = 0.44
+export TM1_WIDTH       = 4.0
+export TM1_PITCH       = 75.6
+export TM1_OFFSET      = 18.9
+# Metal5 straps run along the middle of a row, clear of the Metal1 rails,
+# so the rails' via stacks to TopMetal1 never pass through them.
+export M5_WIDTH        = 0.8
+export M5_SPACING      = 6.76
+export M5_PITCH        = 105.84
+export M5_OFFSET       = 12.83
+export SRAM_M5_WIDTH   = 2.0
+export SRAM_M5_PITCH   = 20.16
+export IR_DROP_LIMIT   = 2.0
+
+# ------------------------------------------------------------------- scan
+export SCAN_CHAINS     = 8
+export SCAN_BALANCE    = 0.10
+export SCAN_STRIP      = 40.32
+export LOCKUP_CELL     = sg13g2_dllrq_1
+export SCAN_EN_FANOUT  = 8
+
+# -------------------------------------------------------------- placement
+export PLACE_DENSITY  ?= 0.62
+export PLACE_SEED     ?= 1
+export SLICE_GAP       = 5.76
+export SLICE_EDGE      = 2.88
+export PLACE_WNS_GOAL  = -0.41
+
+# ------------------------------------------------------------- clock tree
+export CTS_BUF_CELL    = sg13g2_buf_8
+export CTS_ROOT_BUF    = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SRAM_CLOCK_ADVANCE = 0.6
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ----------------------------------------------------------------- routing
+# Metal2 and Metal3 carry most short wires, so the global router keeps more
+# of their tracks in reserve for the detailed router.
+export ROUTE_ADJUST_M2 = 0.65
+export ROUTE_ADJUST_M3 = 0.5
+export ROUTE_ADJUST_UP = 0.15
+export ANTENNA_ITERATIONS = 5
+export ANTENNA_MARGIN  = 30
+export DRT_ITERATIONS  = 64

@@ -1,0 +1,44 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching, repair and legalization
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+read_stage 2_floorplan
+
+# -------------------------------------------------------- global placement
+# Timing-driven placement also buffers the scan enable, which reaches every
+# flop since the swap, into a tree within the fanout limit.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# ------------------------------------------------------------- scan chains
+stitch_scan_chains
+
+# ----------------------------------------------------------- constraints
+# Every endpoint must be timed, scan inputs included now that they are
+# stitched, so the stage stops here rather than go on untimed.
+with_output_to_variable unconstrained {
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+}
+if {[string trim $unconstrained] ne ""} {
+  puts $unconstrained
+  error "place: the constraints leave endpoints or clocks untimed"
+}
+
+# -------------------------------------------------- repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------- supplies
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+estimate_parasitics -placement
+report_stage place
+write_stage 3_place

@@ -1,0 +1,246 @@
+# ============================================================================
+# scan.tcl : scan flop swap and chain stitching by location
+# ============================================================================
+
+set scan_flop_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc place_near {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# ------------------------------------------------------------- flop swap
+# Every flop becomes its scan twin with the same name and connections.
+# The scan input stays open until the chains are stitched after placement.
+proc swap_scan_flops {} {
+  global scan_flop_map
+  set db      [ord::get_db]
+  set block   [ord::get_db_block]
+  set scan_en [port_net scan_en]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $scan_flop_map [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  foreach inst $flops {
+    set master [$db findMaster [dict get $scan_flop_map [[$inst getMaster] getName]]]
+    set name   [$inst getName]
+    set pins   {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $master $name]
+    foreach {pin net} $pins {
+      [$scan findITerm $pin] connect $net
+    }
+    [$scan findITerm SCE] connect $scan_en
+  }
+  puts "scan: [llength $flops] flops swapped to scan flops"
+}
+
+# ------------------------------------------------------------- stitching
+# Flops are ordered by x and cut into chains of equal count. Each chain
+# snakes up and down strips of its own x range, so its first and last flop
+# lie near the south edge, where its scan pins are moved.
+proc stitch_scan_chains {} {
+  set db     [ord::get_db]
+  set block  [ord::get_db_block]
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set chains $::env(SCAN_CHAINS)
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lassign [centre $inst] x y
+      lappend flops [list $inst $x $y [clock_root [$inst findITerm CLK]]]
+    }
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+
+  set lockups 0
+  set first 0
+  for {set k 0} {$k < $chains} {incr k} {
+    set last  [expr {($k + 1) * $total / $chains - 1}]
+    set chain [lrange $flops $first $last]
+    set first [expr {$last + 1}]
+
+    # Strips, an even number of them, so the snake ends where it starts
+    set x_min [lindex $chain 0 1]
+    set x_max [lindex $chain end 1]
+    set strips [expr {max(2, 2 * round(($x_max - $x_min) / (2.0 * $::env(SCAN_STRIP) * $dbu)))}]
+    set strip_w [expr {max(1.0, ($x_max - $x_min + 1.0) / $strips)}]
+    foreach domain {clk_sample other} {
+      set keyed {}
+      foreach flop $chain {
+        lassign $flop inst x y clock
+        if {($clock eq "clk_sample") == ($domain eq "clk_sample")} {
+          set strip [expr {min($strips - 1, int(($x - $x_min) / $strip_w))}]
+          lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $flop]
+        }
+      }
+      set snake($domain) [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+    }
+
+    # Flops of the control clock form a snake of their own, spliced into
+    # the sample clock's snake where it passes nearest. The chain then
+    # starts and ends on the sample clock, as its scan pins are timed.
+    set order $snake(clk_sample)
+    if {[llength $snake(other)] > 0} {
+      lassign [lindex $snake(other) 0] head head_x head_y
+      set splice 0
+      set best Inf
+      for {set i 0} {$i < [llength $order] - 1} {incr i} {
+        lassign [lindex $order $i] inst x y
+        set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set splice $i
+        }
+      }
+      set order [concat [lrange $order 0 $splice] $snake(other) [lrange $order [expr {$splice + 1}] end]]
+    }
+
+    # A synchronizer's first stage never drives scan_out, since that would
+    # carry a metastable value to a port.
+    for {set end [expr {[llength $order] - 1}]} {$end > 0} {incr end -1} {
+      if {![regexp {meta} [[lindex $order $end 0] getName]]} {
+        break
+      }
+    }
+    if {$end < [llength $order] - 1} {
+      set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
+    }
+
+    # Wire the chain, with a lockup latch where it passes between clocks
+    set source [port_net "scan_in\[$k\]"]
+    set previous ""
+    foreach flop $order {
+      lassign $flop inst x y domain
+      if {$previous ne "" && [lindex $previous 3] ne $domain} {
+        set source [insert_lockup [lindex $previous 0] $source $k $lockups]
+        incr lockups
+      }
+      [$inst findITerm SCD] connect $source
+      set source [output_net $inst Q]
+      set previous $flop
+    }
+    connect_scan_out $k $source
+
+    # Scan pins to the south edge below the chain's ends
+    set in_x  [expr {double([lindex $order 0 1]) / $dbu}]
+    set out_x [expr {double([lindex $order end 1]) / $dbu}]
+    place_pin -pin_name "scan_in\[$k\]"  -layer $::env(PIN_LAYER_V) -location [list $in_x 0.0]  -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$k\]" -layer $::env(PIN_LAYER_V) -location [list $out_x 0.0] -force_to_die_boundary
+    puts [format "scan: chain %d %4d flops, x %8.2f to %8.2f um" $k [llength $order] \
+      [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}]]
+  }
+  puts "scan: $total flops in $chains chains, $lockups lockup latches"
+}
+
+# The latch is open while the launching clock is low, so the next domain
+# captures the launched bit half a period later, whatever the skew.
+proc insert_lockup {launch data chain index} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [$db findMaster $::env(LOCKUP_CELL)] "scan_lockup_${chain}_$index"]
+  set tie   [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_${chain}_$index"]
+  set high  [odb::dbNet_create $block "scan_lockup_high_${chain}_$index"]
+  set out   [odb::dbNet_create $block "scan_lockup_q_${chain}_$index"]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm Q] connect $out
+  lassign [centre $launch] x y
+  place_near $latch $x $y
+  place_near $tie $x $y
+  return $out
+}
+
+# The RTL ties scan_out low; the tie is replaced by the chain's last flop.
+proc connect_scan_out {chain net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old   [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$old getITerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $bterm connect $net
+}

@@ -1,0 +1,79 @@
+# ============================================================================
+# setup.tcl : libraries, corners, wire RC and cell restrictions
+# ============================================================================
+
+set_thread_count $::env(PNR_THREADS)
+
+# ------------------------------------------------------------ technology
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+# --------------------------------------------------------------- corners
+# Setup is closed at the slow corner, hold at the slow and fast ones.
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# ----------------------------------------------------------------- procs
+proc build_file {name} {
+  file join $::env(BUILD_DIR) $name
+}
+
+proc core_site {} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no CoreSite in the libraries"
+}
+
+# A constraint that matches no object is an error, not a warning, so that
+# a renamed register can never drop its exception unseen.
+proc read_constraints {} {
+  with_output_to_variable messages {
+    read_sdc $::env(FLOW_SDC)
+  }
+  puts -nonewline $messages
+  if {$::env(SDC_STRICT) && [regexp {not found|does nothing} $messages]} {
+    error "constraints: [regexp -all {not found|does nothing} $messages] constraints match nothing"
+  }
+  source $::env(RC_TCL)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set derate $::env(OCV_DERATE)
+  set_timing_derate -early [expr {1.0 - $derate}]
+  set_timing_derate -late  [expr {1.0 + $derate}]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc read_stage {name} {
+  read_db [build_file $name.odb]
+  read_constraints
+}
+
+proc write_stage {name} {
+  write_db  [build_file $name.odb]
+  write_def [build_file $name.def]
+}
+
+# The slow corner's setup figures, in the units of the report
+proc report_stage {name} {
+  set wns [sta::worst_slack_cmd max]
+  set tns [sta::total_negative_slack_cmd max]
+  set report [build_file reports/$name.timing.rpt]
+  file mkdir [file dirname $report]
+  report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+  report_design_area >> $report
+  puts [format "FIGURE %s_wns_ns %.3f" $name [expr {min(0.0, $wns) * 1e9}]]
+  puts [format "FIGURE %s_tns_ns %.3f" $name [expr {$tns * 1e9}]]
+  report_design_area
+}
