@@ -1,0 +1,378 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against the floorplan and scan targets
+# ============================================================================
+
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(BUILD_DIR)/3_place.def"}]
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc judge {ok what detail} {
+  if {$ok} {
+    puts "PASS $what $detail"
+  } else {
+    puts "FAIL $what $detail"
+    incr ::failures
+  }
+}
+
+# ----------------------------------------------------------------- outline
+set core   [$block getCoreArea]
+set die    [$block getDieArea]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+set aspect [expr {$core_w / $core_h}]
+judge [expr {abs($aspect - $::env(ASPECT_RATIO)) < 0.05}] "outline aspect" \
+  [format "%.3f:1, core %.2f x %.2f um" $aspect $core_w $core_h]
+
+# ------------------------------------------------------------- utilization
+# The scan netlist fills the target share of the core, and repair may add
+# a few points more before the clock tree.
+set cell_area  0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_fill* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set util [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
+judge [expr {$util >= $::env(TARGET_UTIL) - 3 && $util <= $::env(TARGET_UTIL) + 7}] "utilization" \
+  [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2), target %s%%" $util $cell_area $macro_area $::env(TARGET_UTIL)]
+
+# ------------------------------------------------------------------ macros
+set macros {}
+foreach name $::env(SRAM_ORDER) {
+  set found ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${name}\[./\]" [string map {\\ {}} [$inst getName]]]} {
+      set found $inst
+    }
+  }
+  judge [expr {$found ne ""}] "macro $name present" ""
+  if {$found eq ""} {
+    continue
+  }
+  lappend macros $name $found
+  set box [$found getBBox]
+  judge [expr {[$found getOrient] eq "R0"}] "macro $name orientation" "[$found getOrient], wanted R0 with pins facing south"
+  judge [expr {[$box yMax] == [$core yMax]}] "macro $name north edge" \
+    [format "top %.3f um, core top %.3f um" [um [$box yMax]] [um [$core yMax]]]
+  judge [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax]}] \
+    "macro $name inside core" ""
+  judge [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0 && [$found isFixed]}] "macro $name on grid and fixed" \
+    [format "at %.3f %.3f, %s" [um [$box xMin]] [um [$box yMin]] [$found getPlacementStatus]]
+}
+
+set previous ""
+foreach {name inst} $macros {
+  set box [$inst getBBox]
+  if {$previous ne ""} {
+    set gap [um [expr {[$box xMin] - [[[lindex $previous 1] getBBox] xMax]}]]
+    judge [expr {abs($gap - $::env(SRAM_GAP)) < 1.0}] "macro $name spacing" \
+      [format "%.2f um after %s" $gap [lindex $previous 0]]
+  }
+  set previous [list $name $inst]
+}
+if {$previous ne ""} {
+  set east [[[lindex $previous 1] getBBox] xMax]
+  judge [expr {$east == [$core xMax]}] "macro row east edge" \
+    [format "%.3f um, core east %.3f um" [um $east] [um [$core xMax]]]
+}
+
+# ------------------------------------------------------------------- halos
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set intruders 0
+foreach {name inst} $macros {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock]} {
+      continue
+    }
+    set cbox [$cell getBBox]
+    if {[$cbox xMax] > $x0 && [$cbox xMin] < $x1 && [$cbox yMax] > $y0 && [$cbox yMin] < $y1} {
+      incr intruders
+      puts "  cell [$cell getName] inside the halo of $name"
+    }
+  }
+}
+judge [expr {$intruders == 0}] "macro halos" "$intruders cells within $::env(MACRO_HALO) um of an SRAM"
+
+# -------------------------------------------------------------------- pins
+proc pin_side {bterm} {
+  global die
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+proc wanted_side {name} {
+  if {[regexp {^tx_in_} $name]} { return west }
+  if {[regexp {^(tx_out_|det_data)} $name]} { return east }
+  return south
+}
+
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side [pin_side $bterm]
+  set ok   [expr {$side eq [wanted_side $name]}]
+  if {!$ok} {
+    judge 0 "pin $name side" "$side, wanted [wanted_side $name]"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      dict set pin_layers [[$shape getTechLayer] getName] 1
+    }
+  }
+}
+judge 1 "pin sides" "checked for [llength [$block getBTerms]] ports"
+
+# Bit order: each bus climbs its edge bit by bit, buses in the order given
+proc bus_positions {block buses axis} {
+  set along {}
+  foreach bus $buses {
+    for {set b 0} {$b < 12} {incr b} {
+      set box [[$block findBTerm "$bus\[$b\]"] getBBox]
+      lappend along [expr {$axis eq "y" ? [$box yMin] : [$box xMin]}]
+    }
+  }
+  return $along
+}
+
+foreach {edge buses} {west {tx_in_i tx_in_q} east {tx_out_i tx_out_q det_data}} {
+  set along [bus_positions $block $buses y]
+  judge [expr {$along eq [lsort -integer -increasing $along] && [llength [lsort -unique $along]] == [llength $along]}] \
+    "pin order $edge" "[join $buses {, }] rising with bit"
+}
+
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach name {clk_sample clk_ctrl rst_sample_n rst_ctrl_n} {
+  set offset [um [expr {[[[$block findBTerm $name] getBBox] xMin] - $centre}]]
+  judge [expr {abs($offset) < 50.0}] "pin $name centre" [format "%.1f um from the south centre" $offset]
+}
+
+# ---------------------------------------------------------- routing layers
+set top_layer [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+judge [expr {$::env(MIN_ROUTING_LAYER) eq "Metal1" && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] "routing layers setting" \
+  "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+set high_pins [lmap layer [dict keys $pin_layers] {
+  expr {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_layer ? $layer : [continue]}
+}]
+judge [expr {[llength $high_pins] == 0}] "signal pin layers" "[dict keys $pin_layers]"
+
+set high_wires 0
+set top_metal2 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
+        incr high_wires
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+        incr top_metal2
+      }
+    }
+  }
+}
+judge [expr {$high_wires == 0}] "signal wires" "$high_wires shapes above $::env(MAX_ROUTING_LAYER)"
+judge [expr {$top_metal2 == 0}] "TopMetal2 clear" "$top_metal2 supply shapes on TopMetal2"
+
+# ---------------------------------------------------------------- supplies
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {[[$inst getMaster] isBlock]} {
+        puts "  [$inst getName] supply pin [[$iterm getMTerm] getName] open"
+      }
+    }
+  }
+}
+judge [expr {$open_supplies == 0}] "supply pins" "$open_supplies open"
+
+# -------------------------------------------------------------------- scan
+# Chains are traced from scan_in through each flop's Q to the next scan
+# input, across lockup latches, to scan_out.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Repair may have put buffers on a chain's nets, so the trace passes them
+proc chain_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      lappend sinks port [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks pin $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc next_in_chain {net} {
+  foreach {kind sink} [chain_sinks $net] {
+    if {$kind ne "pin"} {
+      continue
+    }
+    set pin [[$sink getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup* [[$sink getInst] getName]])} {
+      return $sink
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set lengths {}
+set bad_lockups 0
+set chained 0
+for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
+  set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  set length 0
+  set last ""
+  set domain ""
+  set latched 0
+  while {$net ne "NULL" && [set load [next_in_chain $net]] ne ""} {
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D"} {
+      set latched 1
+    } else {
+      set here [clock_port [$inst findITerm CLK]]
+      if {$domain ne "" && $here ne $domain && !$latched} {
+        incr bad_lockups
+      }
+      set domain $here
+      set latched 0
+      set last $inst
+      incr length
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$length > $scan_flops} {
+      break
+    }
+  }
+  lappend lengths $length
+  incr chained $length
+  judge [expr {$last ne "" && "scan_out\[$k\]" in [lmap {kind sink} [chain_sinks $net] {expr {$kind eq "port" ? $sink : [continue]}}]}] "scan chain $k" "$length flops, ends at scan_out\[$k\]"
+  if {$last ne ""} {
+    judge [expr {![regexp {meta} [$last getName]]}] "scan chain $k end" "[$last getName], no synchronizer first stage"
+    set end_x  [um [lindex [[$last getBBox] xMin]]]
+    set pin_x  [um [[[$block findBTerm "scan_out\[$k\]"] getBBox] xMin]]
+    judge [expr {abs($end_x - $pin_x) < 150.0}] "scan_out\[$k\] position" [format "%.0f um from the chain end" [expr {$pin_x - $end_x}]]
+  }
+}
+set mean [expr {double($chained) / max(1, [llength $lengths])}]
+set spread [expr {$mean > 0 ? max(abs([tcl::mathfunc::max {*}$lengths] - $mean), abs([tcl::mathfunc::min {*}$lengths] - $mean)) / $mean : 1.0}]
+judge [expr {[llength $lengths] == $::env(SCAN_CHAINS) && $spread <= $::env(SCAN_BALANCE)}] "scan balance" \
+  [format "lengths %s, %.1f%% from the mean" $lengths [expr {100 * $spread}]]
+judge [expr {$chained == $scan_flops && $scan_flops > 0}] "scan coverage" "$chained of $scan_flops scan flops chained"
+judge [expr {$bad_lockups == 0}] "scan lockup latches" "$bad_lockups clock changes without a latch"
+
+# The scan enable reaches every scan flop through a tree of buffers and
+# inverters, no net of which drives more than the fanout limit.
+set nets [list [[$block findBTerm scan_en] getNet]]
+set enabled 0
+set widest 0
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      incr enabled
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+judge [expr {$enabled == $scan_flops && $widest <= $::env(SCAN_EN_FANOUT)}] "scan enable tree" \
+  "reaches $enabled of $scan_flops scan flops, widest net $widest loads"
+
+# ------------------------------------------------------------------ result
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures in $def_file"
+  exit 1
+}
+puts "check_floorplan: all checks pass in $def_file"
