@@ -33,10 +33,22 @@
     "top": "iqcal_tb",
     "files": ["tb/iqcal_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": ["tests/cases"],
+    "seconds": 6,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stream",
+      "+test=calibrate",
+      "+test=calibrate +case=cal_second",
+      "+test=cal_errors",
+      "+test=regport",
+      "+test=reset_sample",
+      "+test=reset_ctrl",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=bist"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/iqc_model.py",
