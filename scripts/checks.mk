@@ -25,10 +25,11 @@ SRAM_LEFS    ?= $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 FINAL_DEF    ?= $(BUILD)/pnr/final.def
 FINAL_GDS    ?= $(BUILD)/pnr/iqcal.gds
 
-.PHONY: own-checks own-check-tests check-xreset test-xreset-check check-scan test-scan-check
+.PHONY: own-checks own-check-tests check-xreset test-xreset-check check-scan test-scan-check \
+        check-topmetal2 test-topmetal2-check
 
-own-checks:      check-xreset check-scan
-own-check-tests: test-xreset-check test-scan-check
+own-checks:      check-xreset check-scan check-topmetal2
+own-check-tests: test-xreset-check test-scan-check test-topmetal2-check
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
 
@@ -93,3 +94,27 @@ test-scan-check:
 	grep -q '^SCAN FAIL chain 7: .* shifted bits wrong' $(OWN_DIR)/scan_case/enable.log
 	grep -q '^SCAN FAIL chain 7 after chain7_flop6 .* reaches nothing' $(OWN_DIR)/scan_case/cut.log
 	@echo "check-scan rejects both broken chains"
+
+# ------------------------------------------------------------- TopMetal2
+KIT_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+TM2_CHECK    = timeout $(CHECK_TIME) $(PYTHON_KL) scripts/check_topmetal2.py --layers $(KIT_LAYERS)
+
+check-topmetal2:
+	mkdir -p $(OWN_DIR)/topmetal2
+	$(TM2_CHECK) $(FINAL_GDS) > $(OWN_DIR)/topmetal2/check.log 2>&1 || { cat $(OWN_DIR)/topmetal2/check.log; exit 1; }
+	cat $(OWN_DIR)/topmetal2/check.log
+
+# One pair of wide lines 3 um apart and one ring slot break TM2.bR, while
+# three pairs just inside its limits must not.
+test-topmetal2-check:
+	mkdir -p $(OWN_DIR)/topmetal2
+	$(PYTHON_KL) tests/cases/make_topmetal2_gds.py $(OWN_DIR)/topmetal2/bad.gds
+	if $(TM2_CHECK) $(OWN_DIR)/topmetal2/bad.gds > $(OWN_DIR)/topmetal2/bad.log 2>&1; then \
+	  echo "check-topmetal2 passed a GDS with TopMetal2 lines"; exit 1; \
+	fi
+	cat $(OWN_DIR)/topmetal2/bad.log
+	grep -q '^TM2 FAIL 9 shapes on TopMetal2.drawing' $(OWN_DIR)/topmetal2/bad.log
+	grep -q '^TM2 FAIL TM2.bR 2 violations' $(OWN_DIR)/topmetal2/bad.log
+	grep -q '^TM2 FAIL TM2.bR space 3.000 um .* at (0.000, 8.000) to (100.000, 11.000) um' $(OWN_DIR)/topmetal2/bad.log
+	grep -q '^TM2 FAIL TM2.bR space 3.000 um .* at (10.000, 241.500) to (110.000, 244.500) um' $(OWN_DIR)/topmetal2/bad.log
+	@echo "check-topmetal2 rejects the TopMetal2 lines and finds exactly the two TM2.bR faults"
