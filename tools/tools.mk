@@ -1,0 +1,42 @@
+# ============================================================================
+# tools.mk : tool commands and the synthesis and equivalence rules
+# ============================================================================
+
+# ---------------------------------------------------------------- commands
+SYNTH ?= gatesyn
+PNR   ?= laypnr -no_init -no_splash -exit
+SIM   ?= poppy sim
+EQ    ?= eqcheck
+
+export SYNTH PNR SIM EQ
+
+BUILD     ?= build
+SYNTH_DIR ?= $(BUILD)/synth
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# --------------------------------------------------------------- synthesis
+# The netlist is the same byte for byte for the same inputs, so a rerun
+# leaves the layout's content-hashed stages as they are.
+$(SYNTH_DIR)/iqcal.v: tools/synth.tcl design.json constraints/iqcal_func.sdc constraints/iqcal_common.sdc $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl design.json $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep 'FLOW-04[012]' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.rpt
+
+.PHONY: synth equiv-synth equiv-layout
+
+synth: $(SYNTH_DIR)/iqcal.v
+
+# ------------------------------------------------------------ equivalence
+LAYOUT_NETLIST ?= $(BUILD)/pnr/final.v
+
+equiv-synth: $(SYNTH_DIR)/iqcal.v
+	tools/equiv.sh $(SYNTH_DIR)/iqcal.v $(SYNTH_DIR)/equiv synthesis > $(SYNTH_DIR)/equiv.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/equiv.log; exit 1; }
+	@grep 'Verdict' $(SYNTH_DIR)/equiv.log
+
+equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/iqcal.v
+	tools/equiv.sh $(LAYOUT_NETLIST) $(BUILD)/pnr/equiv layout > $(BUILD)/pnr/equiv.log 2>&1 \
+	  || { tail -20 $(BUILD)/pnr/equiv.log; exit 1; }
+	@grep 'Verdict' $(BUILD)/pnr/equiv.log
