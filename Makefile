@@ -17,12 +17,13 @@ SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
 .PHONY: all floorplan place cts route finish ci-flow check-floorplan test-floorplan-check \
-        picture tcl clean-pnr FORCE
+        picture density tcl clean-pnr FORCE
 
 all: finish
 
 # ------------------------------------------------------------ stage inputs
-FLOW_COMMON = flow/config.mk flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc
+# Settings enter each stage by value, through the variables its scripts read
+FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc
 
 INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/slices.tcl flow/pdn.tcl
 INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
@@ -90,8 +91,12 @@ test-floorplan-check: $(PNR_DIR)/3_place.odb
 ci-flow: check-floorplan test-floorplan-check
 
 picture: $(PNR_DIR)/3_place.odb
-	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -gui -exit scripts/layout_picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
+
+density: $(PNR_DIR)/3_place.odb
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/density_map.tcl 2>&1 | tee $(PNR_DIR)/reports/place_density.txt
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

@@ -82,8 +82,10 @@ export SLICE_EDGE      = 2.88
 export PLACE_WNS_GOAL  = -0.41
 
 # ------------------------------------------------------------- clock tree
-export CTS_BUF_CELL    = sg13g2_buf_8
+export CTS_BUF_LIST    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF    = sg13g2_buf_16
+export CTS_MAX_SKEW    = 0.15
+export SRAM_CLOCK_BUF  = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100

@@ -36,6 +36,17 @@ proc core_site {} {
   error "no CoreSite in the libraries"
 }
 
+# The chains cross between the clocks only through their lockup latches,
+# which carry shift data alone. In the functional mode scan_en is 0, so
+# those crossings are false there. The constraints are written before the
+# chains exist and cannot name the latches.
+proc constrain_lockups {} {
+  set lockups [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockups] > 0} {
+    set_false_path -through $lockups
+  }
+}
+
 # A constraint that matches no object is an error, not a warning, so that
 # a renamed register can never drop its exception unseen.
 proc read_constraints {} {
@@ -46,6 +57,7 @@ proc read_constraints {} {
   if {$::env(SDC_STRICT) && [regexp {not found|does nothing} $messages]} {
     error "constraints: [regexp -all {not found|does nothing} $messages] constraints match nothing"
   }
+  constrain_lockups
   source $::env(RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
   set derate $::env(OCV_DERATE)
@@ -64,16 +76,32 @@ proc write_stage {name} {
   write_def [build_file $name.def]
 }
 
-# The slow corner's setup figures, in the units of the report
+# Setup at the slow corner, hold at both, cells and utilization
 proc report_stage {name} {
-  set wns [sta::worst_slack_cmd max]
-  set tns [sta::total_negative_slack_cmd max]
   set report [build_file reports/$name.timing.rpt]
   file mkdir [file dirname $report]
   report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $report
   report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+  report_checks -path_delay min -corner slow -group_path_count 5 >> $report
   report_design_area >> $report
-  puts [format "FIGURE %s_wns_ns %.3f" $name [expr {min(0.0, $wns) * 1e9}]]
-  puts [format "FIGURE %s_tns_ns %.3f" $name [expr {$tns * 1e9}]]
+
+  with_output_to_variable text {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+  }
+  regexp {worst slack max (\S+)} $text -> wns
+  regexp {tns max (\S+)} $text -> tns
+  regexp {worst slack min (\S+)} $text -> hold
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match sg13g2_fill* [[$inst getMaster] getName]]} {
+      incr cells
+    }
+  }
+  puts "FIGURE ${name}_wns_ns $wns"
+  puts "FIGURE ${name}_tns_ns $tns"
+  puts "FIGURE ${name}_hold_wns_ns $hold"
+  puts "FIGURE ${name}_cells $cells"
   report_design_area
 }

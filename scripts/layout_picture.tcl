@@ -9,10 +9,11 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, with the supply grid dimmed
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/Metal5" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -resolution [expr {[[ord::get_db_block] getDieArea] dx} / 1800.0 / [[ord::get_db_tech] getDbUnitsPerMicron]] $::env(PICTURE_PNG)
+# Cells and macros, with the supply grid and routing left out
+set options {}
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Names \
+                 Layers/Metal5 Layers/TopMetal1 Layers/TopVia1 Layers/Via4} {
+  lappend options -display_option [list $control false]
+}
+set width [expr {double([[[ord::get_db_block] getDieArea] dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+save_image {*}$options -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)

@@ -1,0 +1,139 @@
+# ============================================================================
+# cts.tcl : clock trees, SRAM clock advance, timing and hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_stage 3_place
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------- SRAM clock pins
+# The SRAM clock pins come off the net before the tree is built, so that
+# the tree balances the registers alone. They are hung back on afterwards
+# at a point of the tree that reaches them early.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_pins $inst $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+# ------------------------------------------------------------ clock trees
+# The kit's fanout limit of 8 binds the tree as well, so clusters stay at 8.
+# Skew is bounded, since the builder otherwise spends it on timing.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------- SRAM clock advance
+# Each SRAM gets its own clock buffer under its clock pin, fed from the tree
+# net whose arrival, plus the buffer, comes closest to the registers' mean
+# arrival less the advance. The macros' address and data hold of about
+# 0.9 ns then holds against a flop's clock-to-output of 0.4 ns.
+proc pin_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  expr {$arrival eq "" ? 0.0 : $arrival}
+}
+
+set leaf_sum 0.0
+set leaf_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_sequential] && [string match "*sdf*" [get_property [get_lib_cells -of_objects $cell] name]]} {
+    set leaf_sum [expr {$leaf_sum + [pin_arrival $pin]}]
+    incr leaf_count
+  }
+}
+set leaf_mean [expr {$leaf_sum / max(1, $leaf_count)}]
+set target    [expr {$leaf_mean - $::env(SRAM_CLOCK_ADVANCE)}]
+puts [format "cts: register clock mean arrival %.3f ns over %d flops, SRAM target %.3f ns" $leaf_mean $leaf_count $target]
+
+set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUF)]
+set buffer_delay  0.15
+set index 0
+foreach {inst iterm net} $sram_pins {
+  if {[$iterm getMTerm] ne [[$inst findITerm A_CLK] getMTerm]} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [$pin_box yMin]
+
+  # Tree nets of the SRAM's own clock, by how near their arrival comes to
+  # the target, and then by distance
+  set best $net
+  set best_cost Inf
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets candidate]
+    set driver [$candidate getFirstOutput]
+    if {$driver ne "NULL"} {
+      set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+      set cost [expr {abs($arrival + $buffer_delay - $target) + 1e-4 * $distance / 1000.0}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    foreach load [$candidate getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buf_$index"]
+  set leaf   [odb::dbNet_create $block "sram_clock_$index"]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $leaf
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$inst findITerm $pin] connect $leaf
+  }
+  $buffer setLocation $pin_x [expr {$pin_y - 2 * [$buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
+# --------------------------------------------------- constraints again
+# The port budgets count from the mean clock arrival, which only the built
+# tree has, so the constraints are read once more.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach {inst iterm net} $sram_pins {
+  if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+    puts [format "cts: %-24s clock arrival %.3f ns" [$inst getName] [pin_arrival "[$inst getName]/A_CLK"]]
+  }
+}
+
+# ---------------------------------------------------------------- repair
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+write_stage 4_cts
