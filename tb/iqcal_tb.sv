@@ -40,32 +40,32 @@ module iqcal_tb;
   // ==========================================================================
   // Ports and design
   // ==========================================================================
-  logic        clk_sample;
-  logic        clk_ctrl;
-  logic        rst_sample_n;
-  logic        rst_ctrl_n;
+  logic        clk_sample = 1'b0;
+  logic        clk_ctrl = 1'b0;
+  logic        rst_sample_n = 1'b0;
+  logic        rst_ctrl_n = 1'b0;
   logic [11:0] tx_in_i;
   logic [11:0] tx_in_q;
   logic [11:0] tx_out_i;
   logic [11:0] tx_out_q;
   logic [11:0] det_data;
-  logic        reg_req;
+  logic        reg_req = 1'b0;
   logic        reg_write;
   logic [7:0]  reg_addr;
   logic [31:0] reg_wdata;
   logic        reg_ack;
   logic [31:0] reg_rdata;
-  logic        bist_en;
+  logic        bist_en = 1'b0;
   logic [2:0]  bist_sel;
-  logic        bist_men;
+  logic        bist_men = 1'b0;
   logic        bist_wen;
   logic        bist_ren;
   logic [8:0]  bist_addr;
   logic [31:0] bist_wdata;
   logic [31:0] bist_bm;
   logic [31:0] bist_rdata;
-  logic        scan_en;
-  logic        scan_mode;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
@@ -286,7 +286,7 @@ module iqcal_tb;
   int sat_high;
   int sat_low;
   int out_errors;
-  bit sample_in_reset;
+  bit sample_in_reset = 1'b1;
 
   // generator tracking during a calibration
   bit    track_on;
@@ -544,9 +544,9 @@ module iqcal_tb;
         int exp_q;
         int raw;
         compensator_model(1'b0, cyc, exp_i, exp_q, raw);
-        if (track_m >= 0 && got_i == exp_i && got_q == exp_q)
-          track_follow++;
         track_generator(got_i, got_q);
+        if (track_m >= 0 && !track_done && got_i == exp_i && got_q == exp_q)
+          track_follow++;
       end
 
       // next input
@@ -581,7 +581,7 @@ module iqcal_tb;
   int  ctrl_reset_epoch;
   bit  xfer_aborted;
   real ack_seen_ns;
-  bit  ctrl_in_reset;
+  bit  ctrl_in_reset = 1'b1;
 
   task automatic reg_xfer(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                           output logic [31:0] rdata);
@@ -1130,6 +1130,15 @@ module iqcal_tb;
     steps(300);
     check(stream_total > 250 && stream_match == stream_total,
           $sformatf("identity after reset: %0d of %0d samples matched", stream_match, stream_total));
+
+    // rounding ties of both signs through Q-over-Q and Q-over-I
+    for (int k = 0; k < NTAP; k++)
+      taps[k] = 0;
+    taps[2]        = 512;
+    taps[TAPS + 3] = -512;
+    write_shadow(taps);
+    swap_now(1'b1);
+    steps(200);
 
     // all taps at -2048 against full-scale inputs
     for (int k = 0; k < NTAP; k++)
