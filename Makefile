@@ -16,10 +16,10 @@ export FLOW_DIR  = flow
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
-.PHONY: all floorplan place cts route finish ci-flow check-floorplan test-floorplan-check \
+.PHONY: all floorplan place cts route finish gds ci-flow check-floorplan test-floorplan-check \
         picture density tcl clean-pnr FORCE
 
-all: finish
+all: gds
 
 # ------------------------------------------------------------ stage inputs
 # Settings enter each stage by value, through the variables its scripts read
@@ -29,7 +29,7 @@ INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl fl
 INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
 INPUTS_cts       = $(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl
 INPUTS_route     = $(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
-INPUTS_finish    = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl scripts/merge_gds.py
+INPUTS_finish    = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/finish.tcl
 
 # --------------------------------------------------------- stage hashing
 # A stage reruns only when the content of its inputs changes: its hash file
@@ -66,11 +66,16 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.hash
 	$(call run_stage,finish)
 
+# The routed layout merged with the cells' and SRAMs' own GDS
+$(PNR_DIR)/$(DESIGN_NAME).gds: $(PNR_DIR)/6_final.odb scripts/merge_gds.py
+	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ klayout -zz -r scripts/merge_gds.py 2>&1 | tee $(PNR_DIR)/logs/merge_gds.log
+
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place:     $(PNR_DIR)/3_place.odb
 cts:       $(PNR_DIR)/4_cts.odb
 route:     $(PNR_DIR)/5_route.odb
 finish:    $(PNR_DIR)/6_final.odb
+gds:       $(PNR_DIR)/$(DESIGN_NAME).gds
 
 # ------------------------------------------------------------------ checks
 OPENROAD ?= openroad

@@ -179,7 +179,8 @@ foreach name {clk_sample clk_ctrl rst_sample_n rst_ctrl_n} {
 
 # ---------------------------------------------------------- routing layers
 set top_layer [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-judge [expr {$::env(MIN_ROUTING_LAYER) eq "Metal1" && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] "routing layers setting" \
+set bottom_layer [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+judge [expr {$bottom_layer >= 1 && $::env(MAX_ROUTING_LAYER) eq "Metal5"}] "routing layers setting" \
   "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 set high_pins [lmap layer [dict keys $pin_layers] {
   expr {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_layer ? $layer : [continue]}
