@@ -3,33 +3,39 @@
 # ============================================================================
 # Needs SIM from tools/tools.mk, and BUILD from the including Makefile.
 
-BUILD      ?= build
-OWN_DIR     = $(BUILD)/own
-PYTHON_KL  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-OPENROAD   ?= openroad
-CHECK_TIME ?= 300
+BUILD          ?= build
+OWN_DIR         = $(BUILD)/own
+PYTHON_KL      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+OPENROAD       ?= openroad
+CHECK_TIME     ?= 300
 
-KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CHECK_SRAMS  = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-CELL_MODELS  = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-SRAM_MODELS  = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-               $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
-RTL_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+KIT_REF         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAMS     = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+CELL_MODELS     = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS     = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
+RTL_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Layout views, as the flow settings give them
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
-SC_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-SRAM_LEFS    ?= $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
-FINAL_DEF    ?= $(BUILD)/pnr/final.def
-FINAL_GDS    ?= $(BUILD)/pnr/iqcal.gds
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF       ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF         ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS      ?= $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+RC_TCL         ?= $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES      ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+SLOW_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+FINAL_DEF      ?= $(BUILD)/pnr/final.def
+FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-scan test-scan-check \
-        check-topmetal2 test-topmetal2-check
+        check-topmetal2 test-topmetal2-check check-clocks test-clock-check
 
-own-checks:      check-xreset check-scan check-topmetal2
-own-check-tests: test-xreset-check test-scan-check test-topmetal2-check
+own-checks:      check-xreset check-scan check-topmetal2 check-clocks
+own-check-tests: test-xreset-check test-scan-check test-topmetal2-check test-clock-check
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
 
@@ -63,9 +69,9 @@ test-xreset-check:
 	@echo "check-xreset rejects bist_rdata without reset"
 
 # ------------------------------------------------------------ scan shift
-SCAN_DEF    ?= $(FINAL_DEF)
-SCAN_SHIFT   = python3 scripts/scan_shift.py --sim "$(SIM)" --timeout $(CHECK_TIME) \
-               --cells $(word 2,$(CELL_MODELS)) --udp $(word 1,$(CELL_MODELS))
+SCAN_DEF       ?= $(FINAL_DEF)
+SCAN_SHIFT      = python3 scripts/scan_shift.py --sim "$(SIM)" --timeout $(CHECK_TIME) \
+                  --cells $(word 2,$(CELL_MODELS)) --udp $(word 1,$(CELL_MODELS))
 
 check-scan:
 	$(require_sim)
@@ -96,8 +102,8 @@ test-scan-check:
 	@echo "check-scan rejects both broken chains"
 
 # ------------------------------------------------------------- TopMetal2
-KIT_LAYERS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-TM2_CHECK    = timeout $(CHECK_TIME) $(PYTHON_KL) scripts/check_topmetal2.py --layers $(KIT_LAYERS)
+KIT_LAYERS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+TM2_CHECK       = timeout $(CHECK_TIME) $(PYTHON_KL) scripts/check_topmetal2.py --layers $(KIT_LAYERS)
 
 check-topmetal2:
 	mkdir -p $(OWN_DIR)/topmetal2
@@ -118,3 +124,47 @@ test-topmetal2-check:
 	grep -q '^TM2 FAIL TM2.bR space 3.000 um .* at (0.000, 8.000) to (100.000, 11.000) um' $(OWN_DIR)/topmetal2/bad.log
 	grep -q '^TM2 FAIL TM2.bR space 3.000 um .* at (10.000, 241.500) to (110.000, 244.500) um' $(OWN_DIR)/topmetal2/bad.log
 	@echo "check-topmetal2 rejects the TopMetal2 lines and finds exactly the two TM2.bR faults"
+
+# ----------------------------------------------------------------- clocks
+# Each mode at each corner. CLOCK_SPEF, if set, replaces extraction.
+CLOCK_MODES     = func:constraints/iqcal_func.sdc shift:constraints/iqcal_shift.sdc
+CLOCK_CORNERS   = slow fast
+CLOCK_SPEF     ?=
+CLOCK_TEST_DEF ?= $(BUILD)/pnr/3_place.def
+
+# $(1) DEF, $(2) mode, $(3) SDC, $(4) corner, $(5) log; any may be a shell variable
+define run_clock_report
+	libs="$(SLOW_LIB_FILES)"; if [ "$(4)" = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
+	CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$$libs" CLOCK_SPEF="$(CLOCK_SPEF)" \
+	  TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) \
+	  timeout $(CHECK_TIME) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(5) 2>&1 \
+	  && status=0 || status=$$?; grep '^CLOCK\|^clk\|^clock' $(5) || true; test $$status = 0
+endef
+
+check-clocks:
+	mkdir -p $(OWN_DIR)/clocks
+	failed=0; \
+	for entry in $(CLOCK_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    ( $(call run_clock_report,$(FINAL_DEF),$$mode,$$sdc,$$corner,$(OWN_DIR)/clocks/$${mode}_$$corner.log) ) || failed=1; \
+	  done; \
+	done; \
+	test $$failed = 0
+
+# The report must fail on a missing layout and on a clock slew limit that
+# the tree misses, and pass a limit that it meets.
+test-clock-check:
+	mkdir -p $(OWN_DIR)/clocks_case
+	if ( $(call run_clock_report,$(OWN_DIR)/clocks_case/missing.def,func,constraints/iqcal_func.sdc,slow,$(OWN_DIR)/clocks_case/missing.log) ); then \
+	  echo "clock report passed without a layout"; exit 1; \
+	fi
+	grep -q '^CLOCK FAIL cannot read .*missing.def' $(OWN_DIR)/clocks_case/missing.log
+	if ( $(call run_clock_report,$(CLOCK_TEST_DEF),func,tests/cases/clock_slew_tight.sdc,slow,$(OWN_DIR)/clocks_case/tight.log) ); then \
+	  echo "clock report passed a clock slew over its limit"; exit 1; \
+	fi
+	grep -q '^CLOCK FAIL slew .* over 0.020 ns' $(OWN_DIR)/clocks_case/tight.log
+	grep -q '^CLOCK FAIL .* clock network pins over their slew limit' $(OWN_DIR)/clocks_case/tight.log
+	$(call run_clock_report,$(CLOCK_TEST_DEF),func,tests/cases/clock_slew_loose.sdc,fast,$(OWN_DIR)/clocks_case/loose.log)
+	grep -q '^CLOCK slew of clk_sample limit 100.000 ns' $(OWN_DIR)/clocks_case/loose.log
+	@echo "clock report rejects a missing layout and a clock slew over its limit"
