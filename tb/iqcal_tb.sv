@@ -1655,6 +1655,22 @@ module iqcal_tb;
       end
     end
     check(out_errors == 0, $sformatf("%0d output samples wrong around control resets", out_errors));
+
+    // a running calibration goes on through a control reset
+    if (load_case("cal_basic")) begin
+      logic [31:0] status;
+      write_cal_settings();
+      check_on = 1'b0;
+      reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
+      steps(5000);
+      ctrl_reset_pulse(RESET_NS);
+      reg_rd(A_STATUS, status);
+      check(status[0] === 1'b1, $sformatf("calibration stopped by the control reset: STATUS 0x%08h (specification 9)", status));
+      wait_idle(status, 40);
+      expect_status(status, 1'b1, 1'b0, 0, "calibration across a control reset");
+      expect_taps(A_SHADOW, case_taps, "calibration across a control reset, shadow");
+      expect_taps(A_ACTIVE, case_taps, "calibration across a control reset, active");
+    end
   endtask
 
   // ==========================================================================
