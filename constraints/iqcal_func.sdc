@@ -58,6 +58,19 @@ set_input_delay  {*}$sample -min 0.0 [get_ports scan_in[*]]
 set_output_delay {*}$sample -max 4.1 [get_ports scan_out[*]]
 set_output_delay {*}$sample -min 0.0 [get_ports scan_out[*]]
 
+# ------------------------------------------------------------ scan chains
+# The latches exist once the chains are stitched in layout.
+set lockups [get_pins -quiet scan_lockup_*/Q]
+
+if {[llength $lockups] > 0} {
+    # Chains pass between the clocks only through these lockup latches, and
+    # scan_en = 0 deselects every scan input, so the paths carry nothing
+    # here. They are bounded like the other crossings.
+    set_max_delay 8.138 -ignore_clock_latency -through $lockups
+    # Shift data only, with no hold relation between the clocks here.
+    set_false_path -hold -through $lockups
+}
+
 # ------------------------------------------------ control to sample clock
 set control_launch [get_cells {u_regport/port_req* u_regport/port_write* u_regport/port_addr* u_regport/port_wdata*}]
 

@@ -107,9 +107,13 @@ Paths                                             Exception                     
                                                                                     data, held until the request falls
 ``rst_sample_n``, ``rst_ctrl_n``                  max delay 8.138 ns, no hold check asserted asynchronously and released through
                                                                                     reset synchronizers on each clock
+through the lockup latches ``scan_lockup_*``      max delay 8.138 ns without clock  shift data between the clocks, which reaches
+                                                  latency, no hold check            only scan inputs that ``scan_en`` deselects
 ================================================= ================================= ================================================
 
-One period of ``clk_sample`` bounds each crossing. A qualified word then
+The lockup latches exist once the chains are stitched, so the last row
+applies only to a layout with scan. One period of ``clk_sample`` bounds
+each crossing. A qualified word then
 settles within one sample clock of its request or acknowledge, which takes
 at least two clocks of the receiving side to pass its synchronizer. The
 same bound on the reset wires lets every synchronizer of one reset see its
