@@ -17,7 +17,7 @@ SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
 .PHONY: all floorplan place cts route finish gds ci-flow check-floorplan test-floorplan-check \
-        picture density tcl clean-pnr FORCE
+        check-final picture density tcl clean-pnr FORCE
 
 all: gds
 
@@ -83,6 +83,12 @@ CHECK     = $(OPENROAD) -no_init -no_splash -exit
 
 check-floorplan: $(PNR_DIR)/3_place.odb
 	$(CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
+
+# The routed layout against the same targets, and the slice registers
+# against their scripted places
+check-final: $(PNR_DIR)/6_final.odb
+	CHECK_DEF=$(PNR_DIR)/final.def $(CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_final.log
+	$(CHECK) scripts/measure_slices.tcl 2>&1 | tee $(PNR_DIR)/logs/measure_slices.log
 
 # The check must reject a placed design with one SRAM turned and one pin
 # moved to the north edge.

@@ -18,6 +18,6 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------ views
 write_stage 6_final
 write_def [build_file final.def]
-write_verilog -remove_cells $::env(FILL_CELLS) [build_file $::env(DESIGN_NAME).v]
-write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) [build_file $::env(DESIGN_NAME).pg.v]
-write_spef [build_file $::env(DESIGN_NAME).spef]
+write_verilog -remove_cells $::env(FILL_CELLS) [build_file final.v]
+write_verilog -include_pwr_gnd -remove_cells $::env(FILL_CELLS) [build_file final.pg.v]
+write_spef [build_file final.spef]

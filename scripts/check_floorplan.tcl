@@ -187,25 +187,34 @@ set high_pins [lmap layer [dict keys $pin_layers] {
 }]
 judge [expr {[llength $high_pins] == 0}] "signal pin layers" "[dict keys $pin_layers]"
 
+# Routed shapes are read from the DEF text: signal nets above the top
+# routing layer, and any supply shape on TopMetal2
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getRoutingLevel] > $top_layer} {
+    lappend above [$layer getName]
+  }
+}
 set high_wires 0
 set top_metal2 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-        incr high_wires
-      }
-    }
+set section ""
+set handle [open $def_file]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^(SPECIALNETS|NETS|END)\M} $line -> word]} {
+    set section $word
   }
-  foreach swire [$net getSWires] {
-    foreach shape [$swire getWires] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "TopMetal2"} {
-        incr top_metal2
-      }
+  if {[string first Metal $line] < 0} {
+    continue
+  }
+  foreach word [regexp -all -inline {\S+} $line] {
+    if {$section eq "NETS" && $word in $above} {
+      incr high_wires
+    } elseif {$section eq "SPECIALNETS" && $word eq "TopMetal2"} {
+      incr top_metal2
     }
   }
 }
+close $handle
 judge [expr {$high_wires == 0}] "signal wires" "$high_wires shapes above $::env(MAX_ROUTING_LAYER)"
 judge [expr {$top_metal2 == 0}] "TopMetal2 clear" "$top_metal2 supply shapes on TopMetal2"
 
@@ -249,27 +258,32 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Repair may have put buffers on a chain's nets, so the trace passes them
+# Repair may have put buffers or inverter pairs on a chain's nets, so the
+# trace passes them and keeps only the sinks of even polarity
 proc chain_sinks {net} {
   set sinks {}
-  set nets [list $net]
+  set nets [list $net 0]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets net inverted]
     foreach bterm [$net getBTerms] {
-      lappend sinks port [$bterm getName]
+      if {!$inverted} {
+        lappend sinks port [$bterm getName]
+      }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        set flip [expr {[string match sg13g2_inv* $master] ? !$inverted : $inverted}]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
+            lappend nets [$out getNet] $flip
           }
         }
-      } else {
+      } elseif {!$inverted} {
         lappend sinks pin $iterm
       }
     }
