@@ -377,9 +377,9 @@ module iqcal_tb;
     end
   endfunction
 
-  // A restart may leave one sample of the old phase at the new level
-  // ahead of g[0]; the specification fixes only the samples from g[0] on,
-  // so one unmatched sample is let through when g[0] follows it.
+  // A restart may leave one sample of the old phase at the new level ahead
+  // of g[0]. Only the samples from g[0] on are specified, so one unmatched
+  // sample is let through when g[0] follows it.
   function automatic bit tone_is(input int measurement, input int n, input int got_i, input int got_q);
     int g_i;
     int g_q;
@@ -1487,6 +1487,10 @@ module iqcal_tb;
 
     // in each cycle of a read and of a write, mid-stream
     for (int write = 0; write < 2; write++) begin
+      int done_before;
+      int held_over;
+      done_before = 0;
+      held_over   = 0;
       for (int k = 0; k < 20; k++) begin
         value = (rnd() & 32'hFF_FFFF) | 32'h1;
         reg_wr(A_FSTART, value);
@@ -1505,6 +1509,10 @@ module iqcal_tb;
               reg_xfer(1'b0, A_FSTART, 32'h0, data);
           end
         join
+        if (ack_seen_ns < sample_reset_ns)
+          done_before++;
+        else
+          held_over++;
         if (write == 0) begin
           if (ack_seen_ns < sample_reset_ns)
             check(data === value, $sformatf("read acknowledged before the reset (offset %0.1f ns) returned 0x%08h, expected 0x%08h",
@@ -1520,6 +1528,9 @@ module iqcal_tb;
             reg_expect(A_FSTART, 32'h00AB_CDEF, $sformatf("write held over the reset (offset %0.1f ns) must be carried out (specification 9)", offset));
         end
       end
+      check(done_before > 0 && held_over > 0,
+            $sformatf("%s sweep reached %0d transfers done before the reset and %0d held over it, expected both",
+                      write ? "write" : "read", done_before, held_over));
     end
 
     // a reset alone, then an access in the first cycle after it
@@ -1597,6 +1608,10 @@ module iqcal_tb;
     stim_mode   = 1;
 
     for (int target = 0; target < 2; target++) begin
+      int written;
+      int dropped;
+      written = 0;
+      dropped = 0;
       for (int k = 0; k < 14; k++) begin
         marker = rnd() & 32'hFF_FFFF;
         reg_wr(A_FSTEP, marker);
@@ -1633,12 +1648,20 @@ module iqcal_tb;
 
         if (target == 0) begin
           reg_rd(A_SHADOW + 8'(k % TAPS), data);
+          if (data === new_tap)
+            written++;
+          else
+            dropped++;
           check(data === new_tap || (!acked && data === old_tap),
                 $sformatf("shadow tap after a control reset at offset %0.1f ns: 0x%08h, expected old 0x%08h or new 0x%08h%s (specification 9)",
                           offset, data, old_tap, new_tap, acked ? ", and the write was acknowledged" : ""));
         end else begin
           reg_rd(A_CTRL, ctrl);
           steps(20);
+          if (ctrl === 32'h0)
+            written++;
+          else
+            dropped++;
           if (ctrl === 32'h0) begin
             check(!swap_pending, $sformatf("CTRL write done at offset %0.1f ns but its SWAP did not reach the output", offset));
             expect_taps(A_ACTIVE, tap_shadow, "CTRL write done, SWAP done");
@@ -1653,6 +1676,9 @@ module iqcal_tb;
           reg_wr(A_CTRL, C_AUTO_SWAP);
         end
       end
+      check(written > 0 && dropped > 0,
+            $sformatf("%s sweep: %0d writes completed and %0d not performed, expected both outcomes",
+                      target ? "CTRL" : "shadow tap", written, dropped));
     end
     check(out_errors == 0, $sformatf("%0d output samples wrong around control resets", out_errors));
 
