@@ -106,7 +106,7 @@ picture: $(PNR_DIR)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
 
 density: $(PNR_DIR)/3_place.odb
-	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=1200 \
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/density_map.tcl 2>&1 | tee $(PNR_DIR)/reports/place_density.txt
 
 # Any script in the router with the flow's settings, such as a look at a stage

@@ -14,29 +14,20 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 # ------------------------------------------------------------- scan chains
 stitch_scan_chains
-constrain_lockups
+
+# The constraints are read again, now that they can name the lockup latches
+read_constraints
 
 # ----------------------------------------------------------- constraints
 # Every endpoint must be timed, scan inputs included now that they are
-# stitched, so the stage stops here rather than go on untimed. The scan
-# inputs behind lockup latches are the only ones left out, on purpose.
-set lockup_ends [lockup_scan_inputs]
-with_output_to_variable report {
+# stitched, so the stage stops here rather than go on untimed.
+with_output_to_variable untimed {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
 }
-set untimed {}
-foreach line [split $report "\n"] {
-  if {[regexp {^\s+(\S+)$} $line -> pin] && $pin ni $lockup_ends} {
-    lappend untimed $pin
-  } elseif {[regexp {^Warning} $line] && ![regexp {unconstrained endpoints} $line]} {
-    lappend untimed $line
-  }
+if {[string trim $untimed] ne ""} {
+  puts $untimed
+  error "place: the constraints leave endpoints or clocks untimed"
 }
-if {[llength $untimed] > 0} {
-  puts [join $untimed "\n"]
-  error "place: the constraints leave [llength $untimed] endpoints or clocks untimed"
-}
-puts "place: every endpoint is timed but [llength $lockup_ends] scan inputs behind lockup latches"
 
 # -------------------------------------------------- repair and legalize
 estimate_parasitics -placement

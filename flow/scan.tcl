@@ -244,29 +244,3 @@ proc connect_scan_out {chain net} {
   }
   $bterm connect $net
 }
-
-# Scan inputs fed by a lockup latch, through any buffers, as pin names
-proc lockup_scan_inputs {} {
-  set ends {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match scan_lockup_* [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
-      continue
-    }
-    set nets [list [[$inst findITerm Q] getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|dlygate)} [[$load getMaster] getName]]} {
-          lappend nets [[$load findITerm X] getNet]
-        } else {
-          lappend ends [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-  }
-  return $ends
-}

@@ -36,17 +36,6 @@ proc core_site {} {
   error "no CoreSite in the libraries"
 }
 
-# The chains cross between the clocks only through their lockup latches,
-# which carry shift data alone. In the functional mode scan_en is 0, so
-# those crossings are false there. The constraints are written before the
-# chains exist and cannot name the latches.
-proc constrain_lockups {} {
-  set lockups [get_pins -quiet scan_lockup_*/Q]
-  if {[llength $lockups] > 0} {
-    set_false_path -through $lockups
-  }
-}
-
 # A constraint that matches no object is an error, not a warning, so that
 # a renamed register can never drop its exception unseen.
 proc read_constraints {} {
@@ -57,7 +46,6 @@ proc read_constraints {} {
   if {$::env(SDC_STRICT) && [regexp {not found|does nothing} $messages]} {
     error "constraints: [regexp -all {not found|does nothing} $messages] constraints match nothing"
   }
-  constrain_lockups
   source $::env(RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
   set derate $::env(OCV_DERATE)
