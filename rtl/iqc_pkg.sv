@@ -4,7 +4,7 @@
 package iqc_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int TAPS        = 6;
+  localparam int TAPS        = 4;
   localparam int NCOEF       = 2 * TAPS;
   localparam int SAMPLE_W    = 12;
   localparam int TAP_W       = 12;

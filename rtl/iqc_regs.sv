@@ -148,6 +148,21 @@ module iqc_regs
     end
   end
 
+  // ---------------------------------------------------- tap read select
+  logic [TAP_W-1:0] active_word;
+  logic [TAP_W-1:0] shadow_word;
+
+  always_comb begin
+    active_word = '0;
+    shadow_word = '0;
+    for (int k = 0; k < NCOEF; k++) begin
+      if (32'(port_tap_coef) == k) begin
+        active_word = active_taps[k*TAP_W +: TAP_W];
+        shadow_word = shadow_taps[k*TAP_W +: TAP_W];
+      end
+    end
+  end
+
   // ---------------------------------------------------- read data
   logic [31:0] read_value;
 
@@ -168,9 +183,9 @@ module iqc_regs
       ADDR_PIVOT_MIN: read_value = cfg_pivot_min;
       default: begin
         if (tap_valid && port_addr[7:4] == ADDR_ACTIVE[7:4]) begin
-          read_value = 32'(signed'(active_taps[port_tap_coef*TAP_W +: TAP_W]));
+          read_value = 32'(signed'(active_word));
         end else if (tap_window) begin
-          read_value = 32'(signed'(shadow_taps[port_tap_coef*TAP_W +: TAP_W]));
+          read_value = 32'(signed'(shadow_word));
         end
       end
     endcase

@@ -331,10 +331,19 @@ def test_misaligned_capture_fails_to_correct(built):
 # ----------------------------------------------------------------------------
 # Reference tap study
 # ----------------------------------------------------------------------------
+# Least improvement of the worst image, in dB, with the reference at tap 2.
+# At TAPS = 4 the filters reach only one sample behind the reference, so the
+# skew gains about 4 dB against the ripple's 30 dB.
+REFERENCE_GAIN_DB = {
+    "gain 1 + 0.05 cos w": 20,
+    "skew 0.02 sample":    3,
+}
+
+
 def test_reference_at_tap_two_fits_better():
-    for mismatch in fit_image.mismatches().values():
+    for name, mismatch in fit_image.mismatches().items():
         images = {}
         for reference in (2, 0):
             w, gain, taps = fit_image.fit(mismatch, reference)
             images[reference] = fit_image.image_db(gain * fit_image.response(taps, reference, w))[0]
-        assert images[2] < images[0] - 5
+        assert images[2] < images[0] - REFERENCE_GAIN_DB[name]
