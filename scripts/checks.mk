@@ -8,6 +8,8 @@ OWN_DIR         = $(BUILD)/own
 PYTHON_KL      ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD       ?= openroad
 CHECK_TIME     ?= 300
+CHECK_CPUS     ?= 7-8
+LIMIT_CPUS      = taskset -c $(CHECK_CPUS)
 
 KIT_REF         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAMS     = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -15,7 +17,7 @@ CELL_MODELS     = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS     = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
-RTL_FILES       = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Layout views, as the flow settings give them
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -44,7 +46,7 @@ require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must 
 define run_xcheck
 	mkdir -p $(1)
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(addprefix $(2)/,$(RTL_FILES)) tb/iqcal_xcheck_tb.sv > $(1)/files.f
-	timeout $(CHECK_TIME) $(SIM) +nospecify -f $(1)/files.f --top iqcal_xcheck_tb > $(1)/sim.log 2>&1 \
+	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) +nospecify -f $(1)/files.f --top iqcal_xcheck_tb > $(1)/sim.log 2>&1 \
 	  && status=0 || status=$$?; echo "exit $$status" >> $(1)/sim.log
 	grep '^XCHECK\|^exit' $(1)/sim.log
 endef
@@ -70,14 +72,14 @@ test-xreset-check:
 
 # ------------------------------------------------------------ scan shift
 SCAN_DEF       ?= $(FINAL_DEF)
-SCAN_SHIFT      = python3 scripts/scan_shift.py --sim "$(SIM)" --timeout $(CHECK_TIME) \
+SCAN_SHIFT      = python3 scripts/scan_shift.py --sim "$(LIMIT_CPUS) $(SIM)" --timeout $(CHECK_TIME) \
                   --cells $(word 2,$(CELL_MODELS)) --udp $(word 1,$(CELL_MODELS))
 
 check-scan:
 	$(require_sim)
 	mkdir -p $(OWN_DIR)/scan
 	SCAN_DEF=$(SCAN_DEF) SCAN_VERILOG=$(OWN_DIR)/scan/netlist.v TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	  SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
+	  SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(LIMIT_CPUS) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
 	  > $(OWN_DIR)/scan/netlist.log 2>&1 || { grep '^SCAN' $(OWN_DIR)/scan/netlist.log; exit 1; }
 	grep '^SCAN' $(OWN_DIR)/scan/netlist.log
 	$(SCAN_SHIFT) $(addprefix --macro ,$(SRAM_MODELS)) --work $(OWN_DIR)/scan $(OWN_DIR)/scan/netlist.v
@@ -126,18 +128,20 @@ test-topmetal2-check:
 	@echo "check-topmetal2 rejects the TopMetal2 lines and finds exactly the two TM2.bR faults"
 
 # ----------------------------------------------------------------- clocks
-# Each mode at each corner. CLOCK_SPEF, if set, replaces extraction.
+# Each mode at each corner, on the flow's parasitics. With CLOCK_SPEF
+# set empty, a routed layout is extracted afresh.
 CLOCK_MODES     = func:constraints/iqcal_func.sdc shift:constraints/iqcal_shift.sdc
 CLOCK_CORNERS   = slow fast
-CLOCK_SPEF     ?=
+CLOCK_SPEF     ?= $(BUILD)/pnr/final.spef
 CLOCK_TEST_DEF ?= $(BUILD)/pnr/3_place.def
 
-# $(1) DEF, $(2) mode, $(3) SDC, $(4) corner, $(5) log; any may be a shell variable
+# $(1) DEF, $(2) mode, $(3) SDC, $(4) corner, $(5) log, $(6) SPEF or none;
+# any may be a shell variable
 define run_clock_report
 	libs="$(SLOW_LIB_FILES)"; if [ "$(4)" = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
-	CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$$libs" CLOCK_SPEF="$(CLOCK_SPEF)" \
+	CLOCK_DEF=$(1) CLOCK_MODE=$(2) CLOCK_SDC=$(3) CLOCK_CORNER=$(4) CLOCK_LIBS="$$libs" CLOCK_SPEF="$(6)" \
 	  TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" RC_TCL=$(RC_TCL) RCX_RULES=$(RCX_RULES) \
-	  timeout $(CHECK_TIME) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(5) 2>&1 \
+	  timeout $(CHECK_TIME) $(LIMIT_CPUS) $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(5) 2>&1 \
 	  && status=0 || status=$$?; grep '^CLOCK\|^clk\|^clock' $(5) || true; test $$status = 0
 endef
 
@@ -147,7 +151,7 @@ check-clocks:
 	for entry in $(CLOCK_MODES); do \
 	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  for corner in $(CLOCK_CORNERS); do \
-	    ( $(call run_clock_report,$(FINAL_DEF),$$mode,$$sdc,$$corner,$(OWN_DIR)/clocks/$${mode}_$$corner.log) ) || failed=1; \
+	    ( $(call run_clock_report,$(FINAL_DEF),$$mode,$$sdc,$$corner,$(OWN_DIR)/clocks/$${mode}_$$corner.log,$(CLOCK_SPEF)) ) || failed=1; \
 	  done; \
 	done; \
 	test $$failed = 0
@@ -166,5 +170,5 @@ test-clock-check:
 	grep -q '^CLOCK FAIL slew .* over 0.020 ns' $(OWN_DIR)/clocks_case/tight.log
 	grep -q '^CLOCK FAIL .* clock network pins over their slew limit' $(OWN_DIR)/clocks_case/tight.log
 	$(call run_clock_report,$(CLOCK_TEST_DEF),func,tests/cases/clock_slew_loose.sdc,fast,$(OWN_DIR)/clocks_case/loose.log)
-	grep -q '^CLOCK slew of clk_sample limit 100.000 ns' $(OWN_DIR)/clocks_case/loose.log
+	grep -q "^CLOCK slew of clk_sample limit 100.000 ns" $(OWN_DIR)/clocks_case/loose.log
 	@echo "clock report rejects a missing layout and a clock slew over its limit"

@@ -164,7 +164,51 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 }
 
 # -------------------------------------------------------- clock slew
-# Every pin of the clock network: buffers, gates, muxes and clock pins
+# Every pin of the clock network, found by a walk from the clock's source
+# through buffers, inverters, clock gates and muxes. The walk stops at any
+# other cell, so the clock pins of registers, latches and macros end it.
+proc clock_network_pins {clock} {
+  set found {}
+  set pending {}
+  foreach source [get_property [get_clocks $clock] sources] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "no net on the source of $clock"
+    }
+    lappend pending [get_nets [[$bterm getNet] getName]]
+  }
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      lappend found $pin
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -quiet -of_objects $cell]
+      set passes [expr {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])}]
+      if {!$passes && ![regexp {lgcp|mux} [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found $output
+        set next [get_nets -quiet -of_objects $output]
+        if {$next ne "" && $next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
 if {[llength $clock_slew_limits] == 0} {
   puts "CLOCK slew not applicable: no set_max_transition -clock_path in mode $mode"
   puts "CLOCK PASS mode $mode corner $corner"
@@ -174,39 +218,33 @@ if {[llength $clock_slew_limits] == 0} {
 set over 0
 foreach entry $clock_slew_limits {
   lassign $entry limit clocks
-  set checked 0
-  set worst 0.0
-  set worst_pin ""
-  foreach pin [get_pins -hierarchical *] {
-    if {![get_property $pin is_clock]} {
-      continue
-    }
-    set limited 0
-    foreach clock [get_property $pin clocks] {
-      if {[get_name $clock] in $clocks} {
-        set limited 1
+  foreach clock $clocks {
+    set pins [clock_network_pins $clock]
+    set clock_pins 0
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      if {[get_property $pin is_register_clock]} {
+        incr clock_pins
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$slew > $limit} {
+        incr over
+        if {$over <= 20} {
+          puts [format "CLOCK FAIL slew %.3f ns at %s, over %.3f ns" $slew [get_full_name $pin] $limit]
+        }
       }
     }
-    if {!$limited} {
-      continue
+    if {$clock_pins == 0} {
+      fail "no register clock pin found in the network of $clock"
     }
-    set slew [get_property $pin slew_max]
-    incr checked
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_pin [get_full_name $pin]
-    }
-    if {$slew > $limit} {
-      incr over
-      if {$over <= 20} {
-        puts [format "CLOCK FAIL slew %.3f ns at %s, over %.3f ns" $slew [get_full_name $pin] $limit]
-      }
-    }
+    puts [format "CLOCK slew of %s limit %.3f ns: %d pins, %d of them register clock pins, worst %.3f ns at %s" \
+      $clock $limit [llength $pins] $clock_pins $worst $worst_pin]
   }
-  if {$checked == 0} {
-    fail "no clock network pin of [join $clocks {, }] to check"
-  }
-  puts [format "CLOCK slew of %s limit %.3f ns: %d pins, worst %.3f ns at %s" [join $clocks {, }] $limit $checked $worst $worst_pin]
 }
 if {$over > 0} {
   fail "$over clock network pins over their slew limit in mode $mode at corner $corner"
