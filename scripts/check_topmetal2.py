@@ -22,17 +22,17 @@ def fail(message):
     sys.exit(1)
 
 
-def topmetal2_layers(layer_properties):
-    """Every layer and datatype that the kit's layer table names TopMetal2."""
+def kit_layers(layer_properties, prefix):
+    """Every layer and datatype that the kit's layer table names with prefix."""
     layers = {}
     for entry in ElementTree.parse(layer_properties).getroot().iter("properties"):
         name = entry.findtext("name") or ""
         source = entry.findtext("source") or ""
-        if name.startswith("TopMetal2.") and "/" in source:
+        if name.startswith(prefix + ".") and "/" in source:
             layer, datatype = source.split("@")[0].split("/")
             layers[name] = (int(layer), int(datatype))
-    if "TopMetal2.drawing" not in layers:
-        fail(f"no TopMetal2.drawing in {layer_properties}")
+    if f"{prefix}.drawing" not in layers:
+        fail(f"no {prefix}.drawing in {layer_properties}")
     return layers
 
 
@@ -41,13 +41,15 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties")
     parser.add_argument("--top", default="iqcal")
+    parser.add_argument("--grid-layer", default="TopMetal1", help="a layer the block must draw on")
     args = parser.parse_args()
 
     for path in (args.gds, args.layers):
         if not Path(path).is_file():
             fail(f"cannot read {path}")
 
-    layers = topmetal2_layers(args.layers)
+    layers = kit_layers(args.layers, "TopMetal2")
+    grid = kit_layers(args.layers, args.grid_layer)[f"{args.grid_layer}.drawing"]
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.cell(args.top)
@@ -55,6 +57,11 @@ def main():
         fail(f"no cell {args.top} in {args.gds}")
     dbu = layout.dbu
     errors = 0
+
+    # An empty or foreign layout would pass the checks below unseen
+    grid_index = layout.find_layer(*grid)
+    if grid_index is None or db.Region(top.begin_shapes_rec(grid_index)).is_empty():
+        fail(f"{args.top} has no shape on {args.grid_layer}.drawing {grid[0]}/{grid[1]}, so it is not the block's layout")
 
     # ------------------------------------------------------------- keep-out
     # Any TopMetal2 shape, label or pin, in the block or in a macro

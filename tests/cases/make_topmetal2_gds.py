@@ -9,6 +9,7 @@ import sys
 
 import klayout.db as db
 
+TOPMETAL1 = (126, 0)
 TOPMETAL2 = (134, 0)
 
 # width of each line, space, run (um)
@@ -34,5 +35,8 @@ for width, space, run in PAIRS:
 ring = db.Region(db.Box(0, int(y * 1000), 120000, int(y * 1000) + 22000))
 ring -= db.Region(db.Box(10000, int(y * 1000) + 9500, 110000, int(y * 1000) + 12500))
 top.shapes(layer).insert(ring)
+
+# One TopMetal1 strap, as every layout of the block has
+top.shapes(layout.layer(*TOPMETAL1)).insert(db.DBox(0.0, -20.0, 200.0, -16.0))
 
 layout.write(sys.argv[1])
