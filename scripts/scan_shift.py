@@ -45,10 +45,10 @@ def read_cell_pins(model_files):
 def delayed_cell_models(source, target):
     """Copy of the cell models with a small delay on every register output.
 
-    With zero delays a flop behind a gated or buffered clock sees the new
-    value of its neighbour in the same time step, so shifted data would
-    skip a stage. The delay keeps every clock edge ahead of the data it
-    launches.
+    With zero delays a flop behind a gated or buffered clock can see the
+    new value of its neighbour in the same time step, depending on the
+    simulator's event order, and shifted data would then skip a stage. The
+    delay keeps every clock edge ahead of the data it launches.
     """
     text = Path(source).read_text()
     count = 0
@@ -84,6 +84,11 @@ def net_key(text):
 class Netlist:
     def __init__(self, path, cell_pins):
         text = Path(path).read_text()
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"(?m)//.*$", "", text)
+        modules = re.findall(r"(?m)^\s*module\s", text)
+        if len(modules) != 1:
+            fail(f"{path} holds {len(modules)} modules, not one flat netlist")
         match = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*)\bendmodule\b", text, re.S)
         if not match:
             fail(f"no module in {path}")
@@ -103,7 +108,7 @@ class Netlist:
 
         for statement in body.split(";"):
             statement = statement.strip()
-            if not statement or statement.startswith(("input", "output", "inout", "wire", "//")):
+            if not statement or statement.startswith(("input", "output", "inout", "wire")):
                 continue
             if statement.startswith("assign"):
                 parts = re.match(rf"assign\s+({IDENT})\s*=\s*({IDENT})\s*$", statement, re.S)
