@@ -34,10 +34,10 @@ export FILL_CELLS      = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export OCV_DERATE      = 0.05
 
 # --------------------------------------------------------------- floorplan
-# Core of 6,261 sites by 159 rows (3,005.28 x 601.02 um, 5.0:1), derived in
+# Core of 6,103 sites by 155 rows (2,929.44 x 585.90 um, 5.0:1), derived in
 # the specification's floorplan section.
-export CORE_SITES     ?= 6261
-export CORE_ROWS      ?= 159
+export CORE_SITES     ?= 6103
+export CORE_ROWS      ?= 155
 # Margins are whole tracks across and whole rows up
 export CORE_MARGIN_X   = 10.08
 export CORE_MARGIN_Y   = 11.34
@@ -92,6 +92,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SRAM_CLOCK_ADVANCE = 0.6
+export CLOCK_DELAY_BUF = sg13g2_buf_2
+export CLOCK_DELAY_PITCH = 20.16
+export CLOCK_DELAY_MAX = 40
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 

@@ -114,10 +114,47 @@ foreach {inst iterm net} $sram_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# ------------------------------------------------- control clock latency
+# In the shift mode both clock ports carry the tester clock and are timed
+# together. The control clock's tree is far shorter, so buffers at its root
+# delay it to the sample clock's mean arrival, and paths between the clocks
+# see no more skew there than within one tree.
+set ::clock_tree_built 1
+set root_net [[$block findBTerm clk_ctrl] getNet]
+set root_box [[lindex [[$block findBTerm clk_ctrl] getBPins] 0] getBBox]
+set chain_x  [$root_box xMin]
+set chain_y  [expr {[[$block getCoreArea] yMin] + 4 * [$buffer_master getHeight]}]
+set delay_master [$db findMaster $::env(CLOCK_DELAY_BUF)]
+set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set tail $root_net
+set added 0
+set gap [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival clk_ctrl slow]}]
+set step 0.0
+while {$gap > $step / 2 && $added < $::env(CLOCK_DELAY_MAX)} {
+  set cell [odb::dbInst_create $block $delay_master "clk_ctrl_delay_$added"]
+  set net  [odb::dbNet_create $block "clk_ctrl_delay_$added"]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect $tail
+  [$cell findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $cell setLocation [expr {$chain_x + $added * round($::env(CLOCK_DELAY_PITCH) * [[ord::get_db_tech] getDbUnitsPerMicron])}] $chain_y
+  $cell setPlacementStatus PLACED
+  set tail $net
+  incr added
+  estimate_parasitics -placement
+  set before $gap
+  set gap [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival clk_ctrl slow]}]
+  set step [expr {$before - $gap}]
+}
+puts [format "cts: clk_ctrl delayed by %d buffers, %.3f ns short of clk_sample" $added $gap]
+detailed_placement
+
 # --------------------------------------------------- constraints again
 # The port budgets count from the mean clock arrival, which only the built
 # tree has, so the constraints are read once more.
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

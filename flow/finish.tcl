@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+set ::clock_tree_built 1
 read_stage 5_route
-set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------- extraction
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)

@@ -30,6 +30,9 @@ if {[string trim $untimed] ne ""} {
 }
 
 # -------------------------------------------------- repair and legalize
+# Every switching port gets its own buffer, so the neighbours see one known
+# load and driver. Ports held by case analysis are left as they are.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+set ::clock_tree_built 1
 read_stage 4_cts
-set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------- global route
 # Metal2 and Metal3 carry most short wires and the pin access, so the

@@ -46,6 +46,9 @@ proc read_constraints {} {
   if {$::env(SDC_STRICT) && [regexp {not found|does nothing} $messages]} {
     error "constraints: [regexp -all {not found|does nothing} $messages] constraints match nothing"
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
   set derate $::env(OCV_DERATE)
@@ -54,6 +57,8 @@ proc read_constraints {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Stages behind the clock tree set clock_tree_built first, so that the port
+# budgets count from the mean clock arrival of the built tree.
 proc read_stage {name} {
   read_db [build_file $name.odb]
   read_constraints
@@ -62,6 +67,7 @@ proc read_stage {name} {
 proc write_stage {name} {
   write_db  [build_file $name.odb]
   write_def [build_file $name.def]
+  write_verilog [build_file $name.v]
 }
 
 # Setup at the slow corner, hold at both, cells and utilization
