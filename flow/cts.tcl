@@ -131,8 +131,9 @@ set added 0
 set gap [expr {[mean_clock_arrival clk_sample slow] - [mean_clock_arrival clk_ctrl slow]}]
 set step 0.0
 while {$gap > $step / 2 && $added < $::env(CLOCK_DELAY_MAX)} {
+  # Net names differ from cell names, which the parasitics would confuse
   set cell [odb::dbInst_create $block $delay_master "clk_ctrl_delay_$added"]
-  set net  [odb::dbNet_create $block "clk_ctrl_delay_$added"]
+  set net  [odb::dbNet_create $block "clk_ctrl_delayed_$added"]
   $net setSigType CLOCK
   [$cell findITerm A] connect $tail
   [$cell findITerm X] connect $net

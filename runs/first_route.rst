@@ -1,0 +1,99 @@
+=============================
+First routed layout at TAPS 4
+=============================
+
+1. Run
+======
+
+This is the first run from the netlist to the merged GDS, after ``TAPS``
+was set to 4. Synthesis gave 31,396 cells, 3,666 of them registers, and
+855,488 um2 with the SRAMs. The scan swap raised that to 908,842 um2, so
+the outline was sized again: 908,842 / 0.53 = 1,714,796 um2, at 5:1 a
+height of 585.6 um, which is 155 rows (585.90 um) by 6,103 sites
+(2,929.44 um). The scan netlist fills 53.0% of that core. The SRAM row of
+2,550.24 um leaves a west region of 379.20 um. The die is 2,949.60 x
+608.58 um.
+
+The stages from the netlist to the GDS took about 30 s on six threads.
+
+2. Results by stage
+===================
+
+The figures of each stage are given below. Slacks are in ns, setup at the
+slow corner with 5% OCV and the uncertainty, hold the worst of slow and
+fast.
+
+============ ======== ========== ========== ========== ===============================
+Stage        Cells    Setup WNS  Setup TNS  Hold WNS   Note
+============ ======== ========== ========== ========== ===============================
+floorplan    31,396   n/a        n/a        n/a        53.0% with scan flops
+placement    34,220   +0.560     0.000      -0.587     54%; hold repaired behind the tree
+clock tree   35,480   +1.082     0.000      +0.100     55%
+global route 35,882   +1.091     0.000      +0.100     overflow 0
+final        35,882   +1.082     0.000      +0.075     extracted, 0 DRC, 0 antenna
+============ ======== ========== ========== ========== ===============================
+
+The sample clock's tree has a latency of 2.14 to 2.21 ns and 66 ps of
+skew, the control clock's 0.57 to 0.60 ns before its root delay. Fourteen
+buf_2 at the root bring the control clock to within 0.043 ns of the
+sample clock's mean arrival.
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 2141.9 - 2207.9 ps, skew 66.0 ps, largest slew at a register 102.1 ps
+   cts: register clock mean arrival 2.311 ns over 3666 flops, SRAM target 1.711 ns
+   cts: u_sram_cap0a/u_macro    clock arrival 1.759 ns
+   cts: u_sram_norm/u_macro     clock arrival 1.703 ns
+
+The SRAM clocks arrive 0.49 to 0.61 ns ahead of the registers' mean.
+
+The global route ended with no overflow. After repair, 2 gcell edges were
+over the adjusted capacity, with free tracks left on all of them.
+
+.. code-block:: text
+
+   Total          1023080        268711           26.26%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (1281.6, 230.4) (1310.4, 259.2) um: 93% of what detailed routing can fill
+
+The detailed route went from 310 violations after the first pass to 0
+after the fifth, and cured 66 antenna violations with 72 jumpers. The
+wire length is 1,959,983 um with 276,888 vias.
+
+3. Sign-off on the first routed layout
+======================================
+
+The first sign-off run of timing and electrical checks (before the last
+two fixes below) gave the following.
+
+.. code-block:: text
+
+   fail port_buffers: 138 ports meet logic with no buffer or pad between
+   fail setup/func/slow_1p08V_125C: -2.0719 ns, bist_wdata[30] to u_bist/wdata_q[30]$_DFF_P_/D
+   fail hold/shift/slow_1p08V_125C: -1.443 ns, u_regport/port_req$_DFFE_PN0P_/Q to u_regs/u_req_sync/meta$_DFF_PP0_/D
+
+The setup miss came from the route and finish stages, which read the
+constraints without the built tree, so their port budgets counted from
+the ideal clock edge and not from the mean arrival, 2.3 ns later. Those
+stages now read the constraints as the clock tree stage does. The hold
+miss is the shift mode, where both clock ports carry the tester clock and
+the control clock's tree arrived 1.7 ns before the sample clock's. The
+control clock is now delayed at its root to the sample clock's mean
+arrival. The ports now get buffers after placement.
+
+=========================================== ============ ============
+Sign-off item                               Before       After
+=========================================== ============ ============
+setup, func, slow (ns)                      -2.072       +1.093
+hold, worst mode and corner (ns)            -1.443       +0.020
+ports without a buffer                      138          0
+=========================================== ============ ============
+
+The delay cells' nets were at first named like the cells, and the
+parasitics check then took 14 of them as unrouted. They were renamed.
+
+With these fixes the sign-off groups placement, macros, grid, antenna,
+routing, parasitics, slack, clocks and electrical all pass on the final
+DEF. Power, the static drop under the workload, DRC and LVS were not run
+here. The flow's own drop analysis, with the default activity (45 mW at
+the slow corner) and sources at the south ends of the straps, gives 1.38%
+on VDD and 1.29% on VSS against the 2% limit.
