@@ -5,6 +5,7 @@
 # Tool commands (SYNTH, PNR, SIM, EQ) and the synthesis rule
 include tools/tools.mk
 include flow/config.mk
+include scripts/checks.mk
 
 BUILD     ?= build
 PNR_DIR    = $(BUILD)/pnr
@@ -16,7 +17,8 @@ export FLOW_DIR  = flow
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
-.PHONY: all floorplan place cts route finish gds ci-flow check-floorplan test-floorplan-check \
+.PHONY: all floorplan place cts route finish gds views signoff ci ci-flow model-test signoff-ci signoff-early equiv-place \
+        check-floorplan test-floorplan-check \
         check-final picture density tcl clean-pnr FORCE
 
 all: gds
@@ -70,6 +72,30 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.hash
 $(PNR_DIR)/$(DESIGN_NAME).gds: $(PNR_DIR)/6_final.odb scripts/merge_gds.py
 	GDS_DEF=$(PNR_DIR)/final.def GDS_OUT=$@ klayout -zz -r scripts/merge_gds.py 2>&1 | tee $(PNR_DIR)/logs/merge_gds.log
 
+# Netlists and DEF come with each stage's database
+$(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
+	@test -f $@
+$(PNR_DIR)/final.v $(PNR_DIR)/final.def: $(PNR_DIR)/6_final.odb
+	@test -f $@
+
+# ------------------------------------------------------------ hand-off views
+VIEW_DIR = $(PNR_DIR)/views
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+$(VIEW_DIR)/constraints/iqcal_func.sdc: $(FLOW_SDC) constraints/iqcal_common.sdc
+	mkdir -p $(@D)
+	for sdc in $^; do grep -v '^set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+
+$(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(PNR_DIR)/6_final.odb $(VIEW_DIR)/constraints/iqcal_func.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$($(call upper,$*)_LIB_FILES)" \
+	  taskset -c $(PNR_CPUS) $(PNR) flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_$*.log
+
+upper = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
+
+views: $(foreach c,slow typ fast,$(VIEW_DIR)/$(DESIGN_NAME)_$(c).lib) $(PNR_DIR)/$(DESIGN_NAME).gds $(PNR_DIR)/final.v
+	cp $(PNR_DIR)/$(DESIGN_NAME).gds $(PNR_DIR)/final.v $(VIEW_DIR)/
+
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place:     $(PNR_DIR)/3_place.odb
 cts:       $(PNR_DIR)/4_cts.odb
@@ -100,6 +126,32 @@ test-floorplan-check: $(PNR_DIR)/3_place.odb
 	@echo "check_floorplan rejects the bad floorplan"
 
 ci-flow: check-floorplan test-floorplan-check
+
+# ---------------------------------------------------------------- sign-off
+SIGNOFF     ?= signoff
+SIGNOFF_CFG  = signoff/iqcal.toml
+
+# The whole sign-off of the block, then the project's own checks
+signoff: views
+	$(SIGNOFF) run $(SIGNOFF_CFG)
+	$(MAKE) --no-print-directory check-final own-checks
+
+# ---------------------------------------------------------------------- CI
+model-test:
+	python3 -m pytest -q tests
+
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+signoff-early: $(PNR_DIR)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# The last netlist of the CI flow, the placed one, against the RTL
+equiv-place: $(PNR_DIR)/3_place.odb
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/3_place.v
+
+ci:
+	scripts/ci.sh model-test signoff-ci ci-flow equiv-place signoff-early own-check-tests
 
 picture: $(PNR_DIR)/3_place.odb
 	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png PICTURE_WIDTH=1200 \

@@ -317,6 +317,7 @@ set chained 0
 for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set length 0
+  set first ""
   set last ""
   set domain ""
   set latched 0
@@ -331,6 +332,9 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
       }
       set domain $here
       set latched 0
+      if {$first eq ""} {
+        set first $inst
+      }
       set last $inst
       incr length
     }
@@ -342,6 +346,11 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
   lappend lengths $length
   incr chained $length
   judge [expr {$last ne "" && "scan_out\[$k\]" in [lmap {kind sink} [chain_sinks $net] {expr {$kind eq "port" ? $sink : [continue]}}]}] "scan chain $k" "$length flops, ends at scan_out\[$k\]"
+  if {$first ne ""} {
+    set start_x [um [[$first getBBox] xMin]]
+    set pin_x   [um [[[$block findBTerm "scan_in\[$k\]"] getBBox] xMin]]
+    judge [expr {abs($start_x - $pin_x) < 150.0}] "scan_in\[$k\] position" [format "%.0f um from the chain start" [expr {$pin_x - $start_x}]]
+  }
   if {$last ne ""} {
     judge [expr {![regexp {meta} [$last getName]]}] "scan chain $k end" "[$last getName], no synchronizer first stage"
     set end_x  [um [lindex [[$last getBBox] xMin]]]
