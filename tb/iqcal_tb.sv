@@ -35,6 +35,7 @@ module iqcal_tb;
   localparam int ERR_POINTS = 1;
   localparam int ERR_ABORT  = 2;
   localparam int ERR_BIST   = 3;
+  localparam int ERR_REF_ZERO = 4;
   localparam int ERR_PIVOT  = 6;
 
   // ==========================================================================
@@ -1296,6 +1297,18 @@ module iqcal_tb;
       check_on = 1'b1;
     end
 
+    // equal drive levels leave no level difference, so the reference beat is zero
+    default_case();
+    cal_level_lo = cal_level_hi;
+    write_cal_settings();
+    random_taps(preset, 500, 1'b0);
+    write_shadow(preset);
+    run_calibration(1'b0, status);
+    expect_status(status, 1'b0, 1'b1, ERR_REF_ZERO, "LEVEL_LO equal to LEVEL_HI");
+    expect_taps(A_SHADOW, preset, "REF_ZERO, shadow");
+    expect_taps(A_ACTIVE, identity, "REF_ZERO, active (no swap)");
+    check_on = 1'b1;
+
     // collisions during a calibration
     default_case();
     write_cal_settings();
@@ -1794,6 +1807,19 @@ module iqcal_tb;
     for (int sel = 0; sel < 6; sel++)
       for (int w = 0; w < 4; w++)
         bist_read_check(sel, addrs[sel][w], words[sel][w], "read back");
+
+    // one word at each single address bit, so that no two address bits alias
+    for (int sel = 0; sel < 6; sel++) begin
+      logic [31:0] walk [10];
+      depth = (sel < 2) ? 256 : 512;
+      for (int bit_index = 0; (1 << bit_index) < depth; bit_index++) begin
+        walk[bit_index] = rnd();
+        bist_write(sel, 1 << bit_index, walk[bit_index], 32'hFFFF_FFFF);
+      end
+      for (int bit_index = 0; (1 << bit_index) < depth; bit_index++)
+        bist_read_check(sel, 1 << bit_index, walk[bit_index], $sformatf("address walk, bit %0d", bit_index));
+      bist_read_check(sel, addrs[sel][0], words[sel][0], "address walk, word 0");
+    end
 
     // back-to-back reads pin the latency to exactly four clocks
     for (int sel = 0; sel < 6; sel++) begin
