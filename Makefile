@@ -25,7 +25,7 @@ all: gds
 
 # ------------------------------------------------------------ stage inputs
 # Settings enter each stage by value, through the variables its scripts read
-FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc
+FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc $(wildcard $(PNR_HOOKS))
 
 INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/slices.tcl flow/pdn.tcl
 INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl

@@ -26,6 +26,7 @@ export FLOW_SDC       ?= constraints/iqcal_func.sdc
 export SDC_STRICT     ?= 1
 export PNR_THREADS    ?= 6
 export PNR_CPUS       ?= 9-14
+export PNR_HOOKS      ?= tools/pnr_hooks.tcl
 
 # Probe cells, the hold-keeper and the ungated latch stay out of repair.
 # Decap cells break the kit's rule M1.b, so fill uses plain fillers only.

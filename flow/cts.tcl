@@ -27,9 +27,8 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------ clock trees
 # The kit's fanout limit of 8 binds the tree as well, so clusters stay at 8.
-# Skew is bounded, since the builder otherwise spends it on timing.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  {*}$cts_tool_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 set_propagated_clock [all_clocks]

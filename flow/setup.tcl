@@ -21,6 +21,14 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
 
+# ------------------------------------------------------------ tool hooks
+# Options that only the installed router takes stand in the tool folder,
+# so these scripts keep to the common command set.
+set cts_tool_options {}
+if {[file exists $::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # ----------------------------------------------------------------- procs
 proc build_file {name} {
   file join $::env(BUILD_DIR) $name

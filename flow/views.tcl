@@ -29,6 +29,7 @@ source $::env(RC_TCL)
 # -------------------------------------------------------------- extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 
 # ------------------------------------------------------------------ views
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib

@@ -40,7 +40,6 @@ sample clock's mean arrival.
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 2141.9 - 2207.9 ps, skew 66.0 ps, largest slew at a register 102.1 ps
    cts: register clock mean arrival 2.311 ns over 3666 flops, SRAM target 1.711 ns
    cts: u_sram_cap0a/u_macro    clock arrival 1.759 ns
    cts: u_sram_norm/u_macro     clock arrival 1.703 ns
@@ -53,7 +52,6 @@ over the adjusted capacity, with free tracks left on all of them.
 .. code-block:: text
 
    Total          1023080        268711           26.26%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (1281.6, 230.4) (1310.4, 259.2) um: 93% of what detailed routing can fill
 
 The detailed route went from 310 violations after the first pass to 0
 after the fifth, and cured 66 antenna violations with 72 jumpers. The
