@@ -377,3 +377,115 @@ scan shift mode ``shift`` both are 1 and both clock ports carry the 25 MHz
 tester clock. The scan chains are inserted in layout. The SRAM enables are
 held off while ``scan_mode`` is 1, and the clock gates pass the clock while
 ``scan_en`` is 1.
+
+11. Size
+========
+
+``TAPS`` was set after the first synthesis of the full design. At
+``TAPS`` = 6 synthesis gave 35,285 cells and the first routed layout 41,044.
+At ``TAPS`` = 4 it gave 31,396 cells, which is nearest the planned 31,000
+placed cells, so ``TAPS`` is 4. The filters then reach two samples ahead of
+the reference tap and one behind it. The cells of each unit at ``TAPS`` = 4
+are listed below, from the synthesis run of the RTL at that value, against
+the plan's estimate at ``TAPS`` = 6.
+
+=========================== ========== ================ ============
+Unit                        Cells      Area (um2)       Plan, TAPS 6
+=========================== ========== ================ ============
+Compensator                 6,477      83,990           9,500
+Tone-pair generator         3,430      37,283           3,800
+Capture                     688        13,098           700
+Correlator                  6,772      86,821           6,000
+Solver and sequencer        10,751     140,587          5,800
+Register file               1,407      23,982           1,400
+Register port front end     260        5,321            400
+BIST access and SRAM wraps  1,545      8,576 + wraps    1,000
+Synchronizers, gates, top   66         780
+=========================== ========== ================ ============
+
+The solver is nearly twice its estimate, mostly in the 24x24
+multiply-accumulate, the 64-bit restoring divider and the sequencer's
+operand selection. The planned size of the block is therefore corrected to
+about 36,000 placed cells at ``TAPS`` = 4, which the first routed layout
+reached with 35,882 cells including the clock trees and repair buffers.
+
+12. Floorplan
+=============
+
+The outline follows the data flow from west to east. The core is sized so
+that the standard cells of the scan netlist and the six SRAMs fill 53% of it.
+Synthesis and the scan swap give 908,842 um2 with the SRAMs, so the core
+needs 908,842 / 0.53 = 1,714,796 um2. At 5:1 that is 585.6 um high, which is
+155 rows (585.90 um) by 6,103 sites (2,929.44 um). The die adds a margin of
+whole tracks and rows and measures 2,949.60 um by 608.58 um.
+
+The SRAMs stand in one row along the north edge, R0 with their pins facing
+south, flush with the core's top edge and 10.08 um apart. From west to east
+they are ``u_sram_meas``, ``u_sram_norm``, ``u_sram_cap0a``,
+``u_sram_cap0b``, ``u_sram_cap1a`` and ``u_sram_cap1b``, with the east end
+flush with the core's east edge. The row is 2,550.24 um long, which leaves a
+west region of 379.20 um at full height for the compensator. A halo of
+5.04 um keeps cells off the SRAM edges.
+
+The compensator's datapath registers are placed in bit slices by a layout
+script, ordered like the I/Q pins on the west edge, before the rest of the
+logic is placed. The slices are 24 pin pitches of the west edge. The output
+registers stand at the east edge in the order of the output pins. Every
+slice register must lie within two rows of its scripted place on the final
+routed database.
+
+The pins are placed by interface. ``tx_in_i`` and ``tx_in_q`` are on the
+west edge in bit order. ``tx_out_i``, ``tx_out_q`` and ``det_data`` are on
+the east edge below the SRAM row. The register port, BIST and scan pins are
+on the south edge, with the clocks and resets at its centre. The north edge
+has no signal pin. Signals route on Metal2 to Metal5 (Metal1 holds the rails
+and cell pins).
+
+13. Clocking and timing budgets
+===============================
+
+Each clock has its own tree, and the clock gates of the generator,
+correlator and solver stand at the roots of their branches. The SRAM clock
+pins are clocked about 0.6 ns ahead of the registers that drive them,
+because the macros' address and data hold at the slow corner is 0.85 to
+0.92 ns against a flop clock-to-output of about 0.39 ns. The same advance
+adds to the read path's margin. A 512x32 read of 6.38 ns at the slow corner
+in a period of 8.138 ns, less the 0.25 ns uncertainty and the 5% derate,
+leaves about 1.2 ns for wire, setup and skew with the advance.
+
+The port budgets leave the sample clock's paths between 3.8 and 4.6 ns
+before wire and setup. An input at 3.3 ns has 8.138 - 3.3 - 0.25 = 4.59 ns,
+an input at 4.1 ns has 3.79 ns, and an output at 3.7 ns has 4.19 ns. Every
+port path goes straight to or from a register at the block edge.
+
+In the shift mode both clock ports carry the tester clock, so the control
+clock's tree is delayed at its root to the sample clock's mean arrival. The
+chains can then pass from one tree to the other through a lockup latch
+without a hold miss.
+
+14. Power grid
+==============
+
+The grid has Metal1 rails, Metal5 straps and TopMetal1 straps. The TopMetal1
+straps (4.0 um wide, 75.6 um pitch) are the block's supply pins and run to
+the south edge, where the chip feeds them, because TopMetal2 above the block
+carries the analog neighbour's supply. No shape of the block is on TopMetal2.
+The Metal5 straps (0.8 um, 105.84 um pitch) join the rails to TopMetal1.
+Over each SRAM, Metal5 straps of 2.0 um at a 20.16 um pitch cross the
+macro's Metal4 supply columns (VDD!, VDDARRAY! and VSS!) and join them to
+TopMetal1. Decap cells are not used, because they break the kit's rule M1.b.
+
+Static IR drop is analysed with the sources at the south ends of the
+TopMetal1 straps and must stay within 2% of the supply on each rail.
+
+15. Test
+========
+
+Full scan uses eight chains balanced within 10%. The flops are ordered by x
+and the chains are cut at equal counts, not at equal lengths, because the
+compensator holds many of the flops in its west region. ``scan_in[k]`` and
+``scan_out[k]`` stand on the south edge near the ends of chain k. A lockup
+latch (``sg13g2_dllrq_1``) is inserted where a chain passes between the
+sample and control clock trees. No chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL with the outputs tied low, and the
+chains are stitched by location after the first global placement.
