@@ -1484,6 +1484,19 @@ module iqcal_tb;
     end
     for (int a = 0; a < 256; a++)
       reg_expect(8'(a), model[a], "final sweep");
+
+    // scan mode bypasses the reset synchronizers, and registers still answer
+    check_on  = 1'b0;
+    scan_mode = 1'b1;
+    steps(4);
+    reg_expect(A_FSTART, model[A_FSTART], "read with scan_mode 1");
+    sample_reset_pulse(RESET_NS);
+    reg_expect(A_FSTART, reset_value(A_FSTART), "first access after a sample reset with scan_mode 1");
+    scan_mode = 1'b0;
+    steps(4);
+    check_on = 1'b1;
+    steps(16);
+    reg_expect(A_ID, reset_value(A_ID), "after scan_mode falls");
   endtask
 
   // ==========================================================================
@@ -1899,9 +1912,16 @@ module iqcal_tb;
     expect_status(status, 1'b0, 1'b1, ERR_BIST, "START while bist_en is high");
     expect_taps(A_ACTIVE, identity, "after START under BIST, active");
 
-    // the SRAMs still answer the BIST port
+    // the SRAMs still answer the BIST port, but not while scan_mode is 1
     bist_write(5, 17, 32'hA5C3_0F96, 32'hFFFF_FFFF);
     bist_read_check(5, 17, 32'hA5C3_0F96, "after the BIST abort");
+    scan_mode = 1'b1;
+    steps(3);
+    bist_write(5, 17, 32'h5A3C_F069, 32'hFFFF_FFFF);
+    steps(3);
+    scan_mode = 1'b0;
+    steps(3);
+    bist_read_check(5, 17, 32'hA5C3_0F96, "write with scan_mode 1 must not be performed (specification 10)");
     bist_enable(1'b0);
     steps(16);
     stream_match = 0;
