@@ -85,7 +85,9 @@ Address Name         Type Reset        Content
 ======= ============ ==== ============ ==============================================
 
 The identity set is 0x400 at Q-over-Q tap 2 and 0 elsewhere. DONE and ERROR
-are cleared by a START that is accepted.
+are cleared by every START written while the solver is idle. A START that
+is then refused for its point count or for ``bist_en`` sets ERROR with its
+code.
 
 2.3 Requests that meet
 ----------------------

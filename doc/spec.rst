@@ -155,6 +155,8 @@ and clears both phases. Sample n after a restart is
 The solver restarts the generator at every measurement, that is at every
 change of frequency point or of drive level. If the restart is taken at edge
 s, sample g[n] is held in the generator output register from edge s + 2 + n.
+The output held from edge s + 1 is left undefined, and the capture never
+reads it.
 
 6. Capture
 ==========
