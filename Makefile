@@ -19,7 +19,7 @@ SHELL       = /bin/bash
 
 .PHONY: all floorplan place cts route finish gds views signoff ci ci-flow model-test signoff-ci signoff-early equiv-place \
         check-floorplan test-floorplan-check \
-        check-final picture density tcl clean-pnr FORCE
+        check-final picture picture-final density tcl clean-pnr FORCE
 
 all: gds
 
@@ -155,6 +155,10 @@ ci:
 
 picture: $(PNR_DIR)/3_place.odb
 	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
+
+picture-final: $(PNR_DIR)/6_final.odb
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/final_layout.png PICTURE_WIDTH=1200 PICTURE_ROUTES=1 \
 	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
 
 density: $(PNR_DIR)/3_place.odb

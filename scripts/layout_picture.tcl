@@ -9,10 +9,16 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, with the supply grid and routing left out
+# Cells and macros, with the supply grid left out, and the signal routing
+# only where the picture asks for it (fillers are then left out too)
+set hidden {Nets/Power Nets/Ground Misc/Instances/Names Layers/TopMetal1 Layers/TopVia1}
+if {[info exists ::env(PICTURE_ROUTES)]} {
+  lappend hidden "Instances/Physical/Fill cell"
+} else {
+  lappend hidden Nets/Signal Nets/Clock Layers/Metal5 Layers/Via4
+}
 set options {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Names \
-                 Layers/Metal5 Layers/TopMetal1 Layers/TopVia1 Layers/Via4} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 set width [expr {double([[[ord::get_db_block] getDieArea] dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
