@@ -223,24 +223,40 @@ proc insert_lockup {launch data chain index} {
   return $out
 }
 
-# The RTL ties scan_out low; the tie is replaced by the chain's last flop.
+# The RTL ties scan_out low; the chain's last flop takes over the port, and
+# the tie with any buffers behind it goes, net by net, once nothing reads it.
 proc connect_scan_out {chain net} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   set old   [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_unread $old
   }
   $bterm connect $net
+}
+
+proc remove_unread {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set next "NULL"
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+        return
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
