@@ -947,7 +947,7 @@ module iqcal_tb;
   endtask
 
   // Starts a calibration and follows it to its end. Returns STATUS.
-  task automatic run_calibration(input bit track, output logic [31:0] status);
+  task automatic run_calibration(input bit track, output logic [31:0] status, input bit meddle = 1'b0);
     check_on      = 1'b0;
     track_done    = 1'b0;
     track_m       = -1;
@@ -960,9 +960,30 @@ module iqcal_tb;
     track_slip    = 1'b0;
     track_on      = track;
     reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
+    if (meddle)
+      config_writes_while_busy();
     wait_idle(status, 40);
     track_on = 1'b0;
     steps(16);
+  endtask
+
+  // Every configuration register and AUTO_SWAP are written with other
+  // values while BUSY, and must read back unchanged.
+  task automatic config_writes_while_busy();
+    logic [31:0] status;
+    logic [31:0] expected [8];
+    expected = '{32'(cal_npoints), 32'(cal_fstart), 32'(cal_fstep), 32'(cal_beat),
+                 32'(cal_level_hi), 32'(cal_level_lo), 32'(cal_cap_delay), 32'(cal_pivot_min)};
+    reg_rd(A_STATUS, status);
+    check(status[0] === 1'b1, $sformatf("STATUS 0x%08h after START, expected BUSY", status));
+    reg_wr(A_CTRL, 32'h0);
+    for (int k = 0; k < 8; k++)
+      reg_wr(A_NPOINTS + 8'(k), ~expected[k]);
+    reg_expect(A_CTRL, C_AUTO_SWAP, "AUTO_SWAP cleared while BUSY must be ignored (interface 2.3)");
+    for (int k = 0; k < 8; k++)
+      reg_expect(A_NPOINTS + 8'(k), expected[k], "configuration write while BUSY must be ignored (interface 2.3)");
+    reg_rd(A_STATUS, status);
+    check(status[0] === 1'b1, $sformatf("configuration writes outlasted the calibration, STATUS 0x%08h", status));
   endtask
 
   task automatic check_tracking(input string what);
@@ -1214,7 +1235,7 @@ module iqcal_tb;
     write_cal_settings();
 
     for (int pass = 0; pass < 2; pass++) begin
-      run_calibration(1'b1, status);
+      run_calibration(1'b1, status, pass == 0);
       expect_status(status, 1'b1, 1'b0, 0, $sformatf("calibration %0d", pass + 1));
       check_tracking($sformatf("calibration %0d", pass + 1));
       expect_taps(A_SHADOW, case_taps, $sformatf("calibration %0d shadow", pass + 1));
@@ -1229,8 +1250,17 @@ module iqcal_tb;
             $sformatf("stream through calibrated taps: %0d of %0d samples matched", stream_match, stream_total));
     end
 
-    // an accepted START clears DONE
+    // a START refused for its point count clears DONE and sets ERROR
     check_on = 1'b0;
+    reg_wr(A_NPOINTS, 32'(TAPS - 1));
+    reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
+    wait_idle(status, 4);
+    expect_status(status, 1'b0, 1'b1, ERR_POINTS, "START refused after a calibration (interface 2.2)");
+    expect_taps(A_SHADOW, case_taps, "after a refused START, shadow");
+    expect_taps(A_ACTIVE, case_taps, "after a refused START, active");
+    reg_wr(A_NPOINTS, 32'(cal_npoints));
+
+    // an accepted START clears ERROR
     reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
     reg_rd(A_STATUS, status);
     check(status[2:0] === 3'b001, $sformatf("STATUS 0x%08h after an accepted START, expected BUSY only (interface 2.2)", status));
@@ -1307,6 +1337,12 @@ module iqcal_tb;
     expect_status(status, 1'b0, 1'b1, ERR_REF_ZERO, "LEVEL_LO equal to LEVEL_HI");
     expect_taps(A_SHADOW, preset, "REF_ZERO, shadow");
     expect_taps(A_ACTIVE, identity, "REF_ZERO, active (no swap)");
+    check_on = 1'b1;
+
+    // a refused START replaces the error code
+    reg_wr(A_NPOINTS, 32'd33);
+    run_calibration(1'b0, status);
+    expect_status(status, 1'b0, 1'b1, ERR_POINTS, "START refused after REF_ZERO (interface 2.2)");
     check_on = 1'b1;
 
     // collisions during a calibration
@@ -1801,6 +1837,10 @@ module iqcal_tb;
     int          identity [NTAP];
     int          preset [NTAP];
     int          depth;
+    int          window_addr [4];
+    logic [31:0] window_old [4];
+    logic [31:0] window_new [4];
+    string       window_name [4];
 
     identity_set(identity);
     bist_enable(1'b1);
@@ -1871,22 +1911,50 @@ module iqcal_tb;
       for (int w = 0; w < 4; w++)
         bist_read_check(sel, addrs[sel][w], words[sel][w], "after writes with select 6 and 7");
 
-    // accesses next to a change of bist_en are not performed
-    bist_drive_write(2, addrs[2][0], ~words[2][0], 32'hFFFF_FFFF);
+    // accesses next to a change of bist_en
+    // Inputs driven here are sampled at the next edge. On the falling edge
+    // the clock before is performed and the change and the two clocks after
+    // it are dropped. On the rising edge the same three are dropped and the
+    // first clock after them is performed.
+    window_name = '{"before", "in", "one clock after", "two clocks after"};
+    for (int slot = 0; slot < 4; slot++) begin
+      window_addr[slot] = 100 + 7 * slot;
+      window_old[slot]  = rnd();
+      window_new[slot]  = ~window_old[slot];
+      bist_write(2, window_addr[slot], window_old[slot], 32'hFFFF_FFFF);
+      bist_write(3, window_addr[slot], window_old[slot], 32'hFFFF_FFFF);
+    end
+    bist_write(3, window_addr[3] + 1, window_old[3], 32'hFFFF_FFFF);
+    steps(3);
+    bist_drive_write(2, window_addr[0], window_new[0], 32'hFFFF_FFFF);
     steps(1);
-    bist_idle();
     bist_en = 1'b0;
+    for (int slot = 1; slot < 4; slot++) begin
+      bist_drive_write(2, window_addr[slot], window_new[slot], 32'hFFFF_FFFF);
+      steps(1);
+    end
+    bist_idle();
     steps(6);
-    bist_en = 1'b1;
-    bist_drive_write(3, addrs[3][0], ~words[3][0], 32'hFFFF_FFFF);
+    bist_drive_write(3, window_addr[0], window_new[0], 32'hFFFF_FFFF);
     steps(1);
-    bist_drive_write(4, addrs[4][0], ~words[4][0], 32'hFFFF_FFFF);
+    bist_en = 1'b1;
+    for (int slot = 1; slot < 4; slot++) begin
+      bist_drive_write(3, window_addr[slot], window_new[slot], 32'hFFFF_FFFF);
+      steps(1);
+    end
+    bist_drive_write(3, window_addr[3] + 1, window_new[3], 32'hFFFF_FFFF);
     steps(1);
     bist_idle();
     steps(4);
-    bist_read_check(2, addrs[2][0], words[2][0], "write in the clock before bist_en falls");
-    bist_read_check(3, addrs[3][0], words[3][0], "write in the clock of bist_en rising");
-    bist_read_check(4, addrs[4][0], words[4][0], "write in the clock after bist_en rising");
+    bist_read_check(2, window_addr[0], window_new[0], "write in the clock before bist_en falls must be performed");
+    for (int slot = 1; slot < 4; slot++)
+      bist_read_check(2, window_addr[slot], window_old[slot],
+                      $sformatf("write %s the clock of bist_en falling must be dropped", window_name[slot]));
+    bist_read_check(3, window_addr[0], window_old[0], "write with bist_en low before it rises must not reach the SRAM");
+    for (int slot = 1; slot < 4; slot++)
+      bist_read_check(3, window_addr[slot], window_old[slot],
+                      $sformatf("write %s the clock of bist_en rising must be dropped", window_name[slot]));
+    bist_read_check(3, window_addr[3] + 1, window_new[3], "write 3 clocks after the clock of bist_en rising must be performed");
     bist_enable(1'b0);
 
     // bist_en raised during a calibration
@@ -1905,7 +1973,14 @@ module iqcal_tb;
     expect_taps(A_SHADOW, preset, "after the BIST abort, shadow");
     expect_taps(A_ACTIVE, identity, "after the BIST abort, active (no swap)");
 
-    // START while bist_en is high
+    // START while bist_en is high, after another error code
+    bist_enable(1'b0);
+    reg_wr(A_NPOINTS, 32'd33);
+    reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
+    wait_idle(status, 4);
+    expect_status(status, 1'b0, 1'b1, ERR_POINTS, "NPOINTS 33 after the BIST abort");
+    reg_wr(A_NPOINTS, 32'(cal_npoints));
+    bist_enable(1'b1);
     reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
     steps(20);
     wait_idle(status, 4);
