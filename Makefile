@@ -127,6 +127,19 @@ test-floorplan-check: $(PNR_DIR)/3_place.odb
 
 ci-flow: check-floorplan test-floorplan-check
 
+# ---------------------------------------------------------------- pictures
+picture: $(PNR_DIR)/3_place.odb
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png PICTURE_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
+
+picture-final: $(PNR_DIR)/6_final.odb
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/final_layout.png PICTURE_WIDTH=1200 PICTURE_ROUTES=1 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
+
+density: $(PNR_DIR)/3_place.odb
+	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/density_map.tcl 2>&1 | tee $(PNR_DIR)/reports/place_density.txt
+
 # ---------------------------------------------------------------- sign-off
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
@@ -152,18 +165,6 @@ equiv-place: $(PNR_DIR)/3_place.odb
 
 ci:
 	scripts/ci.sh model-test signoff-ci ci-flow equiv-place signoff-early own-check-tests
-
-picture: $(PNR_DIR)/3_place.odb
-	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_layout.png PICTURE_WIDTH=1200 \
-	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
-
-picture-final: $(PNR_DIR)/6_final.odb
-	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/final_layout.png PICTURE_WIDTH=1200 PICTURE_ROUTES=1 \
-	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
-
-density: $(PNR_DIR)/3_place.odb
-	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/density_map.tcl 2>&1 | tee $(PNR_DIR)/reports/place_density.txt
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

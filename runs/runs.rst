@@ -20,8 +20,8 @@ Run                 TAPS Stage        Cells    WNS     TNS     Hold     Overflow
 first placement     6    placement    n/a      -5.168  -15.15  n/a      n/a       n/a   54.3%  first_placement
 chains fixed        6    placement    38,087   +0.559  0.000   n/a      n/a       n/a   54.2%  first_placement
 first route         6    final        41,044   +0.361  0.000   +0.093   0         0     56.5%  none
-first route         4    placement    34,220   +0.560  0.000   n/a      n/a       n/a   54.0%  first_route
-first route         4    clock tree   35,480   +1.082  0.000   +0.100   n/a       n/a   55.1%  first_route
-first route         4    global route 35,882   +1.091  0.000   +0.100   0         n/a   55.2%  first_route
-first route         4    final        35,882   +1.082  0.000   +0.075   0         0     55.2%  first_route
+first route         4    placement    34,204   +0.560  0.000   n/a      n/a       n/a   54.0%  first_route
+first route         4    clock tree   35,475   +1.082  0.000   +0.100   n/a       n/a   55.1%  first_route
+first route         4    global route 35,842   +1.093  0.000   +0.100   0         n/a   55.2%  first_route
+first route         4    final        35,842   +1.095  0.000   +0.075   0         0     55.2%  first_route
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
