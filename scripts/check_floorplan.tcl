@@ -135,15 +135,18 @@ proc wanted_side {name} {
 }
 
 set pin_layers {}
+set misplaced 0
+set checked 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
   set side [pin_side $bterm]
-  set ok   [expr {$side eq [wanted_side $name]}]
-  if {!$ok} {
-    judge 0 "pin $name side" "$side, wanted [wanted_side $name]"
+  incr checked
+  if {$side ne [wanted_side $name]} {
+    puts "FAIL pin $name side $side, wanted [wanted_side $name]"
+    incr misplaced
   }
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
@@ -151,7 +154,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-judge 1 "pin sides" "checked for [llength [$block getBTerms]] ports"
+judge [expr {$misplaced == 0 && $checked > 0}] "pin sides" "$misplaced of $checked signal ports on the wrong edge"
 
 # Bit order: each bus climbs its edge bit by bit, buses in the order given
 proc bus_positions {block buses axis} {
