@@ -40,7 +40,7 @@
       "+test=workload",
       "+test=stream",
       "+test=calibrate",
-      "+test=calibrate +case=cal_second",
+      "+test=calibrate +case=cal_second:cal_saturate",
       "+test=cal_errors",
       "+test=regport",
       "+test=reset_sample",

@@ -68,11 +68,21 @@ def cases(taps=model.TAPS):
                           level_hi=0x680, level_lo=0x300, cap_delay=aligned_delay(second_loop),
                           pivot_min=0x00010000)
 
+    # A negative PIVOT_MIN passes the near-zero pivots of repeated points on
+    # to the divider, which must then overflow.
+    div_ovf = model.Config(**{**vars(basic), "fstart": 0x002000, "fstep": 0,
+                              "pivot_min": model.to_unsigned(-0x10000, 32)})
+
+    # Q nearly lost in the loop, so the reference tap needs twice its range
+    weak_q_loop = model.Loop(loop_delay=5, g0=20, g1=8, p0=-336, det_offset=100)
+
     return {
         "basic":      (basic, basic_loop),
         "few_points": (few, basic_loop),
         "repeated":   (repeated, basic_loop),
         "second":     (second, second_loop),
+        "div_ovf":    (div_ovf, basic_loop),
+        "saturate":   (basic, weak_q_loop),
     }
 
 

@@ -32,11 +32,12 @@ module iqcal_tb;
   localparam logic [31:0] C_SWAP      = 32'h4;
   localparam logic [31:0] C_AUTO_SWAP = 32'h8;
 
-  localparam int ERR_POINTS = 1;
-  localparam int ERR_ABORT  = 2;
-  localparam int ERR_BIST   = 3;
+  localparam int ERR_POINTS   = 1;
+  localparam int ERR_ABORT    = 2;
+  localparam int ERR_BIST     = 3;
   localparam int ERR_REF_ZERO = 4;
-  localparam int ERR_PIVOT  = 6;
+  localparam int ERR_DIV_OVF  = 5;
+  localparam int ERR_PIVOT    = 6;
 
   // ==========================================================================
   // Ports and design
@@ -1223,12 +1224,9 @@ module iqcal_tb;
   // ==========================================================================
   // calibrate
   // ==========================================================================
-  task automatic test_calibrate();
+  task automatic test_calibrate(input string name, input bit last);
     logic [31:0] status;
-    string       name;
 
-    if (!$value$plusargs("case=%s", name))
-      name = "cal_basic";
     if (!load_case(name))
       return;
     check(case_code == 0, $sformatf("case %s expects error %0d, not a successful calibration", name, case_code));
@@ -1249,6 +1247,9 @@ module iqcal_tb;
       check(stream_total > 350 && stream_match == stream_total,
             $sformatf("stream through calibrated taps: %0d of %0d samples matched", stream_match, stream_total));
     end
+
+    if (!last)
+      return;
 
     // a START refused for its point count clears DONE and sets ERROR
     check_on = 1'b0;
@@ -1324,6 +1325,20 @@ module iqcal_tb;
       expect_status(status, 1'b0, 1'b1, case_code, "cal_repeated");
       expect_taps(A_SHADOW, preset, "cal_repeated preset shadow");
       expect_taps(A_ACTIVE, identity, "cal_repeated active, no swap");
+      check_on = 1'b1;
+    end
+
+    // near-zero pivots passed on by a negative PIVOT_MIN
+    if (load_case("cal_div_ovf")) begin
+      check(case_code == ERR_DIV_OVF, $sformatf("cal_div_ovf expects code %0d", case_code));
+      check(same_taps(case_taps, identity), "cal_div_ovf: the case file's remaining shadow set is not the identity set");
+      write_cal_settings();
+      random_taps(preset, 500, 1'b0);
+      write_shadow(preset);
+      run_calibration(1'b0, status);
+      expect_status(status, 1'b0, 1'b1, case_code, "cal_div_ovf");
+      expect_taps(A_SHADOW, preset, "cal_div_ovf preset shadow");
+      expect_taps(A_ACTIVE, identity, "cal_div_ovf active, no swap");
       check_on = 1'b1;
     end
 
@@ -2021,8 +2036,22 @@ module iqcal_tb;
       test_workload();
     else if (test_name == "stream")
       test_stream();
-    else if (test_name == "calibrate")
-      test_calibrate();
+    else if (test_name == "calibrate") begin
+      // +case= takes case names separated by colons, run in turn
+      string names;
+      string name;
+      int    from;
+      if (!$value$plusargs("case=%s", names))
+        names = "cal_basic";
+      from = 0;
+      for (int k = 0; k <= names.len(); k++) begin
+        if (k == names.len() || names[k] == 8'h3A) begin
+          name = names.substr(from, k - 1);
+          from = k + 1;
+          test_calibrate(name, k == names.len());
+        end
+      end
+    end
     else if (test_name == "cal_errors")
       test_cal_errors();
     else if (test_name == "regport")

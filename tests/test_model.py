@@ -303,8 +303,10 @@ def test_case_format(built):
 def test_error_cases(built):
     assert built["few_points"][2].error == model.ERR_POINTS
     assert built["repeated"][2].error == model.ERR_PIVOT
+    assert built["div_ovf"][2].error == model.ERR_DIV_OVF
+    assert model.to_signed(built["div_ovf"][0].pivot_min, 32) < 0
     identity = model.identity_taps()
-    for name in ("few_points", "repeated"):
+    for name in ("few_points", "repeated", "div_ovf"):
         words = gen_cases.parse(built[name][3])
         taps = [model.to_signed(word, 32) for word in words[16:16 + 2 * model.TAPS]]
         assert taps == identity[0] + identity[1]
@@ -318,6 +320,15 @@ def test_calibrations_correct_the_loop(built):
         for _, _, before, after, measured in gen_cases.image_report(config, loop, result):
             assert after < before - 15
             assert measured < -45
+
+
+def test_saturating_case_reaches_the_tap_limit(built):
+    _, _, result, text = built["saturate"]
+    assert result.error == model.ERR_NONE
+    assert 2047 in result.hqq + result.hqi
+    words = gen_cases.parse(text)
+    taps = [model.to_signed(word, 32) for word in words[16:16 + 2 * model.TAPS]]
+    assert taps == result.hqq + result.hqi
 
 
 def test_misaligned_capture_fails_to_correct(built):
