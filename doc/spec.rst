@@ -472,8 +472,9 @@ The grid has Metal1 rails, Metal5 straps and TopMetal1 straps. The TopMetal1
 straps (4.0 um wide, 75.6 um pitch) are the block's supply pins and run to
 the south edge, where the chip feeds them, because TopMetal2 above the block
 carries the analog neighbour's supply. No shape of the block is on TopMetal2.
-The Metal5 straps (0.8 um, 105.84 um pitch) join the rails to TopMetal1.
-Over each SRAM, Metal5 straps of 2.0 um at a 20.16 um pitch cross the
+The Metal1 rails join TopMetal1 directly through via stacks. Metal5 straps
+(0.8 um, 105.84 um pitch) run along the middle of a row, parallel to the
+rails, and join TopMetal1. Over each SRAM, Metal5 straps of 2.0 um at a 20.16 um pitch cross the
 macro's Metal4 supply columns (VDD!, VDDARRAY! and VSS!) and join them to
 TopMetal1. Decap cells are not used, because they break the kit's rule M1.b.
 

@@ -16,33 +16,33 @@ def   = "build/pnr/final.def"
 gds   = "build/pnr/iqcal.gds"
 
 # ---------------------------------------------------------------- power
-# The chip feeds the block at the south ends of its TopMetal1 straps,
-# 40 for each net at a pitch of 75.6 um, VDD from x = 66.78 um and VSS from
-# x = 28.98 um.
+# The chip feeds the block at the south ends of its TopMetal1 straps, at a
+# pitch of 75.6 um: 38 VDD straps from x = 66.78 um and 39 VSS straps from
+# x = 28.98 um, as flow/config.mk places them on the current outline.
 [power]
 sources.VDD = [
-  ["TopMetal1",   66.78, 2.0], ["TopMetal1",  142.38, 2.0], ["TopMetal1",  217.98, 2.0], ["TopMetal1",  293.58, 2.0],
-  ["TopMetal1",  369.18, 2.0], ["TopMetal1",  444.78, 2.0], ["TopMetal1",  520.38, 2.0], ["TopMetal1",  595.98, 2.0],
-  ["TopMetal1",  671.58, 2.0], ["TopMetal1",  747.18, 2.0], ["TopMetal1",  822.78, 2.0], ["TopMetal1",  898.38, 2.0],
-  ["TopMetal1",  973.98, 2.0], ["TopMetal1", 1049.58, 2.0], ["TopMetal1", 1125.18, 2.0], ["TopMetal1", 1200.78, 2.0],
-  ["TopMetal1", 1276.38, 2.0], ["TopMetal1", 1351.98, 2.0], ["TopMetal1", 1427.58, 2.0], ["TopMetal1", 1503.18, 2.0],
-  ["TopMetal1", 1578.78, 2.0], ["TopMetal1", 1654.38, 2.0], ["TopMetal1", 1729.98, 2.0], ["TopMetal1", 1805.58, 2.0],
-  ["TopMetal1", 1881.18, 2.0], ["TopMetal1", 1956.78, 2.0], ["TopMetal1", 2032.38, 2.0], ["TopMetal1", 2107.98, 2.0],
-  ["TopMetal1", 2183.58, 2.0], ["TopMetal1", 2259.18, 2.0], ["TopMetal1", 2334.78, 2.0], ["TopMetal1", 2410.38, 2.0],
-  ["TopMetal1", 2485.98, 2.0], ["TopMetal1", 2561.58, 2.0], ["TopMetal1", 2637.18, 2.0], ["TopMetal1", 2712.78, 2.0],
-  ["TopMetal1", 2788.38, 2.0], ["TopMetal1", 2863.98, 2.0], ["TopMetal1", 2939.58, 2.0], ["TopMetal1", 3015.18, 2.0]
+  ["TopMetal1",    66.78, 2.0], ["TopMetal1",   142.38, 2.0], ["TopMetal1",   217.98, 2.0], ["TopMetal1",   293.58, 2.0],
+  ["TopMetal1",   369.18, 2.0], ["TopMetal1",   444.78, 2.0], ["TopMetal1",   520.38, 2.0], ["TopMetal1",   595.98, 2.0],
+  ["TopMetal1",   671.58, 2.0], ["TopMetal1",   747.18, 2.0], ["TopMetal1",   822.78, 2.0], ["TopMetal1",   898.38, 2.0],
+  ["TopMetal1",   973.98, 2.0], ["TopMetal1",  1049.58, 2.0], ["TopMetal1",  1125.18, 2.0], ["TopMetal1",  1200.78, 2.0],
+  ["TopMetal1",  1276.38, 2.0], ["TopMetal1",  1351.98, 2.0], ["TopMetal1",  1427.58, 2.0], ["TopMetal1",  1503.18, 2.0],
+  ["TopMetal1",  1578.78, 2.0], ["TopMetal1",  1654.38, 2.0], ["TopMetal1",  1729.98, 2.0], ["TopMetal1",  1805.58, 2.0],
+  ["TopMetal1",  1881.18, 2.0], ["TopMetal1",  1956.78, 2.0], ["TopMetal1",  2032.38, 2.0], ["TopMetal1",  2107.98, 2.0],
+  ["TopMetal1",  2183.58, 2.0], ["TopMetal1",  2259.18, 2.0], ["TopMetal1",  2334.78, 2.0], ["TopMetal1",  2410.38, 2.0],
+  ["TopMetal1",  2485.98, 2.0], ["TopMetal1",  2561.58, 2.0], ["TopMetal1",  2637.18, 2.0], ["TopMetal1",  2712.78, 2.0],
+  ["TopMetal1",  2788.38, 2.0], ["TopMetal1",  2863.98, 2.0]
 ]
 sources.VSS = [
-  ["TopMetal1",   28.98, 2.0], ["TopMetal1",  104.58, 2.0], ["TopMetal1",  180.18, 2.0], ["TopMetal1",  255.78, 2.0],
-  ["TopMetal1",  331.38, 2.0], ["TopMetal1",  406.98, 2.0], ["TopMetal1",  482.58, 2.0], ["TopMetal1",  558.18, 2.0],
-  ["TopMetal1",  633.78, 2.0], ["TopMetal1",  709.38, 2.0], ["TopMetal1",  784.98, 2.0], ["TopMetal1",  860.58, 2.0],
-  ["TopMetal1",  936.18, 2.0], ["TopMetal1", 1011.78, 2.0], ["TopMetal1", 1087.38, 2.0], ["TopMetal1", 1162.98, 2.0],
-  ["TopMetal1", 1238.58, 2.0], ["TopMetal1", 1314.18, 2.0], ["TopMetal1", 1389.78, 2.0], ["TopMetal1", 1465.38, 2.0],
-  ["TopMetal1", 1540.98, 2.0], ["TopMetal1", 1616.58, 2.0], ["TopMetal1", 1692.18, 2.0], ["TopMetal1", 1767.78, 2.0],
-  ["TopMetal1", 1843.38, 2.0], ["TopMetal1", 1918.98, 2.0], ["TopMetal1", 1994.58, 2.0], ["TopMetal1", 2070.18, 2.0],
-  ["TopMetal1", 2145.78, 2.0], ["TopMetal1", 2221.38, 2.0], ["TopMetal1", 2296.98, 2.0], ["TopMetal1", 2372.58, 2.0],
-  ["TopMetal1", 2448.18, 2.0], ["TopMetal1", 2523.78, 2.0], ["TopMetal1", 2599.38, 2.0], ["TopMetal1", 2674.98, 2.0],
-  ["TopMetal1", 2750.58, 2.0], ["TopMetal1", 2826.18, 2.0], ["TopMetal1", 2901.78, 2.0], ["TopMetal1", 2977.38, 2.0]
+  ["TopMetal1",    28.98, 2.0], ["TopMetal1",   104.58, 2.0], ["TopMetal1",   180.18, 2.0], ["TopMetal1",   255.78, 2.0],
+  ["TopMetal1",   331.38, 2.0], ["TopMetal1",   406.98, 2.0], ["TopMetal1",   482.58, 2.0], ["TopMetal1",   558.18, 2.0],
+  ["TopMetal1",   633.78, 2.0], ["TopMetal1",   709.38, 2.0], ["TopMetal1",   784.98, 2.0], ["TopMetal1",   860.58, 2.0],
+  ["TopMetal1",   936.18, 2.0], ["TopMetal1",  1011.78, 2.0], ["TopMetal1",  1087.38, 2.0], ["TopMetal1",  1162.98, 2.0],
+  ["TopMetal1",  1238.58, 2.0], ["TopMetal1",  1314.18, 2.0], ["TopMetal1",  1389.78, 2.0], ["TopMetal1",  1465.38, 2.0],
+  ["TopMetal1",  1540.98, 2.0], ["TopMetal1",  1616.58, 2.0], ["TopMetal1",  1692.18, 2.0], ["TopMetal1",  1767.78, 2.0],
+  ["TopMetal1",  1843.38, 2.0], ["TopMetal1",  1918.98, 2.0], ["TopMetal1",  1994.58, 2.0], ["TopMetal1",  2070.18, 2.0],
+  ["TopMetal1",  2145.78, 2.0], ["TopMetal1",  2221.38, 2.0], ["TopMetal1",  2296.98, 2.0], ["TopMetal1",  2372.58, 2.0],
+  ["TopMetal1",  2448.18, 2.0], ["TopMetal1",  2523.78, 2.0], ["TopMetal1",  2599.38, 2.0], ["TopMetal1",  2674.98, 2.0],
+  ["TopMetal1",  2750.58, 2.0], ["TopMetal1",  2826.18, 2.0], ["TopMetal1",  2901.78, 2.0]
 ]
 
 # ---------------------------------------------------------------- modes
