@@ -154,7 +154,7 @@ model-test:
 	python3 -m pytest -q tests
 
 signoff-ci:
-	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 signoff-early: $(PNR_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
