@@ -1265,11 +1265,22 @@ module iqcal_tb;
     reg_wr(A_CTRL, C_START | C_AUTO_SWAP);
     reg_rd(A_STATUS, status);
     check(status[2:0] === 3'b001, $sformatf("STATUS 0x%08h after an accepted START, expected BUSY only (interface 2.2)", status));
+
+    // ABORT while the first correlation runs, then a new calibration at once
+    steps(cal_cap_delay + 2048 + 600);
     reg_wr(A_CTRL, C_ABORT | C_AUTO_SWAP);
     wait_idle(status, 4);
-    expect_status(status, 1'b0, 1'b1, ERR_ABORT, "ABORT of the third calibration");
+    expect_status(status, 1'b0, 1'b1, ERR_ABORT, "ABORT during the first correlation");
     expect_taps(A_SHADOW, case_taps, "after ABORT, shadow");
     expect_taps(A_ACTIVE, case_taps, "after ABORT, active");
+    identity_set(tap_shadow);
+    write_shadow(tap_shadow);
+    swap_now(1'b1);
+    check_on = 1'b0;
+    run_calibration(1'b0, status);
+    expect_status(status, 1'b1, 1'b0, 0, "calibration straight after an aborted correlation");
+    expect_taps(A_SHADOW, case_taps, "calibration after an aborted correlation, shadow");
+    expect_taps(A_ACTIVE, case_taps, "calibration after an aborted correlation, active");
   endtask
 
   // ==========================================================================
@@ -1773,6 +1784,55 @@ module iqcal_tb;
       expect_status(status, 1'b1, 1'b0, 0, "calibration across a control reset");
       expect_taps(A_SHADOW, case_taps, "calibration across a control reset, shadow");
       expect_taps(A_ACTIVE, case_taps, "calibration across a control reset, active");
+    end
+
+    // request held through a control reset, timed from the release
+    // The front end leaves reset at the second clk_ctrl edge after
+    // rst_ctrl_n rises and takes the request at the third. The request
+    // crosses on two clk_sample edges and is acknowledged at the third, and
+    // the acknowledge crosses on two clk_ctrl edges and sets reg_ack at the
+    // third. Several releases meet the sample clock at other phases.
+    for (int trial = 0; trial < 6; trial++) begin
+      real ack_ns;
+      real expected_ns;
+      @(posedge clk_ctrl);
+      #(2.0 + 3.3 * real'(trial));
+      rst_ctrl_n    = 1'b0;
+      ctrl_in_reset = 1'b1;
+      ctrl_reset_epoch++;
+      reg_write = 1'b0;
+      reg_addr  = A_ID;
+      reg_req   = 1'b1;
+      #(RESET_NS);
+      rst_ctrl_n = 1'b1;
+      ack_ns      = -1.0;
+      expected_ns = 0.0;
+      fork
+        begin
+          @(posedge reg_ack);
+          ack_ns = $realtime;
+        end
+        begin
+          repeat (3) @(posedge clk_ctrl);
+          repeat (3) @(posedge clk_sample);
+          repeat (3) @(posedge clk_ctrl);
+          expected_ns = $realtime;
+        end
+        begin
+          @(negedge clk_ctrl);
+          ctrl_in_reset = 1'b0;
+        end
+      join
+      check(ack_ns == expected_ns,
+            $sformatf("request held through a control reset acknowledged at %0.3f ns, expected %0.3f ns (specification 9)",
+                      ack_ns, expected_ns));
+      @(posedge clk_ctrl);
+      #1.0;
+      check(reg_rdata === reset_value(A_ID), $sformatf("read held through a control reset returned 0x%08h", reg_rdata));
+      reg_req = 1'b0;
+      repeat (4) @(posedge clk_ctrl);
+      #1.0;
+      check(reg_ack === 1'b0, "reg_ack still high after the held request was dropped (interface 2.1)");
     end
   endtask
 
