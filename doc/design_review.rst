@@ -7,7 +7,9 @@ requirements and the plan, and again later from a second reading of the same
 documents. Each row below gives a failing case that was worked through the
 plan, its severity, the fix that the specification now carries or the reason
 for none, and the test or run that must show the fix holding. Rows R1 to R9
-come from the first review and rows S1 to S6 from the second.
+come from the first review and rows S1 to S6 from the second. Rows D1 to
+D4 were found while the specification, the reference model and the RTL were
+written, and were reviewed in the same way.
 
 1. Findings
 ===========
@@ -146,3 +148,40 @@ The findings are listed below.
      - The BIST enables are held off too, and the interface gives the idle
        clocks that the controller must leave around a ``bist_en`` change.
      - Bench run ``test=bist``; assertion in the SRAM wrappers.
+   * - D1
+     - high
+     - The correlator's beat phases start at zero at the first captured
+       sample, but that sample comes from generator sample n0 =
+       CAP_DELAY - loop latency. With a capture delay of 64 each point's error
+       was rotated by (2 inc1 - BEAT) n0, and the calibration made the image
+       worse (-26.4 dB became -20.5 dB).
+     - CAP_DELAY is programmed to the loop latency plus 2,048, so every grid
+       tone is at phase zero at the first captured sample, and the external
+       path settles on the new tones.
+     - Model test of the misaligned case; cases ``cal_basic`` and
+       ``cal_second`` in bench run ``test=calibrate``.
+   * - D2
+     - high
+     - With tone frequencies on one side of zero only, the Q-over-Q and
+       Q-over-I filters are nearly interchangeable, the normal matrix is
+       singular and every calibration ends with error PIVOT.
+     - The specification requires points on both sides of zero frequency,
+       about -0.4 fs to +0.4 fs, with no point at zero.
+     - The cases' generator refuses points whose image beat falls on another
+       envelope term; ``cal_basic`` and ``cal_second`` solve.
+   * - D3
+     - medium
+     - A calibration ended while the correlator ran leaves its read request
+       frozen behind the stopped clock, so a capture SRAM is read every clock
+       until the next calibration.
+     - The read request is qualified by the correlator's clock enable.
+     - Bench run ``test=calibrate`` with an abort during the first
+       correlation and a new calibration at once.
+   * - D4
+     - medium
+     - The solver reads the configuration throughout a calibration, so a
+       configuration write during a calibration changed the points and
+       levels halfway.
+     - Configuration writes are ignored while BUSY, as shadow tap writes are.
+     - Bench run ``test=calibrate`` writes other values while BUSY and
+       requires the case's taps.
