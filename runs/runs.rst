@@ -24,4 +24,5 @@ first route         4    placement    34,204   +0.560  0.000   n/a      n/a     
 first route         4    clock tree   35,475   +1.082  0.000   +0.100   n/a       n/a   55.1%  first_route
 first route         4    global route 35,842   +1.093  0.000   +0.100   0         n/a   55.2%  first_route
 first route         4    final        35,842   +1.095  0.000   +0.075   0         0     55.2%  first_route
+first sign-off      4    sign-off     35,842   +1.104  0.000   +0.036   0         0     55.2%  first_signoff
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
