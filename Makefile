@@ -19,7 +19,7 @@ SHELL       = /bin/bash
 
 .PHONY: all floorplan place cts route finish gds views signoff ci ci-flow model-test signoff-ci signoff-early equiv-place \
         check-floorplan test-floorplan-check \
-        check-final picture picture-final density tcl clean-pnr FORCE
+        check-final comp-timing test-comp-timing picture picture-final density tcl clean-pnr FORCE
 
 all: gds
 
@@ -115,6 +115,20 @@ check-floorplan: $(PNR_DIR)/3_place.odb
 check-final: $(PNR_DIR)/6_final.odb
 	CHECK_DEF=$(PNR_DIR)/final.def $(CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_final.log
 	$(CHECK) scripts/measure_slices.tcl 2>&1 | tee $(PNR_DIR)/logs/measure_slices.log
+	$(MAKE) --no-print-directory comp-timing
+
+# Every compensator path meets setup at the slow corner on the routed layout
+COMP_ENV = COMP_DEF=$(PNR_DIR)/final.def COMP_SPEF=$(PNR_DIR)/final.spef COMP_LIBS="$(SLOW_LIB_FILES)"
+
+comp-timing: $(PNR_DIR)/6_final.odb
+	$(COMP_ENV) COMP_SDC=constraints/iqcal_func.sdc $(CHECK) scripts/comp_timing.tcl 2>&1 | tee $(PNR_DIR)/logs/comp_timing.log
+
+# The check must fail when the sample clock is cut to 4 ns
+test-comp-timing: $(PNR_DIR)/6_final.odb
+	$(COMP_ENV) COMP_SDC=tests/cases/comp_timing_tight.sdc $(CHECK) scripts/comp_timing.tcl > $(PNR_DIR)/logs/comp_timing_bad.log 2>&1 \
+	  && { echo "comp_timing passed a 4 ns sample clock"; exit 1; } || true
+	grep -q "^COMP FAIL compensator setup slack" $(PNR_DIR)/logs/comp_timing_bad.log
+	@echo "comp_timing rejects the 4 ns sample clock"
 
 # The check must reject a placed design with one SRAM turned and one pin
 # moved to the north edge.
