@@ -407,7 +407,8 @@ Synchronizers, gates, top   66         780
 
 The solver is nearly twice its estimate, mostly in the 24x24
 multiply-accumulate, the 64-bit restoring divider and the sequencer's
-operand selection. The planned size of the block is therefore corrected to
+operand selection. The RTL is frozen at ``TAPS`` = 4 with the outline of section 12 (die
+2,949.60 um by 608.58 um). The planned size of the block is therefore corrected to
 about 36,000 placed cells at ``TAPS`` = 4, which the first routed layout
 reached with 35,882 cells including the clock trees and repair buffers.
 
