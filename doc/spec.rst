@@ -1,6 +1,6 @@
-===========================================
+============================================
 iqcal: IQ imbalance calibrator specification
-===========================================
+============================================
 
 1. Design
 =========
