@@ -19,7 +19,7 @@ SHELL       = /bin/bash
 
 .PHONY: all floorplan place cts route finish gds views signoff ci ci-flow model-test signoff-ci signoff-early equiv-place \
         check-floorplan test-floorplan-check \
-        check-final comp-timing test-comp-timing picture picture-final density tcl clean-pnr FORCE
+        check-final comp-timing test-comp-timing mutant-equiv picture picture-final density tcl clean-pnr FORCE
 
 all: gds
 
@@ -154,6 +154,15 @@ density: $(PNR_DIR)/3_place.odb
 	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/density_map.tcl 2>&1 | tee $(PNR_DIR)/reports/place_density.txt
 
+# Two survivors of the mutant draw are equivalent, which sign-off's own
+# proof leaves undecided on the whole design. They are proved on the
+# saturation logic alone, and a held sign bit must be found to differ.
+mutant-equiv:
+	scripts/mutant_equiv/prove.sh tap_limit_miter
+	scripts/mutant_equiv/prove.sh sum_limit_miter STUCK_BIT=23
+	! scripts/mutant_equiv/prove.sh sum_limit_miter STUCK_BIT=31
+	@echo "mutant-equiv: both survivors equivalent, and a differing mutant is found"
+
 # ---------------------------------------------------------------- sign-off
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
@@ -161,7 +170,7 @@ SIGNOFF_CFG  = signoff/iqcal.toml
 # The whole sign-off of the block, then the project's own checks
 signoff: views
 	$(SIGNOFF) run $(SIGNOFF_CFG)
-	$(MAKE) --no-print-directory check-final own-checks
+	$(MAKE) --no-print-directory check-final own-checks mutant-equiv
 
 # ---------------------------------------------------------------------- CI
 model-test:
@@ -178,7 +187,7 @@ equiv-place: $(PNR_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/3_place.v
 
 ci:
-	scripts/ci.sh model-test signoff-ci ci-flow equiv-place signoff-early own-check-tests
+	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

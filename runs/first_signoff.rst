@@ -64,9 +64,28 @@ No.   Mutant                                        Why no port test sees it
 ===== ============================================= ====================================================
 
 A run of the mutant check with ``patience = 3`` gave the same 24 of 30, so
-the setting was not kept. The draw stays open in ``signoff/pending``.
+the setting was not kept. Mutants 28 and 29 change only the saturation
+tests, and a SAT proof on that logic alone (``make mutant-equiv``, with
+Yosys) shows both equivalent. The same proof finds a difference when the
+sign bit of the sum is held at 1 instead. With the two set aside the draw
+is 24 of 28 (85.7%). The row in ``signoff/pending`` starts with ``tool:``,
+because sign-off's own proof leaves both undecided on the whole design.
 
-3. Checks passed
+3. Recorded whole run
+=====================
+
+A second whole run, with ``--record``, followed the two fixes. It wrote the
+main figures to ``runs/signoff.csv`` and ended as below.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 257 s
+   PASS  drc          3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN iqcal (not signed off): 28 passed; open: mutants;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+4. Checks passed
 ================
 
 Every other check passed: lock, design, bench (15 items), coverage (99.1%
