@@ -25,4 +25,5 @@ first route         4    clock tree   35,475   +1.082  0.000   +0.100   n/a     
 first route         4    global route 35,842   +1.093  0.000   +0.100   0         n/a   55.2%  first_route
 first route         4    final        35,842   +1.095  0.000   +0.075   0         0     55.2%  first_route
 first sign-off      4    sign-off     35,842   +1.104  0.000   +0.036   0         0     55.2%  first_signoff
+clean checkout      4    sign-off     35,842   +1.104  0.000   +0.036   0         0     55.2%  first_signoff
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
