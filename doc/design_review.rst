@@ -9,7 +9,7 @@ plan, its severity, the fix that the specification now carries or the reason
 for none, and the test or run that must show the fix holding. Rows R1 to R9
 come from the first review and rows S1 to S6 from the second. Rows D1 to
 D4 were found while the specification, the reference model and the RTL were
-written, and were reviewed in the same way.
+written.
 
 1. Findings
 ===========
