@@ -74,8 +74,26 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.hash
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
 	$(call run_stage,cts)
 
+# Release 1.1 starts from the routed layout of release 1.0, ECO_START,
+# and its change stands in place of the route stage
+ifdef ECO_START
+INPUTS_sat_flag = $(ECO_START) $(NETLIST) $(FLOW_COMMON) eco/sat_flag.tcl
+export ECO_REFERENCE = $(NETLIST)
+
+$(PNR_DIR)/sat_flag.hash: $(ECO_START) $(NETLIST)
+
+# Shift mode is repaired and timed as the hand-off SDC states it, without
+# driving cells, which is the harder case for hold at the input pins
+SHIFT_SDC := $(PNR_DIR)/views/constraints/iqcal_shift.sdc
+export SHIFT_SDC
+$(PNR_DIR)/eco.hash: $(SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/sat_flag.hash
+	taskset -c $(PNR_CPUS) $(PNR) eco/sat_flag.tcl 2>&1 | tee $(PNR_DIR)/logs/sat_flag.log
+else
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call run_stage,route)
+endif
 
 $(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/eco.hash
 	$(call run_extract,$(PNR_DIR)/5_route.def,$(PNR_DIR)/eco.spef)
@@ -289,6 +307,53 @@ SIGNOFF_CFG  = signoff/iqcal.toml
 signoff: views final-timing final-ir
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check
+	$(MAKE) --no-print-directory signoff-eco
+
+# ------------------------------------------------------------ release 1.1
+# The RTL, model, testbench and documents of release 1.1 are a patch on a
+# copy of this tree, and its layout an ECO on the routed layout of release
+# 1.0 (eco/sat_flag.tcl). The copy is refreshed by content, so that an
+# unchanged file keeps its date and synthesis is not redone for nothing.
+ECO_DIR   = $(BUILD)/eco
+ECO_SRC   = $(ECO_DIR)/src
+ECO_PATCH = eco/release_1_1.patch
+ECO_TREE  = Makefile design.json constraints doc eco flow model rtl scripts signoff tb tests tools
+ECO_CFG   = signoff/iqcal_eco.toml
+ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR)) \
+              ECO_START=$(abspath $(PNR_DIR))/6_final.odb STAGES=$(abspath $(ECO_DIR))/synth/stages
+
+.PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants
+
+eco-src:
+	rm -rf $(ECO_DIR)/src.new
+	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_DIR)/src.new/
+	patch -s -p1 -d $(ECO_DIR)/src.new < $(ECO_PATCH)
+	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/src.new
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json.new
+	cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json || mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json
+	rm -f $(ECO_DIR)/design.json.new
+
+# Release 1.1's layout, final timing, drop and views
+eco-layout: eco-src $(PNR_DIR)/6_final.odb
+	$(ECO_MAKE) views final-timing final-ir
+
+# The project's own checks on the ECO database, and its equivalence with
+# the release 1.1 RTL
+eco-checks: eco-layout
+	$(ECO_MAKE) check-final own-checks check-views equiv-layout
+
+signoff-eco: eco-layout
+	$(SIGNOFF) run $(ECO_CFG)
+	$(MAKE) --no-print-directory eco-checks test-sat-mutants
+
+# The release 1.1 bench on the patched RTL, and the flag's mutants
+signoff-eco-ci: eco-src
+	$(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
+
+test-sat-mutants: eco-src
+	cd $(ECO_SRC) && SIM="$(SIM)" tests/cases/run_sat_mutants.sh $(abspath $(ECO_DIR))/sat_mutants
 
 # ---------------------------------------------------------------------- CI
 model-test:
