@@ -342,7 +342,8 @@ eco-layout: eco-src $(PNR_DIR)/6_final.odb
 # The project's own checks on the ECO database, and its equivalence with
 # the release 1.1 RTL
 eco-checks: eco-layout
-	$(ECO_MAKE) check-final own-checks check-views equiv-layout
+	$(ECO_MAKE) check-final own-checks check-views equiv-layout equiv-netlist test-equiv-netlist \
+	  OTHER_NETLIST=$(abspath $(PNR_DIR))/final.v
 
 signoff-eco: eco-layout
 	$(SIGNOFF) run $(ECO_CFG)
