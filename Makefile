@@ -88,6 +88,12 @@ SHIFT_SDC := $(PNR_DIR)/views/constraints/iqcal_shift.sdc
 export SHIFT_SDC
 $(PNR_DIR)/eco.hash: $(SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
 
+# The slice registers keep their scripted places of release 1.0
+$(PNR_DIR)/slices.txt: $(dir $(ECO_START))slices.txt
+	mkdir -p $(@D)
+	cp $< $@
+check-final: $(PNR_DIR)/slices.txt
+
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/sat_flag.hash
 	taskset -c $(PNR_CPUS) $(PNR) eco/sat_flag.tcl 2>&1 | tee $(PNR_DIR)/logs/sat_flag.log
 else
@@ -186,7 +192,7 @@ views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 .PHONY: check-views test-views-check
 
 VIEW_CHECK_DIR = $(BUILD)/own/views
-VIEW_READ = VIEW_LIMITS="signoff/iqcal.limits.toml signoff/iqcal.toml" \
+VIEW_READ = VIEW_LIMITS="signoff/iqcal.limits.toml signoff/iqcal_block.toml" \
             $(foreach c,$(VIEW_CORNERS),VIEW_LIBS_$(c)="$($(call upper,$(c))_LIB_FILES)" \
               VIEW_CELL_LIB_$(c)=$(firstword $($(call upper,$(c))_LIB_FILES))) \
             taskset -c $(PNR_CPUS) $(PNR) scripts/check_views.tcl
@@ -320,7 +326,8 @@ ECO_PATCH = eco/release_1_1.patch
 ECO_TREE  = Makefile design.json constraints doc eco flow model rtl scripts signoff tb tests tools
 ECO_CFG   = signoff/iqcal_eco.toml
 ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR)) \
-              ECO_START=$(abspath $(PNR_DIR))/6_final.odb STAGES=$(abspath $(ECO_DIR))/synth/stages
+              NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
+              ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
 .PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants
 
