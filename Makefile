@@ -329,7 +329,7 @@ ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR
               NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
               ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
-.PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants
+.PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants picture-eco
 
 eco-src:
 	rm -rf $(ECO_DIR)/src.new
@@ -345,6 +345,17 @@ eco-src:
 # Release 1.1's layout, final timing, drop and views
 eco-layout: eco-src $(PNR_DIR)/6_final.odb
 	$(ECO_MAKE) views final-timing final-ir
+
+# The ECO's cells in yellow on the layout of release 1.1, and the part of
+# the die that holds them
+ECO_CELLS = *eco_* *clip_q* *sat_q*
+
+picture-eco: eco-layout
+	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_layout.png PICTURE_WIDTH=1200 \
+	  PICTURE_HIGHLIGHT="$(ECO_CELLS)" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_detail.png PICTURE_WIDTH=1200 \
+	  PICTURE_AREA="150 0 1550 470" PICTURE_HIGHLIGHT="$(ECO_CELLS)" QT_QPA_PLATFORM=offscreen \
+	  $(CHECK) -gui scripts/layout_picture.tcl
 
 # The project's own checks on the ECO database, and its equivalence with
 # the release 1.1 RTL

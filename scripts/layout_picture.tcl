@@ -21,5 +21,18 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-set width [expr {double([[[ord::get_db_block] getDieArea] dx]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-save_image {*}$options -resolution [expr {$width / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
+# Cells of a change, picked out by name
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 1
+  }
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+lassign $area x0 y0 x1 y1
+save_image {*}$options -area $area -resolution [expr {($x1 - $x0) / $::env(PICTURE_WIDTH)}] $::env(PICTURE_PNG)
