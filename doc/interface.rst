@@ -89,6 +89,11 @@ are cleared by every START written while the solver is idle. A START that
 is then refused for its point count or for ``bist_en`` sets ERROR with its
 code.
 
+This register map is that of release 1.0, in which STATUS[3] reads 0 and
+a write to CTRL[4] has no effect. Release 1.1 defines them as the sticky
+saturation flag SAT and its clear SAT_CLEAR, in the release 1.1 text of
+this document that the patch in ``eco/`` makes.
+
 2.3 Requests that meet
 ----------------------
 

@@ -21,6 +21,12 @@ The number of taps per filter is the package constant ``TAPS`` (4). Every
 format in this document is bit-exact against the reference model
 (``model/iqc_model.py``).
 
+This text specifies release 1.0. Release 1.1 adds one function, the
+sticky saturation flag SAT in STATUS[3] with its clear SAT_CLEAR in
+CTRL[4], and changes nothing else. The release 1.1 text of this document
+and of the interface document is made by the patch in ``eco/``, and marks
+each behaviour that it adds as of release 1.1.
+
 The block is divided into the units below.
 
 =========================== ============ =========== ====================
