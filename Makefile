@@ -389,7 +389,8 @@ equiv-place: $(PNR_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/3_place.v
 
 ci:
-	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests
+	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
+	  signoff-eco-ci test-sat-mutants
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:
