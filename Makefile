@@ -329,7 +329,7 @@ ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR
               NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
               ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
-.PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants picture-eco
+.PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants picture-eco check-eco-lef test-eco-lef-check
 
 eco-src:
 	rm -rf $(ECO_DIR)/src.new
@@ -365,7 +365,23 @@ eco-checks: eco-layout
 
 signoff-eco: eco-layout
 	$(SIGNOFF) run $(ECO_CFG)
-	$(MAKE) --no-print-directory eco-checks test-sat-mutants
+	$(MAKE) --no-print-directory eco-checks check-eco-lef test-eco-lef-check test-sat-mutants
+
+# Release 1.1's abstract must equal release 1.0's but for the antenna areas
+# of pins whose wires the ECO rerouted, and a taller outline must fail.
+ECO_LEFS = $(VIEW_DIR)/$(DESIGN_NAME).lef $(ECO_DIR)/pnr/views/$(DESIGN_NAME).lef
+
+check-eco-lef: views eco-layout
+	python3 scripts/compare_lef.py $(ECO_LEFS)
+
+test-eco-lef-check: views eco-layout
+	mkdir -p $(ECO_DIR)/lef_case
+	sed 's/SIZE 2949.6 BY 608.58/SIZE 2949.6 BY 620/' $(lastword $(ECO_LEFS)) > $(ECO_DIR)/lef_case/taller.lef
+	if python3 scripts/compare_lef.py $(firstword $(ECO_LEFS)) $(ECO_DIR)/lef_case/taller.lef > $(ECO_DIR)/lef_case/taller.log; then \
+	  echo "compare_lef passed a taller outline"; exit 1; \
+	fi
+	grep -q "^LEF FAIL line .*'SIZE 2949.6 BY 608.58 ;' became 'SIZE 2949.6 BY 620 ;'" $(ECO_DIR)/lef_case/taller.log
+	@echo "compare_lef rejects the taller outline"
 
 # The release 1.1 bench on the patched RTL, and the flag's mutants
 signoff-eco-ci: eco-src
