@@ -15,10 +15,11 @@ chip must do to place, supply, clock and test the block, and what each
 hand-off view holds.
 
 Figures that depend on the layout name the run that gave them. Runs are
-listed in the layout run records. Figures marked *views reading* come
-from ``make check-views`` in the release run of release 1.0, ``make
-signoff`` from a clean checkout of commit f245208 (run record *Release 1.0
-run*). They will move when the views are rebuilt from a later layout.
+listed in the layout run records. Figures marked *views reading* in
+sections 2 to 8 come from ``make check-views`` in the release run of
+release 1.0, ``make signoff`` from a clean checkout of commit f245208 (run
+record *Release 1.0 run*). Section 9 gives what release 1.1 changes for
+the chip, with the figures of its own release run.
 
 2. Placement
 ============
@@ -450,3 +451,55 @@ readings come from the ideal input edge without the ``sg13g2_buf_4``
 driver of sign-off, since both read the same SPEF of each corner. The chip's own drivers
 and the tester's timing replace this environment, so the chip must time
 the reset pins in the shift mode with its real drivers.
+
+9. Release 1.1
+==============
+
+9.1 Registers
+-------------
+
+Release 1.1 adds the sticky saturation flag SAT in STATUS[3] and its
+clear SAT_CLEAR in CTRL[4] (write 1, read 0). SAT is set in the clock
+after the compensator writes a Q result that its saturation limited, at
+either limit, and holds until SAT_CLEAR is written. A clip in the clock
+of the clear leaves it set, and only the sample reset clears it. The
+release 1.1 text of the interface document, section 2.2, gives the rule
+in full. In release 1.0 both bits read 0 and CTRL[4] has no effect, so
+software that leaves CTRL[4] at 0 runs unchanged on both. Every other
+register, port and the compensator's outputs and latency are unchanged.
+
+9.2 Views
+---------
+
+Release 1.1 is an ECO on the routed layout of release 1.0, so the chip's
+floorplan, supply and clock connections stand as they are. In the release
+run of release 1.1 (``make signoff`` from a clean checkout of commit
+7ce10c8), the sign-off frozen check found no change of ports, pin shapes,
+pin order or outline and no start cell moved. The LEF of release 1.1
+equals that of release 1.0 line for line but for the antenna areas of
+``rst_ctrl_n``, whose wire a hold buffer of the ECO changed
+(``make check-eco-lef``). Its antenna ratio on Metal3 falls from 18.5 to
+7.1. The chip must take the new GDS, netlist, SPEF, timing models and
+SDC, which ``make eco-layout`` writes into ``build/eco/pnr/views/``.
+
+The same run read the release 1.1 views as section 8.2 describes. Each
+model's interface slacks lie within 1 ps of the table in section 8.2.
+The flat figures with the written SDC are listed below, against those of
+sign-off in the same run.
+
+============================= =============== ==================
+Figure (ns)                   Views reading   Sign-off run
+============================= =============== ==================
+func setup, slow              +1.056          +1.056
+func hold, fast               +0.059          +0.063
+shift setup, slow             +18.094          +18.120
+shift hold, fast              +0.031          +0.072
+============================= =============== ==================
+
+The shift mode's hold on the reset pins now meets without the
+neighbours' drivers too. The ECO's timing repair times the shift mode
+with the hand-off SDC, which has no driving cell, and inserted one buffer
+on the control reset's path, so the views time clean as handed off. The
+functional setup slack falls from +1.104 to +1.056 ns, to the path into
+the new clip register.
+

@@ -30,4 +30,14 @@ flow aligned        4    ECO          35,842   +1.104  0.000   +0.063   n/a     
 flow aligned        4    final        35,842   +1.104  0.000   +0.063   n/a       0     55.2%  flow_alignment
 closure, d37d58e    4    sign-off     35,842   +1.104  0.000   +0.036   0         0     55.2%  closure
 release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0         0     55.2%  release_1_0
+1.1 trial, 2cc4f15  4    sign-off     35,936   +1.056  0.000   +0.063   n/a       0     55.3%  release_1_1
+1.1, 7ce10c8        4    SAT ECO      35,935   n/a     n/a     n/a      n/a       0     55.3%  release_1_1
+1.1, 7ce10c8        4    ECO          35,936   +1.056  0.000   +0.032   n/a       0     55.3%  release_1_1
+1.1, 7ce10c8        4    sign-off     35,936   +1.056  0.000   +0.063   n/a       0     55.3%  release_1_1
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
+
+The release 1.1 rows start from the routed database of release 1.0. SAT
+ECO is the functional edit and ECO the timing stage after it, whose hold
+figure is the shift mode's at the fast corner read with the hand-off SDC.
+The trial row is the first sign-off of release 1.1, with ``--record``, on
+the tree of commit 2cc4f15.
