@@ -329,7 +329,7 @@ ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR
               NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
               ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
-.PHONY: eco-src eco-layout eco-checks signoff-eco signoff-eco-ci test-sat-mutants picture-eco check-eco-lef test-eco-lef-check
+.PHONY: eco-src eco-layout eco-checks signoff-eco model-test-eco signoff-eco-ci test-sat-mutants picture-eco check-eco-lef test-eco-lef-check
 
 eco-src:
 	rm -rf $(ECO_DIR)/src.new
@@ -383,7 +383,11 @@ test-eco-lef-check: views eco-layout
 	grep -q "^LEF FAIL line .*'SIZE 2949.6 BY 608.58 ;' became 'SIZE 2949.6 BY 620 ;'" $(ECO_DIR)/lef_case/taller.log
 	@echo "compare_lef rejects the taller outline"
 
-# The release 1.1 bench on the patched RTL, and the flag's mutants
+# The release 1.1 model's tests, its bench on the patched RTL, and the
+# flag's mutants
+model-test-eco: eco-src
+	cd $(ECO_SRC) && python3 -m pytest -q tests
+
 signoff-eco-ci: eco-src
 	$(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
 
@@ -406,7 +410,7 @@ equiv-place: $(PNR_DIR)/3_place.odb
 
 ci:
 	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
-	  signoff-eco-ci test-sat-mutants
+	  model-test-eco signoff-eco-ci test-sat-mutants
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:
