@@ -47,7 +47,8 @@
       "+test=reset_ctrl",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=bist"
+      "+test=bist",
+      "+test=sat"
     ]
   },
   "spec": "doc/spec.rst",

@@ -67,9 +67,11 @@ Address Name         Type Reset        Content
 ======= ============ ==== ============ ==============================================
 0x00    ID           RO   0x1AC001xx   [7:0] TAPS
 0x01    CTRL         RW   0x00000008   [0] START, [1] ABORT, [2] SWAP (write 1, read 0);
-                                       [3] AUTO_SWAP
-0x02    STATUS       RO   0x00000000   [0] BUSY, [1] DONE, [2] ERROR, [7:4] error code,
-                                       [12:8] point being measured
+                                       [3] AUTO_SWAP; [4] SAT_CLEAR (write 1, read 0,
+                                       release 1.1)
+0x02    STATUS       RO   0x00000000   [0] BUSY, [1] DONE, [2] ERROR, [3] SAT (release
+                                       1.1), [7:4] error code, [12:8] point being
+                                       measured
 0x03    NPOINTS      RW   8            [5:0] frequency points, TAPS to 32
 0x04    FSTART       RW   0x020000     [23:0] tone-1 increment of point 0
 0x05    FSTEP        RW   0x020000     [23:0] tone-1 increment step
@@ -89,10 +91,16 @@ are cleared by every START written while the solver is idle. A START that
 is then refused for its point count or for ``bist_en`` sets ERROR with its
 code.
 
-This register map is that of release 1.0, in which STATUS[3] reads 0 and
-a write to CTRL[4] has no effect. Release 1.1 defines them as the sticky
-saturation flag SAT and its clear SAT_CLEAR, in the release 1.1 text of
-this document that the patch in ``eco/`` makes.
+SAT (release 1.1) is a sticky saturation flag. It is set in the clock after
+the compensator writes a Q result that its saturation limited, at either
+limit (section 3.1 of the specification: the rounded sum above 2047 or below
+-2048), and it then holds. A result that reaches a limit exactly, or comes
+within one LSB of it, is not limited and does not set SAT. Writing 1 to
+CTRL[4] (SAT_CLEAR) clears SAT; CTRL[4] reads 0 and its write is taken
+whether or not the solver is busy, and a write to CTRL clears nothing while
+its bit 4 is 0. Results written while the sample reset is asserted do not set
+SAT. The sample reset clears SAT; a control reset alone does not. In release
+1.0, STATUS[3] reads 0 and CTRL[4] has no effect.
 
 2.3 Requests that meet
 ----------------------
@@ -121,6 +129,9 @@ START and SWAP in one write                         START acts, SWAP is ignored
 ``reg_req`` held high across a control reset        taken as a new request once the sample
                                                     domain has dropped its acknowledge
 solver tap write and port tap write in one clock    the solver's write stands
+SAT_CLEAR in the clock in which a clipped result    SAT stays set, since the clip wins over the
+sets SAT (release 1.1)                              clear
+SAT_CLEAR while BUSY (release 1.1)                  SAT is cleared; the calibration goes on
 =================================================== ===============================================
 
 3. SRAM BIST

@@ -21,11 +21,10 @@ The number of taps per filter is the package constant ``TAPS`` (4). Every
 format in this document is bit-exact against the reference model
 (``model/iqc_model.py``).
 
-This text specifies release 1.0. Release 1.1 adds one function, the
-sticky saturation flag SAT in STATUS[3] with its clear SAT_CLEAR in
-CTRL[4], and changes nothing else. The release 1.1 text of this document
-and of the interface document is made by the patch in ``eco/``, and marks
-each behaviour that it adds as of release 1.1.
+This text specifies release 1.1. It adds one function to release 1.0,
+the sticky saturation flag SAT in STATUS[3] with its clear SAT_CLEAR in
+CTRL[4], and changes nothing else. Each behaviour that release 1.1 adds is
+marked as of release 1.1.
 
 The block is divided into the units below.
 
@@ -114,6 +113,13 @@ Edge  Register  Content
 6     result    final add, rounding, saturation, delayed I
 7     output    ``tx_out_i``, ``tx_out_q``
 ===== ========= ===============================================
+
+A clip flag is registered beside the result (release 1.1). It is 1 after
+edge 6 when that edge wrote a Q result that ``sat12`` limited, that is a
+rounded sum above 2047 or below -2048, and it sets the sticky STATUS[3] SAT
+at edge 7, the edge at which the limited sample leaves the output register.
+The flag is held at 0 while the sample reset is asserted. It changes neither
+the outputs nor the latency.
 
 An input sample that the upconverter launches at edge -1 is taken at edge 0
 and leaves the output register at edge 7. The pin-to-pin latency is
@@ -409,17 +415,17 @@ released through a two-flop reset synchronizer on its own clock. The
 sample-domain reset is also synchronized onto ``clk_ctrl`` for the front
 end. ``scan_mode`` bypasses the synchronizers.
 
-A reset of the sample domain alone returns the register file, both tap sets
-(identity), the generator, capture, correlator and solver to their reset
-state. The front end withdraws a request that is not yet acknowledged, holds
+A reset of the sample domain alone returns the register file (SAT
+included, release 1.1), both tap sets (identity), the generator, capture,
+correlator and solver to their reset state. The front end withdraws a request that is not yet acknowledged, holds
 ``reg_ack`` low for a request that was not acknowledged, and carries out a
 request still held once the sample domain is out of reset. A request that
 was already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls and
 is not repeated.
 
 A reset of the control domain alone clears only the front end's request and
-handshake state. Configuration, taps and a running calibration are not
-changed. A write whose request had reached the sample domain is completed
+handshake state. Configuration, taps, SAT (release 1.1) and a running
+calibration are not changed. A write whose request had reached the sample domain is completed
 whole, and one whose request had not is not performed. The holding registers
 for address, data and read data have no reset, so neither outcome writes a
 mixed value. After the reset the front end accepts no request until the

@@ -113,10 +113,19 @@ def identity_taps(taps=TAPS):
     return qq, [0] * taps
 
 
+def rounded_sum(window_i, window_q, hqq, hqi):
+    """Q result before saturation, for a window whose entry m is the input at delay m."""
+    total = sum(h * q for h, q in zip(hqq, window_q)) + sum(h * i for h, i in zip(hqi, window_i))
+    return rhu(total, 10)
+
+
+def is_limited(value):
+    return value != sat(value, 12)
+
+
 def compensate(window_i, window_q, hqq, hqi):
     """One output sample from a window whose entry m is the input at delay m."""
-    total = sum(h * q for h, q in zip(hqq, window_q)) + sum(h * i for h, i in zip(hqi, window_i))
-    return window_i[REF_TAP], sat(rhu(total, 10), 12)
+    return window_i[REF_TAP], sat(rounded_sum(window_i, window_q, hqq, hqi), 12)
 
 
 def compensate_stream(samples_i, samples_q, hqq, hqi):
@@ -137,7 +146,8 @@ def compensate_stream(samples_i, samples_q, hqq, hqi):
 
 class Compensator:
     """Clocked compensator. Each call of clock() is one rising edge and
-    returns tx_out_i and tx_out_q as held after it."""
+    returns tx_out_i and tx_out_q as held after it. reset() is the sample
+    reset. sat is STATUS[3] as held after the edge."""
 
     def __init__(self, taps=TAPS):
         self.taps = taps
@@ -150,18 +160,31 @@ class Compensator:
         self.line_q = [0] * self.taps
         self.line_gen = False
         self.stages = [(0, 0)] * 5
+        self.limited = [False] * 5
+        self.sat = False
+
+    @property
+    def clip(self):
+        """Clip flag registered beside the result."""
+        return self.limited[3]
 
     def write_shadow(self, hqq, hqi):
         self.shadow = (list(hqq), list(hqi))
 
-    def clock(self, tx_i, tx_q, gen_sel=False, gen_i=0, gen_q=0, swap=False):
+    def clock(self, tx_i, tx_q, gen_sel=False, gen_i=0, gen_q=0, swap=False, sat_clear=False):
         # Product stage reads the state left by the previous edge. The
         # identity override follows the sample at the head of the line.
         taps = identity_taps(self.taps) if self.line_gen else self.active
-        product = compensate(self.line_i, self.line_q, *taps)
+        total = rounded_sum(self.line_i, self.line_q, *taps)
+        product = (self.line_i[REF_TAP], sat(total, 12))
+
+        # SAT, set from the clip flag of the result register. A clip in the
+        # clock of a clear wins over the clear.
+        self.sat = self.limited[3] or (self.sat and not sat_clear)
 
         # Sum A, sum B, result and output registers follow
         self.stages = [product] + self.stages[:4]
+        self.limited = [is_limited(total)] + self.limited[:4]
 
         # Swap lands on the same edge
         if swap:

@@ -15,7 +15,8 @@ module iqc_comp
   input  logic                   swap,
   output logic [NCOEF*TAP_W-1:0] active_taps,
   output logic [11:0]            tx_out_i,
-  output logic [11:0]            tx_out_q
+  output logic [11:0]            tx_out_q,
+  output logic                   clip
 );
 
   localparam int PROD_W   = SAMPLE_W + TAP_W;
@@ -168,6 +169,22 @@ module iqc_comp
       result_q_q <= rounded[SAMPLE_W-1:0];
     end
   end
+
+  // ----------------------------------------------------------------- clip
+  // High for the clock after each Q result that saturation limited, at
+  // either limit. Held low in reset, so that results written while the
+  // sample reset is asserted do not count (release 1.1).
+  logic clip_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_q <= 1'b0;
+    end else begin
+      clip_q <= (rounded > OUT_MAX) || (rounded < OUT_MIN);
+    end
+  end
+
+  assign clip = clip_q;
 
   // --------------------------------------------------------------- output
   logic [SAMPLE_W-1:0] out_i_q;

@@ -37,7 +37,8 @@ module iqc_regs
   input  logic                   solver_tap_we,
   input  logic [3:0]             solver_tap_index,
   input  logic [TAP_W-1:0]       solver_tap_data,
-  input  logic                   solver_swap
+  input  logic                   solver_swap,
+  input  logic                   comp_clip
 );
 
   localparam logic [NCOEF*TAP_W-1:0] IDENTITY =
@@ -122,6 +123,24 @@ module iqc_regs
     end
   end
 
+  // ---------------------------------------------------- saturation flag
+  // STATUS[3] SAT (release 1.1): set in the clock after the compensator
+  // writes a clipped Q result and held until a write of 1 to CTRL[4]
+  // (SAT_CLEAR). A clip in the clock of the clear leaves it set. Only the
+  // sample reset clears it.
+  logic sat_clear;
+  logic sat_q;
+
+  assign sat_clear = ctrl_write && port_wdata[4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat_q <= 1'b0;
+    end else begin
+      sat_q <= comp_clip || (sat_q && !sat_clear);
+    end
+  end
+
   // ---------------------------------------------------- shadow taps
   // Port writes are dropped during a calibration, so the solver's taps
   // stand. The solver's own writes go in at any time.
@@ -171,7 +190,7 @@ module iqc_regs
     case (port_addr)
       ADDR_ID:        read_value = ID_VALUE;
       ADDR_CTRL:      read_value = {28'd0, cfg_auto_swap, 3'd0};
-      ADDR_STATUS:    read_value = {19'd0, solver_point, solver_errcode, 1'b0,
+      ADDR_STATUS:    read_value = {19'd0, solver_point, solver_errcode, sat_q,
                                     solver_error, solver_done, solver_busy};
       ADDR_NPOINTS:   read_value = {26'd0, cfg_npoints};
       ADDR_FSTART:    read_value = {8'd0, cfg_fstart};

@@ -150,6 +150,7 @@ module iqcal
   logic [3:0]             solver_tap_index;
   logic [TAP_W-1:0]       solver_tap_data;
   logic                   solver_swap;
+  logic                   comp_clip;
 
   iqc_regs u_regs (
     .clk              (clk_sample),
@@ -182,7 +183,8 @@ module iqcal
     .solver_tap_we    (solver_tap_we),
     .solver_tap_index (solver_tap_index),
     .solver_tap_data  (solver_tap_data),
-    .solver_swap      (solver_swap)
+    .solver_swap      (solver_swap),
+    .comp_clip        (comp_clip)
   );
 
   assign solver_clk_en = solver_busy | cal_start;
@@ -204,7 +206,8 @@ module iqcal
     .swap        (swap),
     .active_taps (active_taps),
     .tx_out_i    (tx_out_i),
-    .tx_out_q    (tx_out_q)
+    .tx_out_q    (tx_out_q),
+    .clip        (comp_clip)
   );
 
   // --------------------------------------------------- tone-pair generator

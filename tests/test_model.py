@@ -155,6 +155,123 @@ def test_generator_selected_uses_identity():
 
 
 # ----------------------------------------------------------------------------
+# Saturation flag
+# ----------------------------------------------------------------------------
+def sum_taps():
+    """Q result Q + I / 2 of the sample at tap 2, rounded half up."""
+    hqq = [0] * model.TAPS
+    hqi = [0] * model.TAPS
+    hqq[model.REF_TAP] = 1024
+    hqi[model.REF_TAP] = 512
+    return hqq, hqi
+
+
+def swapped_compensator():
+    comp = model.Compensator()
+    comp.write_shadow(*sum_taps())
+    comp.clock(0, 0, swap=True)
+    for _ in range(10):
+        comp.clock(0, 0)
+    return comp
+
+
+def run_one(comp, sample_i, sample_q, edges=12, clear_at=None):
+    """Drive one sample, taken at edge 0, then zeros. Returns the outputs,
+    clip flags and SAT as held after each edge."""
+    outputs, clips, flags = [], [], []
+    for edge in range(edges):
+        drive = (sample_i, sample_q) if edge == 0 else (0, 0)
+        outputs.append(comp.clock(*drive, sat_clear=(edge == clear_at)))
+        clips.append(comp.clip)
+        flags.append(comp.sat)
+    return outputs, clips, flags
+
+
+@pytest.mark.parametrize("sample_i, sample_q, expected", [
+    (1, 2047, 2048),
+    (3, 2047, 2049),
+    (2047, 2047, 3071),
+    (-2, -2048, -2049),
+    (-3, -2048, -2049),
+    (-2048, -2048, -3072),
+])
+def test_rounded_sum_beyond_a_limit(sample_i, sample_q, expected):
+    hqq, hqi = sum_taps()
+    window_i = [0] * model.TAPS
+    window_q = [0] * model.TAPS
+    window_i[model.REF_TAP] = sample_i
+    window_q[model.REF_TAP] = sample_q
+    assert model.rounded_sum(window_i, window_q, hqq, hqi) == expected
+    assert model.is_limited(expected)
+
+
+@pytest.mark.parametrize("sample_i, sample_q, expected", [
+    (0, 2047, 2047),
+    (-1, 2047, 2047),
+    (0, 2046, 2046),
+    (2, 2045, 2046),
+    (-1, -2048, -2048),
+    (0, -2048, -2048),
+    (-2, -2046, -2047),
+    (0, -2047, -2047),
+])
+def test_at_or_within_one_lsb_of_a_limit(sample_i, sample_q, expected):
+    comp = swapped_compensator()
+    outputs, clips, flags = run_one(comp, sample_i, sample_q)
+    assert outputs[7] == (sample_i, expected)
+    assert not any(clips) and not any(flags)
+
+
+@pytest.mark.parametrize("sample_i, sample_q, limit", [(1, 2047, 2047), (-2, -2048, -2048)])
+def test_sat_set_as_the_clipped_sample_leaves(sample_i, sample_q, limit):
+    comp = swapped_compensator()
+    outputs, clips, flags = run_one(comp, sample_i, sample_q)
+    assert outputs[7] == (sample_i, limit)
+    assert clips == [edge == 6 for edge in range(12)]
+    assert flags == [edge >= 7 for edge in range(12)]
+
+
+def test_sat_held_until_cleared():
+    comp = swapped_compensator()
+    run_one(comp, 1, 2047)
+    for _ in range(100):
+        comp.clock(0, 0)
+        assert comp.sat
+    comp.clock(0, 0, sat_clear=True)
+    assert not comp.sat
+    for _ in range(20):
+        comp.clock(0, 2047)
+        assert not comp.sat
+
+
+@pytest.mark.parametrize("clear_at, left", [(5, True), (6, True), (7, True), (8, False), (9, False)])
+def test_clip_in_the_clock_of_a_clear_wins(clear_at, left):
+    comp = swapped_compensator()
+    _, _, flags = run_one(comp, 3, 2047, clear_at=clear_at)
+    assert flags[7] and flags[-1] is left
+
+
+def test_sample_reset_clears_sat():
+    comp = swapped_compensator()
+    run_one(comp, 1, 2047)
+    assert comp.sat
+    comp.reset()
+    assert not comp.sat and not comp.clip
+    for _ in range(20):
+        comp.clock(2047, 2047)
+    assert not comp.sat
+
+
+def test_generator_through_identity_never_sets_sat():
+    comp = model.Compensator()
+    comp.write_shadow(*sum_taps())
+    comp.clock(0, 0, swap=True)
+    for _ in range(20):
+        comp.clock(2047, 2047, gen_sel=True, gen_i=2047, gen_q=2047)
+        assert not comp.sat
+
+
+# ----------------------------------------------------------------------------
 # Generator, capture and correlator
 # ----------------------------------------------------------------------------
 def test_generator_first_sample():
