@@ -561,3 +561,104 @@ latch (``sg13g2_dllrq_1``) is inserted where a chain passes between the
 sample and control clock trees. No chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL with the outputs tied low, and the
 chains are stitched by location after the first global placement.
+
+16. Power
+=========
+
+16.1 Mission mode
+-----------------
+
+Mission mode is streaming with no calibration, no register access and no
+memory test, which is the testbench's workload run. In release 1.1 it drew
+19.1 mW at the typical corner. Most of that was clock power in registers
+that hold their value while streaming and were still clocked every sample:
+the BIST second stage and read register beside each SRAM, the BIST
+controller, the capture unit, the register file and the active tap set.
+Release 1.2 gates their clocks. Function, latency and every port's
+behaviour in every cycle are those of release 1.1.
+
+16.2 Gating plan
+----------------
+
+Every gate is an ``iqc_clock_gate`` (``sg13g2_slgcp_1``) whose test enable
+is ``scan_en``, as for the generator, correlator and solver. An enable may
+be wider than the load conditions of its registers, because each register
+keeps its own load condition behind the gate. An enable is exact when it
+is high in every clock in which one of its registers would change, so the
+register holds the same value as without the gate. The groups are listed
+below.
+
+=================== ===== ================================================ =======
+Gate (instance)     Flops Enable                                           Kind
+=================== ===== ================================================ =======
+SRAM wrapper BIST   6x77  BIST window of the controller (16.3)             note 1
+stage (u_bist_cg)
+SRAM wrapper read   6x32  read_q, a read in the clock before               exact
+register (u_read_cg)
+BIST controller     123   BIST window, or bist_en                          note 2
+(u_bist_cg)
+Capture (u_cg)      about start, waiting, take, last_write, done, rd_en,   note 3
+                    170   a request register set, a read in flight
+Register file       277   access, or a solver tap write                    exact
+(u_cg)
+Active tap set      96    swap                                             exact
+(u_comp.u_taps_cg)
+=================== ===== ================================================ =======
+
+The following registers stay on the free-running clock, each for the
+reason given.
+
+======================================== ==================================================
+Register                                 Reason
+======================================== ==================================================
+Request synchronizer, ``port_ack``       They clock every cycle, so the handshake follows
+                                         ``reg_req`` whatever the sample side does.
+``cal_start``, ``cal_abort``, ``swap``   Each pulse must fall in the next clock.
+SAT                                      It sets on a clip with no register access.
+BIST ``enable_q``, ``enable_delay``,     They have no reset (BIST switch, section 10) and
+``block_q``                              must flush from any power-up state. They make
+                                         the BIST window.
+Wrapper ``read_q``                       It is the read register's enable.
+Capture read select and valid pipeline   They follow the correlator's read address, which
+                                         changes only during a calibration.
+Compensator pipeline, delay lines        They carry the stream.
+======================================== ==================================================
+
+16.3 BIST window
+----------------
+
+The BIST controller forms the window from its enable chain:
+``bist_window = block_q | enable_q | (|enable_delay)``. It is high from the
+clock after ``bist_en`` rises until the edge after the wrapper stages have
+taken the 0 of ``bist_en``. ``block_q`` is set by the sample reset and
+clears at the first edge after the chain has flushed, so from any power-up
+state the wrapper stages are clocked through the reset and take
+``A_BIST_EN`` = 0 before the window closes. A window that ended with the
+controller's fall of ``bist_en`` would leave ``A_BIST_EN`` at 1 in every
+macro, and every capture and solver access after a memory test would be
+ignored.
+
+Notes on the kinds in the table of 16.2:
+
+1. Exact for ``A_BIST_EN`` and ``A_BIST_MEN``, which are 0 at the last edge
+   of the window. The other BIST pins can differ from release 1.1 while the
+   window is closed, because the controller's input stage is gated too. The
+   macro ignores them while ``A_BIST_EN`` is 0.
+2. The input stage takes the BIST ports only in the window or while
+   ``bist_en`` is high. Outside the window nothing reads it: no access is
+   enabled and no read is in flight.
+3. ``det_q`` is loaded only while waiting or taking, so it can differ from
+   release 1.1 outside a capture. Its value is used only while taking, and
+   the wait before the first sample lasts at least two clocks. The other
+   capture registers are exact.
+
+16.4 Estimate
+-------------
+
+A scan flop on the free-running clock draws about 5.3 uW at 122.88 MHz
+whatever its data does. The plan gates about 1,240 flops that hold during
+the workload, which saves about 6.6 mW of flop power. The leaf buffers
+under each gate stop as well, but the gates' own clock pins and the taps
+to the SRAM clock pins stay on the free-running tree, and the tree's share
+is the less certain part. From 19.1 mW the estimate is 9.5 to 11.5 mW,
+against the target of 12.0 mW.
