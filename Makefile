@@ -315,6 +315,30 @@ signoff: views final-timing final-ir
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check
 	$(MAKE) --no-print-directory signoff-eco
 
+# ---------------------------------------------------------------- releases
+# Each release is rebuilt by the make of its own commit, in a checkout at
+# build/releases/<version>/src, and its final DEF and LEF are copied to
+# build/releases/<version>. Release 1.1 builds release 1.0 in its checkout
+# and then its ECO.
+RELEASES      = release-1.0 release-1.1
+RELEASE_DIR   = $(BUILD)/releases
+RELEASE_CPUS ?= 3-8
+RELEASE_ENV   = $(filter-out MAKEFLAGS MFLAGS MAKELEVEL GNUMAKEFLAGS PNR_% RELEASE_% %%, \
+                  $(foreach v,$(.VARIABLES),$(if $(filter environment,$(origin $(v))),$(v))))
+
+RELEASE_1.0_COMMIT = f24520839ddf7092f25b5f457ded8af9f0c3abf7
+RELEASE_1.0_LAYOUT = build/pnr
+RELEASE_1.0_GOALS  = gds views final-timing final-ir
+RELEASE_1.1_COMMIT = 7ce10c8bf7b780be5a5ec1e54abbc57f94d9f11e
+RELEASE_1.1_LAYOUT = build/eco/pnr
+RELEASE_1.1_GOALS  = eco-layout
+
+.PHONY: $(RELEASES)
+
+$(RELEASES): release-%:
+	RELEASE_DIR=$(RELEASE_DIR) RELEASE_CPUS=$(RELEASE_CPUS) RELEASE_ENV="$(RELEASE_ENV)" \
+	  scripts/build_release.sh $* $(RELEASE_$*_COMMIT) $(RELEASE_$*_LAYOUT) $(RELEASE_$*_GOALS)
+
 # ------------------------------------------------------------ release 1.1
 # The RTL, model, testbench and documents of release 1.1 are a patch on a
 # copy of this tree, and its layout an ECO on the routed layout of release
