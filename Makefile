@@ -74,32 +74,8 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.hash
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
 	$(call run_stage,cts)
 
-# Release 1.1 starts from the routed layout of release 1.0, ECO_START,
-# and its change stands in place of the route stage
-ifdef ECO_START
-INPUTS_sat_flag = $(ECO_START) $(NETLIST) $(FLOW_COMMON) eco/sat_flag.tcl
-export ECO_REFERENCE = $(NETLIST)
-
-$(PNR_DIR)/sat_flag.hash: $(ECO_START) $(NETLIST)
-
-# Shift mode is repaired and timed as the hand-off SDC states it, without
-# driving cells, which is the harder case for hold at the input pins
-SHIFT_SDC := $(PNR_DIR)/views/constraints/iqcal_shift.sdc
-export SHIFT_SDC
-$(PNR_DIR)/eco.hash: $(SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
-
-# The slice registers keep their scripted places of release 1.0
-$(PNR_DIR)/slices.txt: $(dir $(ECO_START))slices.txt
-	mkdir -p $(@D)
-	cp $< $@
-check-final: $(PNR_DIR)/slices.txt
-
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/sat_flag.hash
-	taskset -c $(PNR_CPUS) $(PNR) eco/sat_flag.tcl 2>&1 | tee $(PNR_DIR)/logs/sat_flag.log
-else
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call run_stage,route)
-endif
 
 $(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/eco.hash
 	$(call run_extract,$(PNR_DIR)/5_route.def,$(PNR_DIR)/eco.spef)
@@ -313,7 +289,6 @@ SIGNOFF_CFG  = signoff/iqcal.toml
 signoff: views final-timing final-ir
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check
-	$(MAKE) --no-print-directory signoff-eco
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at
@@ -339,85 +314,6 @@ $(RELEASES): release-%:
 	RELEASE_DIR=$(RELEASE_DIR) RELEASE_CPUS=$(RELEASE_CPUS) RELEASE_ENV="$(RELEASE_ENV)" \
 	  scripts/build_release.sh $* $(RELEASE_$*_COMMIT) $(RELEASE_$*_LAYOUT) $(RELEASE_$*_GOALS)
 
-# ------------------------------------------------------------ release 1.1
-# The RTL, model, testbench and documents of release 1.1 are a patch on a
-# copy of this tree, and its layout an ECO on the routed layout of release
-# 1.0 (eco/sat_flag.tcl). The copy is refreshed by content, so that an
-# unchanged file keeps its date and synthesis is not redone for nothing.
-ECO_DIR   = $(BUILD)/eco
-ECO_SRC   = $(ECO_DIR)/src
-ECO_PATCH = eco/release_1_1.patch
-ECO_TREE  = Makefile design.json constraints doc eco flow model rtl scripts signoff tb tests tools
-ECO_CFG   = signoff/iqcal_eco.toml
-ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR)) \
-              NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
-              ECO_START=$(abspath $(PNR_DIR))/6_final.odb
-
-.PHONY: eco-src eco-layout eco-checks signoff-eco model-test-eco signoff-eco-ci test-sat-mutants picture-eco check-eco-lef test-eco-lef-check
-
-eco-src:
-	rm -rf $(ECO_DIR)/src.new
-	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_DIR)/src.new/
-	patch -s -p1 -d $(ECO_DIR)/src.new < $(ECO_PATCH)
-	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_DIR)/src.new
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json.new
-	cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json || mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json
-	rm -f $(ECO_DIR)/design.json.new
-
-# Release 1.1's layout, final timing, drop and views
-eco-layout: eco-src $(PNR_DIR)/6_final.odb
-	$(ECO_MAKE) views final-timing final-ir
-
-# The ECO's cells in yellow on the layout of release 1.1, and the part of
-# the die that holds them
-ECO_CELLS = *eco_* *clip_q* *sat_q*
-
-picture-eco: eco-layout
-	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_layout.png PICTURE_WIDTH=1200 \
-	  PICTURE_HIGHLIGHT="$(ECO_CELLS)" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
-	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_detail.png PICTURE_WIDTH=1200 \
-	  PICTURE_AREA="150 0 1550 470" PICTURE_HIGHLIGHT="$(ECO_CELLS)" QT_QPA_PLATFORM=offscreen \
-	  $(CHECK) -gui scripts/layout_picture.tcl
-
-# The project's own checks on the ECO database, and its equivalence with
-# the release 1.1 RTL
-eco-checks: eco-layout
-	$(ECO_MAKE) check-final own-checks check-views equiv-layout equiv-netlist test-equiv-netlist \
-	  OTHER_NETLIST=$(abspath $(PNR_DIR))/final.v
-
-signoff-eco: eco-layout
-	$(SIGNOFF) run $(ECO_CFG)
-	$(MAKE) --no-print-directory eco-checks check-eco-lef test-eco-lef-check test-sat-mutants
-
-# Release 1.1's abstract must equal release 1.0's but for the antenna areas
-# of pins whose wires the ECO rerouted, and a taller outline must fail.
-ECO_LEFS = $(VIEW_DIR)/$(DESIGN_NAME).lef $(ECO_DIR)/pnr/views/$(DESIGN_NAME).lef
-
-check-eco-lef: views eco-layout
-	python3 scripts/compare_lef.py $(ECO_LEFS)
-
-test-eco-lef-check: views eco-layout
-	mkdir -p $(ECO_DIR)/lef_case
-	sed 's/SIZE 2949.6 BY 608.58/SIZE 2949.6 BY 620/' $(lastword $(ECO_LEFS)) > $(ECO_DIR)/lef_case/taller.lef
-	if python3 scripts/compare_lef.py $(firstword $(ECO_LEFS)) $(ECO_DIR)/lef_case/taller.lef > $(ECO_DIR)/lef_case/taller.log; then \
-	  echo "compare_lef passed a taller outline"; exit 1; \
-	fi
-	grep -q "^LEF FAIL line .*'SIZE 2949.6 BY 608.58 ;' became 'SIZE 2949.6 BY 620 ;'" $(ECO_DIR)/lef_case/taller.log
-	@echo "compare_lef rejects the taller outline"
-
-# The release 1.1 model's tests, its bench on the patched RTL, and the
-# flag's mutants
-model-test-eco: eco-src
-	cd $(ECO_SRC) && python3 -m pytest -q tests
-
-signoff-eco-ci: eco-src
-	$(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
-
-test-sat-mutants: eco-src
-	cd $(ECO_SRC) && SIM="$(SIM)" tests/cases/run_sat_mutants.sh $(abspath $(ECO_DIR))/sat_mutants
-
 # ---------------------------------------------------------------------- CI
 model-test:
 	python3 -m pytest -q tests
@@ -433,8 +329,7 @@ equiv-place: $(PNR_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/3_place.v
 
 ci:
-	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
-	  model-test-eco signoff-eco-ci test-sat-mutants
+	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:
