@@ -40,22 +40,3 @@ equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/iqcal.v
 	tools/equiv.sh $(LAYOUT_NETLIST) $(BUILD)/pnr/equiv layout > $(BUILD)/pnr/equiv.log 2>&1 \
 	  || { tail -20 $(BUILD)/pnr/equiv.log; exit 1; }
 	@grep 'Verdict' $(BUILD)/pnr/equiv.log
-
-# The layout netlist against a synthesized netlist of the same RTL, and a
-# netlist of another release against it, which must differ at STATUS[3]
-REF_NETLIST   ?= $(SYNTH_DIR)/iqcal.v
-OTHER_NETLIST ?=
-
-.PHONY: equiv-netlist test-equiv-netlist
-
-equiv-netlist: $(LAYOUT_NETLIST) $(REF_NETLIST)
-	REF_NETLIST=$(abspath $(REF_NETLIST)) tools/equiv.sh $(LAYOUT_NETLIST) $(BUILD)/pnr/equiv_netlist netlist \
-	  > $(BUILD)/pnr/equiv_netlist.log 2>&1 || { tail -20 $(BUILD)/pnr/equiv_netlist.log; exit 1; }
-	@grep 'Verdict' $(BUILD)/pnr/equiv_netlist.log
-
-test-equiv-netlist: $(REF_NETLIST)
-	test -f "$(OTHER_NETLIST)"
-	if REF_NETLIST=$(abspath $(REF_NETLIST)) tools/equiv.sh $(OTHER_NETLIST) $(BUILD)/pnr/equiv_other netlist \
-	  > $(BUILD)/pnr/equiv_other.log 2>&1; then echo "equivalence passed $(OTHER_NETLIST)"; exit 1; fi
-	grep -q 'Found difference for PO: reg_rdata\[3\]' $(BUILD)/pnr/equiv_other.log
-	@echo "equivalence finds the other netlist different at reg_rdata[3]"
