@@ -18,6 +18,7 @@ SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
 .PHONY: all floorplan place cts route eco finish final-timing final-ir gds views signoff ci ci-flow model-test signoff-ci signoff-early equiv-place \
+        test-sat-mutants \
         check-floorplan test-floorplan-check \
         check-final comp-timing test-comp-timing mutant-equiv picture picture-final density tcl clean-pnr FORCE
 
@@ -324,12 +325,18 @@ signoff-ci:
 signoff-early: $(PNR_DIR)/3_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
+# Each of the ten deliberate faults of the SAT flag must fail the sat run
+# of the testbench, and the clean RTL must pass it
+test-sat-mutants:
+	SIM="$(SIM)" tests/cases/run_sat_mutants.sh $(BUILD)/sat_mutants
+
 # The last netlist of the CI flow, the placed one, against the RTL
 equiv-place: $(PNR_DIR)/3_place.odb
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(PNR_DIR)/3_place.v
 
 ci:
-	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests
+	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
+	  test-sat-mutants
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:
