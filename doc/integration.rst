@@ -478,9 +478,10 @@ run of release 1.1 (``make signoff`` from a clean checkout of commit
 pin order or outline and no start cell moved. The LEF of release 1.1
 equals that of release 1.0 line for line but for the antenna areas of
 ``rst_ctrl_n``, whose wire a hold buffer of the ECO changed
-(``make check-eco-lef``). Its antenna ratio on Metal3 falls from 18.5 to
-7.1. The chip must take the new GDS, netlist, SPEF, timing models and
-SDC, which ``make eco-layout`` writes into ``build/eco/pnr/views/``.
+(``make check-eco-lef`` at commit 7ce10c8). Its antenna ratio on Metal3
+falls from 18.5 to 7.1. The chip must take the new GDS, netlist, SPEF,
+timing models and SDC, which ``make release-1.1`` writes into
+``build/releases/1.1/src/build/eco/pnr/views/``.
 
 The same run read the release 1.1 views as section 8.2 describes. Each
 model's interface slacks lie within 1 ps of the table in section 8.2.
