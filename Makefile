@@ -17,7 +17,7 @@ export FLOW_DIR  = flow
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
-.PHONY: all floorplan place cts route eco finish final-timing final-ir gds views signoff ci ci-flow model-test signoff-ci signoff-early equiv-place \
+.PHONY: all floorplan place cts route eco finish final-timing final-ir gds views signoff check-lef test-lef-check ci ci-flow model-test signoff-ci signoff-early equiv-place \
         test-sat-mutants \
         check-floorplan test-floorplan-check \
         check-final comp-timing test-comp-timing mutant-equiv picture picture-final density tcl clean-pnr FORCE
@@ -286,10 +286,30 @@ mutant-equiv:
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
 
-# The whole sign-off of the block, then the project's own checks
-signoff: views final-timing final-ir
+# The whole sign-off of the block against the frozen layout of release
+# 1.1, then the project's own checks. The release build runs on its own
+# CPUs beside this tree's layout when make is given -j.
+signoff: release-1.1 views final-timing final-ir
 	$(SIGNOFF) run $(SIGNOFF_CFG)
-	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check
+	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
+	  check-lef test-lef-check test-sat-mutants
+
+# The abstract must equal release 1.1's but for the antenna areas of pins,
+# which follow the wires behind them, and a taller outline must fail.
+RELEASE_LEF = $(RELEASE_DIR)/1.1/iqcal.lef
+LEF_CASE    = $(BUILD)/own/lef_case
+
+check-lef: views release-1.1
+	python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEW_DIR)/$(DESIGN_NAME).lef
+
+test-lef-check: views release-1.1
+	mkdir -p $(LEF_CASE)
+	sed 's/SIZE 2949.6 BY 608.58/SIZE 2949.6 BY 620/' $(VIEW_DIR)/$(DESIGN_NAME).lef > $(LEF_CASE)/taller.lef
+	if python3 scripts/compare_lef.py $(RELEASE_LEF) $(LEF_CASE)/taller.lef > $(LEF_CASE)/taller.log; then \
+	  echo "compare_lef passed a taller outline"; exit 1; \
+	fi
+	grep -q "^LEF FAIL line .*'SIZE 2949.6 BY 608.58 ;' became 'SIZE 2949.6 BY 620 ;'" $(LEF_CASE)/taller.log
+	@echo "compare_lef rejects the taller outline"
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at
