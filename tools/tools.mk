@@ -10,6 +10,12 @@ EQ    ?= eqcheck
 
 export SYNTH PNR SIM EQ
 
+# Random two-state start of the design, for runs that begin at power-up
+RANDOM_START_SEED ?= 7
+SIM_RANDOM_START  ?= --two-state=random:$(RANDOM_START_SEED) --two-state-module iqcal
+
+export SIM_RANDOM_START
+
 BUILD     ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
