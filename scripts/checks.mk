@@ -34,9 +34,10 @@ FINAL_DEF      ?= $(BUILD)/pnr/final.def
 FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
-        test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check
+        test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
+        bench-bist-cal
 
-own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks
+own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
@@ -236,3 +237,30 @@ test-clock-check:
 	$(call run_clock_report,$(CLOCK_TEST_DEF),func,tests/cases/clock_slew_loose.sdc,fast,$(OWN_DIR)/clocks_case/loose.log)
 	grep -q "^CLOCK slew of clk_sample limit 100.000 ns" $(OWN_DIR)/clocks_case/loose.log
 	@echo "clock report rejects a missing layout and a clock slew over its limit"
+
+# ----------------------------------------------------- BIST and calibration
+# Every run of the extra bench in signoff/iqcal.toml from the four-state
+# start, and its power-up run again from a random start
+BIST_CAL_TOP    = iqcal_bist_cal_tb
+BIST_CAL_DIR    = $(OWN_DIR)/bist_cal
+BIST_CAL_RUNS   = python3 -c 'import sys, tomllib; \
+                    config = tomllib.load(open("signoff/iqcal.toml", "rb")); \
+                    runs = [p for b in config.get("extra_bench", []) if b["top"] == sys.argv[1] for p in b["plusargs"]]; \
+                    print("\n".join(["x " + p for p in runs] + ["random " + p for p in runs if "+test=powerup" in p.split()]))' \
+                    $(BIST_CAL_TOP)
+
+bench-bist-cal:
+	$(require_sim)
+	rm -rf $(BIST_CAL_DIR)
+	mkdir -p $(BIST_CAL_DIR)
+	$(BIST_CAL_RUNS) > $(BIST_CAL_DIR)/runs.txt
+	grep -q '^random ' $(BIST_CAL_DIR)/runs.txt
+	failed=0; run=0; \
+	while read -r start plusargs; do \
+	  run=$$((run + 1)); begin=$$(date +%s%N); \
+	  if $(LIMIT_CPUS) scripts/run_bench.sh . $(BIST_CAL_TOP) $$start $(BIST_CAL_DIR)/run$$run.log $$plusargs; then \
+	    result=passes; else result=FAILS; failed=1; fi; \
+	  seconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+	  printf '%-6s %-52s %s in %d.%03d s (run%d.log)\n' $$start "$$plusargs" $$result $$((seconds / 1000)) $$((seconds % 1000)) $$run; \
+	done < $(BIST_CAL_DIR)/runs.txt; \
+	test $$failed = 0
