@@ -35,10 +35,11 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
-        bench-bist-cal
+        bench-bist-cal test-bench-bist-cal
 
 own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal
-own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check
+own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
+                 test-bench-bist-cal
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
 
@@ -264,3 +265,9 @@ bench-bist-cal:
 	  printf '%-6s %-52s %s in %d.%03d s (run%d.log)\n' $$start "$$plusargs" $$result $$((seconds / 1000)) $$((seconds % 1000)) $$run; \
 	done < $(BIST_CAL_DIR)/runs.txt; \
 	test $$failed = 0
+
+# Each deliberate fault in the list must fail its run with its message,
+# and the clean copy must pass every listed run.
+test-bench-bist-cal:
+	$(require_sim)
+	$(LIMIT_CPUS) tests/cases/run_bench_faults.sh tests/cases/bench_faults.txt $(OWN_DIR)/bench_faults
