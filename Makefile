@@ -272,13 +272,14 @@ test-comp-timing: $(PNR_DIR)/6_final.odb
 	grep -q "^COMP FAIL compensator setup slack" $(PNR_DIR)/logs/comp_timing_bad.log
 	@echo "comp_timing rejects the 4 ns sample clock"
 
-# The check must reject a placed design with one SRAM turned and one pin
-# moved to the north edge.
+# The check must reject a placed design with one SRAM turned, one pin
+# moved to the north edge and one scan pin moved along the south edge.
 test-floorplan-check: $(PNR_DIR)/3_place.odb
 	CHECK_DEF=tests/cases/floorplan_bad.def $(CHECK) scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_bad.log 2>&1 \
 	  && { echo "check_floorplan passed a bad floorplan"; exit 1; } || true
 	grep -q "FAIL macro u_sram_cap0b orientation" $(PNR_DIR)/logs/check_bad.log
 	grep -q "FAIL pin tx_in_q\[5\] side" $(PNR_DIR)/logs/check_bad.log
+	grep -q "FAIL scan pin scan_in\[3\] place Metal2 1087.580 0.000 1087.780 0.720, wanted Metal2 1082.780" $(PNR_DIR)/logs/check_bad.log
 	@echo "check_floorplan rejects the bad floorplan"
 
 ci-flow: check-floorplan test-floorplan-check

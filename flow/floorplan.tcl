@@ -120,7 +120,7 @@ set east_pins [concat [bus tx_out_i 12] [bus tx_out_q 12] [bus det_data 12]]
 spread_pins $east_pins east [expr {$core_y0 + 10.0}] [expr {$sram_bottom - $halo - 20.0}]
 
 # South edge: clocks and resets at the centre, the register port west of
-# them under the register file, BIST east of them, scan at the chain ends.
+# them under the register file, BIST east of them, scan along the chains.
 set pitch  $::env(SOUTH_PIN_PITCH)
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set clock_pins {clk_ctrl rst_ctrl_n clk_sample rst_sample_n}
@@ -135,16 +135,34 @@ set bist_pins [concat bist_en [bus bist_sel 3] bist_men bist_wen bist_ren [bus b
 set bist_start [expr {$centre + 6 * $pitch}]
 spread_pins $bist_pins south $bist_start [expr {$bist_start + ([llength $bist_pins] - 1) * $pitch}]
 
-# Scan pins start at the estimated chain ends and move to the real ones
-# once the chains are stitched. The enable and mode sit by the clocks.
+# Enable and mode by the clocks
 spread_pins {scan_en scan_mode} south [expr {$centre + 2.5 * $pitch}] [expr {$centre + 3.5 * $pitch}]
-set chains $::env(SCAN_CHAINS)
-for {set k 0} {$k < $chains} {incr k} {
-  set chain_w [expr {$core_w / $chains}]
-  place_pin -pin_name "scan_in\[$k\]" -layer $::env(PIN_LAYER_V) \
-    -location [list [expr {$core_x0 + ($k + 0.1) * $chain_w}] 0.0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$k\]" -layer $::env(PIN_LAYER_V) \
-    -location [list [expr {$core_x0 + ($k + 0.9) * $chain_w}] 0.0] -force_to_die_boundary
+
+# ----------------------------------------------------------- scan pins
+# Release 1.1's places of the chain pins, as its routed layout has them
+# (x of the centre, width and length in um, pin on the south edge). The
+# chip's test wiring lands there, so the pins stay fixed and each chain is
+# stitched to its own pins after placement.
+set scan_pin_places {
+  scan_in[0]    Metal2    21.60  0.20  0.72
+  scan_out[0]   Metal2   483.36  0.20  0.72
+  scan_in[1]    Metal2   500.64  0.20  0.72
+  scan_out[1]   Metal2   810.72  0.20  0.72
+  scan_in[2]    Metal2   865.44  0.20  0.72
+  scan_out[2]   Metal2  1040.16  0.20  0.72
+  scan_in[3]    Metal2  1082.88  0.20  0.72
+  scan_out[3]   Metal2  1327.20  0.20  0.72
+  scan_in[4]    Metal2  1341.12  0.20  0.72
+  scan_out[4]   Metal2  1599.84  0.20  0.72
+  scan_in[5]    Metal2  1632.48  0.20  0.72
+  scan_out[5]   Metal2  1896.48  0.20  0.72
+  scan_in[6]    Metal2  1938.24  0.20  0.72
+  scan_out[6]   Metal2  2184.96  0.20  0.72
+  scan_in[7]    Metal2  2224.32  0.20  0.72
+  scan_out[7]   Metal2  2928.48  0.20  0.72
+}
+foreach {name layer x width length} $scan_pin_places {
+  place_pin -pin_name $name -layer $layer -location [list $x [expr {$length / 2}]] -pin_size [list $width $length]
 }
 
 # ----------------------------------------------------------- scan and grid

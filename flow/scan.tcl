@@ -105,8 +105,41 @@ proc swap_scan_flops {} {
 
 # ------------------------------------------------------------- stitching
 # Flops are ordered by x and cut into chains of equal count. Each chain
-# snakes up and down strips of its own x range, so its first and last flop
-# lie near the south edge, where its scan pins are moved.
+# snakes up and down strips of its own x range, from its south-west corner
+# to its south-east one. The scan pins are fixed in the floorplan, so the
+# chain then starts at its flop nearest scan_in and ends at the one nearest
+# scan_out, and the snake fills the rest in its own order.
+proc pin_centre {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Index in a chain of the sample clock flop nearest a pin. A synchronizer's
+# first stage is passed over where it would drive a port.
+proc nearest_flop {order pin skip exclude_meta} {
+  lassign [pin_centre $pin] pin_x pin_y
+  set best -1
+  set best_distance Inf
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    lassign [lindex $order $i] inst x y domain
+    if {$domain ne "clk_sample" || $i == $skip} {
+      continue
+    }
+    if {$exclude_meta && [regexp {meta} [$inst getName]]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $i
+    }
+  }
+  if {$best < 0} {
+    error "scan: no sample clock flop can take $pin"
+  }
+  return $best
+}
+
 proc stitch_scan_chains {} {
   set db     [ord::get_db]
   set block  [ord::get_db_block]
@@ -148,8 +181,7 @@ proc stitch_scan_chains {} {
     }
 
     # Flops of the control clock form a snake of their own, spliced into
-    # the sample clock's snake where it passes nearest. The chain then
-    # starts and ends on the sample clock, as its scan pins are timed.
+    # the sample clock's snake where it passes nearest
     set order $snake(clk_sample)
     if {[llength $snake(other)] > 0} {
       lassign [lindex $snake(other) 0] head head_x head_y
@@ -166,16 +198,18 @@ proc stitch_scan_chains {} {
       set order [concat [lrange $order 0 $splice] $snake(other) [lrange $order [expr {$splice + 1}] end]]
     }
 
-    # A synchronizer's first stage never drives scan_out, since that would
-    # carry a metastable value to a port.
-    for {set end [expr {[llength $order] - 1}]} {$end > 0} {incr end -1} {
-      if {![regexp {meta} [[lindex $order $end 0] getName]]} {
-        break
+    # Ends at the pins, both on the sample clock, as the scan pins are
+    # timed. A synchronizer's first stage never drives scan_out, since that
+    # would carry a metastable value to a port.
+    set head [nearest_flop $order "scan_in\[$k\]" -1 0]
+    set tail [nearest_flop $order "scan_out\[$k\]" $head 1]
+    set middle {}
+    for {set i 0} {$i < [llength $order]} {incr i} {
+      if {$i != $head && $i != $tail} {
+        lappend middle [lindex $order $i]
       }
     }
-    if {$end < [llength $order] - 1} {
-      set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
-    }
+    set order [concat [list [lindex $order $head]] $middle [list [lindex $order $tail]]]
 
     # Wire the chain, with a lockup latch where it passes between clocks
     set source [port_net "scan_in\[$k\]"]
@@ -192,13 +226,12 @@ proc stitch_scan_chains {} {
     }
     connect_scan_out $k $source
 
-    # Scan pins to the south edge below the chain's ends
-    set in_x  [expr {double([lindex $order 0 1]) / $dbu}]
-    set out_x [expr {double([lindex $order end 1]) / $dbu}]
-    place_pin -pin_name "scan_in\[$k\]"  -layer $::env(PIN_LAYER_V) -location [list $in_x 0.0]  -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$k\]" -layer $::env(PIN_LAYER_V) -location [list $out_x 0.0] -force_to_die_boundary
-    puts [format "scan: chain %d %4d flops, x %8.2f to %8.2f um" $k [llength $order] \
-      [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}]]
+    set in_x  [lindex [pin_centre "scan_in\[$k\]"] 0]
+    set out_x [lindex [pin_centre "scan_out\[$k\]"] 0]
+    puts [format "scan: chain %d %4d flops, x %8.2f to %8.2f um, first flop %6.1f um from scan_in, last %6.1f um from scan_out" \
+      $k [llength $order] [expr {double($x_min) / $dbu}] [expr {double($x_max) / $dbu}] \
+      [expr {(abs([lindex $order 0 1] - $in_x) + [lindex $order 0 2]) / double($dbu)}] \
+      [expr {(abs([lindex $order end 1] - $out_x) + [lindex $order end 2]) / double($dbu)}]]
   }
   puts "scan: $total flops in $chains chains, $lockups lockup latches"
 }

@@ -180,6 +180,32 @@ foreach name {clk_sample clk_ctrl rst_sample_n rst_ctrl_n} {
   judge [expr {abs($offset) < 50.0}] "pin $name centre" [format "%.1f um from the south centre" $offset]
 }
 
+# Scan pins at release 1.1's places, exactly. The table is read from the
+# floorplan script, so that the check and the layout never part.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+set handle [open [file join $flow_dir floorplan.tcl]]
+set floorplan_script [read $handle]
+close $handle
+if {![regexp {\nset scan_pin_places \{([^\}]*)\}} $floorplan_script -> scan_pin_places]} {
+  set scan_pin_places {}
+}
+judge [expr {[llength $scan_pin_places] == 10 * $::env(SCAN_CHAINS)}] "scan pin table" \
+  "[expr {[llength $scan_pin_places] / 5}] pins in [file join $flow_dir floorplan.tcl]"
+foreach {name layer x width length} $scan_pin_places {
+  set bterm [$block findBTerm $name]
+  set boxes {}
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        lappend boxes [format "%s %.3f %.3f %.3f %.3f" [[$shape getTechLayer] getName] \
+          [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+      }
+    }
+  }
+  set wanted [format "%s %.3f %.3f %.3f %.3f" $layer [expr {$x - $width / 2}] 0.0 [expr {$x + $width / 2}] $length]
+  judge [expr {$boxes eq [list $wanted]}] "scan pin $name place" "[join $boxes {, }], wanted $wanted"
+}
+
 # ---------------------------------------------------------- routing layers
 set top_layer [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 set bottom_layer [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_bad.tcl : writes floorplan_bad.def, a placed design with two faults
+# floorplan_bad.tcl : writes floorplan_bad.def, a placed design with three faults
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -28,7 +28,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Faults: one SRAM turned over, one west pin moved to the north edge
+# Faults: one SRAM turned over, one west pin moved to the north edge and
+# one scan pin moved 4.8 um east along the south edge
 foreach inst [$block getInsts] {
   if {[string match *u_sram_cap0b* [$inst getName]]} {
     set box [$inst getBBox]
@@ -44,6 +45,17 @@ set x    [expr {1000 * $dbu}]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x [expr {$top - 400}] [expr {$x + 200}] $top
+
+set pin   [lindex [[$block findBTerm {scan_in[3]}] getBPins] 0]
+set box   [lindex [$pin getBoxes] 0]
+set shift [expr {round(4.8 * $dbu)}]
+set layer [$box getTechLayer]
+set x0    [expr {[$box xMin] + $shift}]
+set x1    [expr {[$box xMax] + $shift}]
+set y0    [$box yMin]
+set y1    [$box yMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
 
 set scratch $::env(BUILD_DIR)/floorplan_bad.def
 write_def $scratch
