@@ -293,7 +293,7 @@ SIGNOFF_CFG  = signoff/iqcal.toml
 signoff: release-1.1 views final-timing final-ir
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
-	  check-lef test-lef-check test-sat-mutants
+	  check-lef test-lef-check test-sat-mutants power-groups
 
 # The abstract must equal release 1.1's but for the antenna areas of pins,
 # which follow the wires behind them, and a taller outline must fail.

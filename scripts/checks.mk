@@ -35,11 +35,11 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
-        bench-bist-cal test-bench-bist-cal
+        bench-bist-cal test-bench-bist-cal release-1.1-power power-groups test-power-groups
 
 own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
-                 test-bench-bist-cal
+                 test-bench-bist-cal test-power-groups
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
 
@@ -271,3 +271,23 @@ bench-bist-cal:
 test-bench-bist-cal:
 	$(require_sim)
 	$(LIMIT_CPUS) tests/cases/run_bench_faults.sh tests/cases/bench_faults.txt $(OWN_DIR)/bench_faults
+
+# ---------------------------------------------------------- power groups
+# Sign-off's instance power by group, release 1.1's beside this tree's.
+# Release 1.1's figure comes from its own sign-off configuration, run on
+# its rebuilt layout in its checkout.
+RELEASE_1.1_POWER = $(RELEASE_DIR)/1.1/src/build/signoff/power
+
+release-1.1-power: release-1.1
+	cd $(RELEASE_DIR)/1.1/src && $(LIMIT_CPUS) $(SIGNOFF) run signoff/iqcal_eco.toml --only power \
+	  --out build/signoff/power
+
+power-groups: release-1.1-power
+	python3 scripts/power_groups.py $(RELEASE_1.1_POWER)/power/instances.tsv \
+	  $(BUILD)/signoff/iqcal/power/instances.tsv
+
+# A power figure that does not parse must stop the table.
+test-power-groups:
+	mkdir -p $(OWN_DIR)
+	! python3 scripts/power_groups.py tests/cases/power_bad.tsv > $(OWN_DIR)/power_bad.log 2>&1
+	grep -q "power_bad.tsv:3: power 'n/a' does not parse" $(OWN_DIR)/power_bad.log
