@@ -11,7 +11,8 @@ come from the first review and rows S1 to S6 from the second. Rows D1 to
 D4 were found while the specification, the reference model and the RTL were
 written. Rows C1 to C6 came from a reading of the first sign-off's record
 and the flow's reports against the sign-off command's documentation, and
-from the traces of the rule testbenches.
+from the traces of the rule testbenches. Section 2 holds the review of the
+release 1.2 power plan.
 
 1. Findings
 ===========
@@ -245,3 +246,270 @@ The findings are listed below.
      - None, because the RTL is frozen and the function is correct. The
        specification (section 8.6) states the behaviour.
      - Divider rule checks of ``make check-rules``, which follow every start.
+
+2. Release 1.2 power plan
+=========================
+
+The clock-gating plan of release 1.2 (specification, section 16) was
+reviewed against the requirements and the release 1.1 design before the
+RTL changed. Rows P1 to P4 are the faults of the first draft of the plan,
+whose fixes the plan now carries. Rows Q1 to Q27 are the concrete cases
+worked in the review: enables at reset and power-up, at BIST entry and
+exit, at a swap in the clock of a write, in scan shift and capture, the
+enables' own timing and the estimate. Rows marked "holds" found no fault
+and name the test that keeps it so. The results of each test and run are
+in the release 1.2 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 30
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - P1
+     - high
+     - A gate on the wrappers' BIST second stage enabled only while BIST is
+       on never passes the edge that takes the fall of ``bist_en``.
+       ``A_BIST_EN`` stays 1 in every macro, and every capture and solver
+       access after a memory test is ignored. The delay stages that feed
+       the stage have no reset, so an enable taken from them can also stick
+       from power-up. The bench's ``test=bist`` run ends with a stream that
+       uses no SRAM, so it cannot see the fault.
+     - The window covers the edges that carry the fall and is opened by the
+       block register, which the sample reset sets and which clears only
+       after the chain has flushed (section 16.3).
+     - Assertion in each wrapper that ``A_BIST_EN`` follows its source once
+       the block register has been seen. Extra testbench
+       ``iqcal_bist_cal_tb``: memory test then full calibration against the
+       model, BIST twice, and a power-up run from a random start. The
+       deliberate fault ``bist_exit_stuck`` must fail three of its runs
+       (``make test-bench-bist-cal``).
+   * - P2
+     - high
+     - The scan stitcher moved each chain's pins to its end flops after
+       placement. A new placement would move all sixteen scan pins, and the
+       frozen pin check, the LEF comparison and the chip's scan wiring
+       would break.
+     - The scan pins are fixed at release 1.1's places in the floorplan
+       script, and each chain starts and ends at the flops nearest its pins.
+     - Frozen check (ports, pins, pin order, outline) against the release
+       1.1 final DEF; ``make check-lef``; the floorplan and scan check holds
+       each pin, and its bad case moves one (``make test-floorplan-check``).
+   * - P3
+     - medium
+     - An estimate of about 9 mW counted the clock tree's whole share of the
+       gated groups, although the macro branches and the gates' own clock
+       pins stay on the free-running tree.
+     - The estimate is a range, 9.5 to 11.5 mW, and is measured on the
+       first routed trial. The clock tree's clustering and the macro taps
+       are the next lever.
+     - Sign-off power and clock power of the trial and of the release run,
+       by group (``make power-groups``).
+   * - P4
+     - medium
+     - Folding the release 1.1 patch into the tree makes the targets that
+       build the patched copy fail, so CI would fail and the lock could not
+       be met.
+     - The fold retires the copy's targets and configuration, runs the
+       model tests and the ten SAT faults on the tree, and builds releases
+       1.0 and 1.1 from their commits.
+     - CI of the fold (``make ci``); ``make release-1.0 release-1.1``.
+   * - Q1
+     - high
+     - Section 16.4 takes 5.3 uW for each held flop. The kit's tables give
+       about 3.2 uW for ``sg13g2_sdfrbpq_1`` at 122.88 MHz with a nominal
+       clock slew, which would make the saving 3.3 to 4.1 mW.
+     - Sign-off's instance report of release 1.1 gives 5.24 to 5.35 uW of
+       internal power for each held wrapper and register-file flop, and
+       0.016 mW for the 1,783 flops behind the existing gates, so the
+       figure of the plan is the one sign-off counts. The saving is judged
+       on the measured result.
+     - Sign-off power of the routed trial, by group.
+   * - Q2
+     - high
+     - With about 164 leaf buffers under the gates, the tree saves 0.7 to
+       1.6 mW. The compensator pipeline (466 flops), the SRAM clock taps,
+       every gate's clock pin and the trunk stay on the free-running tree,
+       which gives 13.4 to 15.1 mW if Q1 held.
+     - The clock tree is the second lever: each gate is placed at its sinks
+       with its own subtree, and the free-running tree is built for the
+       gates and the flops that clock every cycle only.
+     - Sign-off power and clock power of the routed trial; clock tree cell
+       count and power by group in the run record.
+   * - Q3
+     - low
+     - The groups hold 460 wrapper BIST flops (the 256x32 address has 8
+       bits), 192 read flops, 123, 161, 277 and 96 flops, 1,309 in all,
+       where the plan said about 1,240.
+     - Section 16 gives the counts of the synthesized netlist.
+     - Flop count by gate from synthesis.
+   * - Q4
+     - medium
+     - The BIST controller's enable term ``bist_en`` makes a path from an
+       input port to a latch enable. Accesses sampled before the window
+       opens are masked by the enable guard, so the term only adds a port
+       path.
+     - Kept while the port path meets its gating check at both corners. It
+       clocks the input stage at the edge that takes the rise, so the stage
+       holds the values of release 1.1 there.
+     - Sign-off timing of the clock-gating checks at slow and fast.
+   * - Q5
+     - medium
+     - ``det_q``, the BIST input stage and ``bist_rdata`` move onto gated
+       branches, while sign-off's clock check holds port registers within
+       its skew bound of the mean arrival.
+     - Each gate's subtree is built and tapped so that its registers arrive
+       at the mean of the free-running ones.
+     - Sign-off clocks and slack checks; clock report by group.
+   * - Q6
+     - medium
+     - The active tap set feeds the product stage, the compensator path
+       that closes at the slow corner. A late gated launch clock comes out
+       of that slack.
+     - As Q5.
+     - ``make comp-timing`` on the routed database.
+   * - Q7
+     - medium
+     - The SRAM clocks are advanced against the mean of all flops. If a
+       wrapper's BIST stage is on a later gated branch, hold into the
+       ``A_BIST_*`` pins shrinks, and the gated read register ends the
+       ``A_DOUT`` path.
+     - As Q5, with the SRAM taps chosen after the gated subtrees are built.
+     - Sign-off hold and setup at the macro pins, slow and fast.
+   * - Q8
+     - medium
+     - Scan chains pass between free-running and gated flops, so shift
+       hold at the fast corner (release 1.1: +0.036 ns) can move.
+     - Hold repair in the shift mode as before.
+     - Sign-off shift-mode hold; ``make check-scan`` shifts all eight
+       chains through the routed netlist.
+   * - Q9
+     - low
+     - After power-up with ``block_q`` and the chain at 0 and ``A_BIST_EN``
+       at 1 in a wrapper, the window stays closed until a sample reset.
+     - Holds, because section 9 requires a reset with the clocks running at
+       power-up, which sets ``block_q``. Section 16.3 says so.
+     - Extra testbench power-up run from a random start.
+   * - Q10
+     - holds
+     - Reset asserted from time zero, or the clock started under reset.
+       ``block_q`` is set at the first edge and the window flushes the
+       wrapper stages before it closes.
+     - None needed.
+     - ``make check-xreset``; extra testbench power-up run.
+   * - Q11
+     - holds
+     - Asynchronous reset against a stopped clock. Gated registers with a
+       reset take it without an edge, and those without one are not
+       changed by a reset in release 1.1 either.
+     - None needed.
+     - ``make check-xreset``.
+   * - Q12
+     - holds
+     - BIST exit. The wrappers take ``A_BIST_EN`` = 0 three edges after
+       ``enable_q`` takes the 0, and ``block_q`` keeps the window open one
+       edge longer. A read sampled before the exit returns inside it.
+     - None needed.
+     - Locked bench ``test=bist``; extra testbench; fault
+       ``bist_exit_stuck``.
+   * - Q13
+     - holds
+     - BIST entered twice, a pulse of one to three clocks, or a reset inside
+       BIST. The guard masks the stale values frozen at the last exit.
+     - None needed.
+     - Extra testbench ``test=bist_twice``.
+   * - Q14
+     - holds
+     - Memory test, then a capture and a solver access. The first functional
+       access comes after the forbidden edges around the ``A_BIST_EN`` fall.
+     - None needed.
+     - Extra testbench ``test=bist_cal``; wrapper assertions.
+   * - Q15
+     - holds
+     - Wrapper read register. ``read_q`` is high exactly in the clock before
+       each load.
+     - None needed.
+     - Locked bench and extra testbench against the model.
+   * - Q16
+     - holds
+     - Capture. ``det_q`` is loaded at least two clocks before the first
+       take, and every capture register is in the enable while it can
+       change.
+     - None needed.
+     - Locked bench ``test=calibrate`` and the extra testbench.
+   * - Q17
+     - holds
+     - Enables from gated registers. The solver clears ``cap_start``,
+       ``tap_we`` and ``swap_req`` on the edge that clears BUSY, so none is
+       frozen high when its clock stops.
+     - None needed.
+     - Mutant draw of sign-off, which mutates the enables.
+   * - Q18
+     - holds
+     - Register file. A solver tap write and a port write in one clock are
+       both under the enable.
+     - None needed.
+     - Locked bench ``test=calibrate`` and ``test=registers``.
+   * - Q19
+     - holds
+     - Swap in the clock of a write. A SWAP written at edge k is loaded at
+       k + 1 from the shadow set as it stood after k. START with SWAP
+       leaves the active set unclocked, and the auto swap loads three edges
+       after the last solver tap write.
+     - None needed.
+     - Locked bench ``test=swap`` and ``test=calibrate``.
+   * - Q20
+     - medium
+     - The enables meet the gate's setup only after the tree is built. The
+       BIST window runs about 2 mm to the wrappers, and the capture enable
+       comes from flops behind late gated clocks.
+     - Gates placed at their sinks, enables timed as clock-gating checks.
+     - Sign-off slack at slow and fast, gating checks included.
+   * - Q21
+     - holds
+     - Scan shift. Every gate passes the clock while ``scan_en`` is 1.
+     - None needed.
+     - ``make check-scan`` on the routed netlist.
+   * - Q22
+     - holds
+     - Scan capture. Every enable comes from scan flops, so every gated
+       flop can capture in some pattern.
+     - None needed.
+     - Not run: no pattern generation.
+   * - Q23
+     - low
+     - After functional operation, ``scan_out`` in shift differs from
+       release 1.1, because ``det_q`` and the BIST stages hold other
+       values. No functional port changes.
+     - The claim of section 16.1 is for the functional mode.
+     - Locked bench against the model.
+   * - Q24
+     - low
+     - The plan named one instance for two gates and did not give the new
+       wrapper ports.
+     - Section 16.2 gives every gate instance, and the wrappers take the
+       window as a port.
+     - Synthesis keeps every gate (flop count by gate).
+   * - Q25
+     - holds
+     - A disabled ``sg13g2_slgcp_1`` draws about 2.7 uW, so the gates cost
+       under 0.05 mW.
+     - None needed.
+     - Power by group.
+   * - Q26
+     - low
+     - Pins and outline hold, but the timing views change: clock arrival
+       of the port registers and the ``bist_rdata`` clock-to-output.
+     - The hand-off views are rebuilt and the integration notes give the
+       change.
+     - ``make views check-views``; integration notes.
+   * - Q27
+     - low
+     - A lockstep bench of release 1.1 against release 1.2 at the ports
+       would compare every cycle beyond the model's checks.
+     - Not built. The locked bench compares every port with the reference
+       model in its twelve runs, and the extra testbench adds BIST.
+     - Listed as not run in the run record.
