@@ -452,7 +452,7 @@ in the release 1.2 run record.
      - Register file. A solver tap write and a port write in one clock are
        both under the enable.
      - None needed.
-     - Locked bench ``test=calibrate`` and ``test=registers``.
+     - Locked bench runs ``test=calibrate`` and ``test=regport``.
    * - Q19
      - holds
      - Swap in the clock of a write. A SWAP written at edge k is loaded at
@@ -460,7 +460,8 @@ in the release 1.2 run record.
        leaves the active set unclocked, and the auto swap loads three edges
        after the last solver tap write.
      - None needed.
-     - Locked bench ``test=swap`` and ``test=calibrate``.
+     - Locked bench runs ``test=stream`` and ``test=regport`` (SWAP while
+       idle) and ``test=calibrate`` (auto swap).
    * - Q20
      - medium
      - The enables meet the gate's setup only after the tree is built. The
