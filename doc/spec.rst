@@ -408,7 +408,9 @@ diagonal pass therefore restarts one of those, 29 edges after its start.
 ``clk_sample`` runs at 122.88 MHz (8.138 ns) and clocks every unit except
 the register port front end, which runs on ``clk_ctrl`` at 40 MHz (25 ns).
 The two clocks are asynchronous. The generator, correlator and solver clocks
-are gated off outside a calibration.
+are gated off outside a calibration. From release 1.2 the SRAM BIST stages
+and read registers, the BIST controller, the capture unit, the register file
+and the active tap set are also gated while they hold (section 16).
 
 Each domain has an asynchronous active-low reset, asserted at once and
 released through a two-flop reset synchronizer on its own clock. The
@@ -442,7 +444,7 @@ path (two ``clk_ctrl`` periods, 50 ns).
 In the functional mode ``func``, ``scan_en`` and ``scan_mode`` are 0. In the
 scan shift mode ``shift`` both are 1 and both clock ports carry the 25 MHz
 tester clock. The scan chains are inserted in layout. The SRAM enables are
-held off while ``scan_mode`` is 1, and the clock gates pass the clock while
+held off while ``scan_mode`` is 1, and all clock gates pass the clock while
 ``scan_en`` is 1.
 
 11. Size
@@ -582,28 +584,42 @@ behaviour in every cycle are those of release 1.1.
 
 Every gate is an ``iqc_clock_gate`` (``sg13g2_slgcp_1``) whose test enable
 is ``scan_en``, as for the generator, correlator and solver. An enable may
-be wider than the load conditions of its registers, because each register
-keeps its own load condition behind the gate. An enable is exact when it
-is high in every clock in which one of its registers would change, so the
-register holds the same value as without the gate. The groups are listed
-below.
+be wider than the load condition of a register behind it, which then keeps
+that condition. The wrapper read register and the active tap set load at
+every edge of their gated clocks, since their enables are their load
+conditions. An enable is exact when it is high in every clock in which one
+of its registers would change, so that the register holds the same value
+as without the gate. The gates are listed below with the flops behind
+each.
 
-=================== ===== ================================================ =======
-Gate (instance)     Flops Enable                                           Kind
-=================== ===== ================================================ =======
-SRAM wrapper BIST   6x77  BIST window of the controller (16.3)             note 1
-stage (u_bist_cg)
-SRAM wrapper read   6x32  read_q, a read in the clock before               exact
-register (u_read_cg)
-BIST controller     123   BIST window, or bist_en                          note 2
-(u_bist_cg)
-Capture (u_cg)      about start, waiting, take, last_write, done, rd_en,   note 3
-                    170   a request register set, a read in flight
-Register file       277   access, or a solver tap write                    exact
-(u_cg)
-Active tap set      96    swap                                             exact
-(u_comp.u_taps_cg)
-=================== ===== ================================================ =======
+================== =================== ===== ============================================= =======
+Gate               Instance            Flops Enable                                        Kind
+================== =================== ===== ============================================= =======
+SRAM BIST stage    u_sram_*.u_bist_cg  77    ``bist_window`` (16.3), 76 flops beside the   note 1
+                                             256x32 SRAMs
+SRAM read register u_sram_*.u_read_cg  32    ``read_q``, a read in the clock before        exact
+BIST controller    u_bist.u_cg         123   ``bist_window``                               note 2
+Capture            u_capture.u_cg      169   ``start``, ``waiting``, ``take``,             note 3
+                                             ``last_write``, ``done``, ``rd_en``, any
+                                             ``sram_men``, ``read_valid[2]``
+Register file      u_regs.u_cg         277   ``access``, ``solver_tap_we``, sample reset   exact
+Active tap set     u_comp.u_taps_cg    96    ``swap``, sample reset                        exact
+================== =================== ===== ============================================= =======
+
+The register file gate opens on a solver tap write as well as on an
+access, because the solver loads the shadow taps with no access. The gates
+of the register file and the active tap set are also open while the sample
+reset is asserted, because a simulation that starts with the reset already
+asserted sees no edge of it and loads their reset values only on a clock
+edge. The other gates need no such term. The BIST window is open in reset
+through ``block_q``, and a capture register left at a power-up value either
+opens the capture gate or is loaded before it has an effect.
+
+Synthesis keeps all 19 gates and gives 30,904 cells against 31,382 for
+release 1.1, because a register behind a gate needs no hold multiplexer.
+Of the 3,668 flops, 495 stay on the free-running sample clock and 81 are on
+``clk_ctrl``. Eight bits of the capture write register are constant and
+are removed, so 161 flops remain behind the capture gate.
 
 The following registers stay on the free-running clock, each for the
 reason given.
@@ -611,16 +627,19 @@ reason given.
 ======================================== ==================================================
 Register                                 Reason
 ======================================== ==================================================
-Request synchronizer, ``port_ack``       They clock every cycle, so the handshake follows
-                                         ``reg_req`` whatever the sample side does.
-``cal_start``, ``cal_abort``, ``swap``   Each pulse must fall in the next clock.
+Request synchronizer, ``port_ack``       ``access`` is formed from them, and the handshake
+                                         must follow ``reg_req`` in every clock.
+``cal_start``, ``cal_abort``, ``swap``   Each pulse must fall in the next clock, in which
+                                         no access opens the gate.
 SAT                                      It sets on a clip with no register access.
-BIST ``enable_q``, ``enable_delay``,     They have no reset (BIST switch, section 10) and
-``block_q``                              must flush from any power-up state. They make
-                                         the BIST window.
-Wrapper ``read_q``                       It is the read register's enable.
-Capture read select and valid pipeline   They follow the correlator's read address, which
-                                         changes only during a calibration.
+BIST ``enable_q``, ``enable_delay``,     They form the BIST window. The chain has no
+``block_q``                              reset, so that a reset cannot switch
+                                         ``A_BIST_EN`` next to an access, and must flush
+                                         from any power-up state. ``block_q`` needs its
+                                         clearing edge after a reset.
+Wrapper ``read_q``                       It is the enable of the read register's gate.
+Capture ``read_valid``, ``read_select``  ``read_valid[0]`` must fall in the clock after a
+                                         read, in which the gate may be closed.
 Compensator pipeline, delay lines        They carry the stream.
 ======================================== ==================================================
 
@@ -636,29 +655,40 @@ state the wrapper stages are clocked through the reset and take
 ``A_BIST_EN`` = 0 before the window closes. A window that ended with the
 controller's fall of ``bist_en`` would leave ``A_BIST_EN`` at 1 in every
 macro, and every capture and solver access after a memory test would be
-ignored.
+ignored. Each wrapper asserts in simulation that ``A_BIST_EN`` equals its
+``bist_en`` input of the clock before, from the clock after the first edge
+with ``block`` high.
 
 Notes on the kinds in the table of 16.2:
 
 1. Exact for ``A_BIST_EN`` and ``A_BIST_MEN``, which are 0 at the last edge
    of the window. The other BIST pins can differ from release 1.1 while the
-   window is closed, because the controller's input stage is gated too. The
-   macro ignores them while ``A_BIST_EN`` is 0.
-2. The input stage takes the BIST ports only in the window or while
-   ``bist_en`` is high. Outside the window nothing reads it: no access is
-   enabled and no read is in flight.
-3. ``det_q`` is loaded only while waiting or taking, so it can differ from
-   release 1.1 outside a capture. Its value is used only while taking, and
-   the wait before the first sample lasts at least two clocks. The other
-   capture registers are exact.
+   window is closed and in its first clocks, because the controller's
+   input stage is gated too. The macro ignores them while ``A_BIST_EN`` is
+   0.
+2. The input stage takes the BIST ports only in the window. The first
+   access is enabled three edges after the window opens, and outside the
+   window no access is enabled, so only the BIST pins of note 1 see the
+   stage. The read
+   return is exact, because the last read that the window allows reaches
+   ``bist_rdata`` at the edge at which the wrapper stages take
+   ``A_BIST_EN`` = 0.
+3. ``det_q`` is loaded only while the gate is open, so it can differ from
+   release 1.1 outside a capture. Only a take reads it, and ``waiting``
+   holds the gate open at the edge before the first take. ``sram_wen`` and
+   ``sram_ren`` are set only together with ``sram_men``, so ``sram_men``
+   alone stands for a request register that must clear. The other capture
+   registers are exact.
 
 16.4 Estimate
 -------------
 
 A scan flop on the free-running clock draws about 5.3 uW at 122.88 MHz
-whatever its data does. The plan gates about 1,240 flops that hold during
-the workload, which saves about 6.6 mW of flop power. The leaf buffers
-under each gate stop as well, but the gates' own clock pins and the taps
-to the SRAM clock pins stay on the free-running tree, and the tree's share
-is the less certain part. From 19.1 mW the estimate is 9.5 to 11.5 mW,
+whatever its data does. The plan gates 1,317 flops that hold during the
+workload (four wrappers of 109 flops, two of 108, 123 in the BIST
+controller, 169 in the capture unit, 277 in the register file and 96 in the
+active tap set), which saves about 7.0 mW of flop power. The leaf buffers
+under each gate stop as well, which the estimate takes as 1.0 to 3.0 mW,
+since the gates' own clock pins and the taps to the SRAM clock pins stay
+on the free-running tree. From 19.1 mW the estimate is 9.1 to 11.1 mW,
 against the target of 12.0 mW.

@@ -5,6 +5,7 @@ module iqc_bist (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        test_enable,
 
   input  logic        bist_en,
   input  logic [2:0]  bist_sel,
@@ -17,6 +18,7 @@ module iqc_bist (
   output logic [31:0] bist_rdata,
 
   output logic        bist_active,
+  output logic        bist_window,
   output logic        sram_block,
   output logic        sram_bist_en,
   output logic [5:0]  sram_men,
@@ -28,40 +30,11 @@ module iqc_bist (
   input  logic [31:0] sram_dout [6]
 );
 
-  // --------------------------------------------------------- input stage
-  logic [2:0]  select_q;
-  logic        men_q;
-  logic        wen_q;
-  logic        ren_q;
-  logic [8:0]  addr_q;
-  logic [31:0] wdata_q;
-  logic [31:0] bm_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_q <= '0;
-      men_q    <= 1'b0;
-      wen_q    <= 1'b0;
-      ren_q    <= 1'b0;
-    end else begin
-      select_q <= bist_sel;
-      men_q    <= bist_men;
-      wen_q    <= bist_wen;
-      ren_q    <= bist_ren;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    addr_q  <= bist_addr;
-    wdata_q <= bist_wdata;
-    bm_q    <= bist_bm;
-  end
-
   // ------------------------------------------------------- enable guard
   // A change of bist_en reaches A_BIST_EN three edges after enable_q takes
   // it, through enable_delay and the wrapper's own stage. enable_delay[2]
-  // copies that wrapper stage, so the window below spans the edge before
-  // the change, the change and the edge after it at the macro.
+  // copies that wrapper stage, so block_q spans the edge before the
+  // change, the change and the edge after it at the macro.
   //
   // The enable chain has no reset on purpose. A reset would switch
   // A_BIST_EN one edge after the wrapper stage had launched a BIST access,
@@ -91,6 +64,53 @@ module iqc_bist (
   assign sram_bist_en  = enable_delay[1];
   assign sram_block    = block_q | scan_mode;
 
+  // ---------------------------------------------------------- BIST window
+  // The wrapper stages must still be clocked at the edge that takes
+  // A_BIST_EN = 0, or the SRAMs ignore every later functional access, so
+  // the window holds until block_q clears one edge after that. block_q also
+  // keeps it open through a reset, which flushes the stages from any
+  // power-up state. The input stage and read return below share the gate,
+  // since the first access is taken three edges after the window opens.
+  logic stage_clk;
+
+  assign bist_window = block_q | enable_q | (|enable_delay);
+
+  iqc_clock_gate u_cg (
+    .clk         (clk),
+    .enable      (bist_window),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
+  // --------------------------------------------------------- input stage
+  logic [2:0]  select_q;
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [8:0]  addr_q;
+  logic [31:0] wdata_q;
+  logic [31:0] bm_q;
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= '0;
+      men_q    <= 1'b0;
+      wen_q    <= 1'b0;
+      ren_q    <= 1'b0;
+    end else begin
+      select_q <= bist_sel;
+      men_q    <= bist_men;
+      wen_q    <= bist_wen;
+      ren_q    <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    addr_q  <= bist_addr;
+    wdata_q <= bist_wdata;
+    bm_q    <= bist_bm;
+  end
+
   // ------------------------------------------------------- SRAM requests
   logic [5:0] selected;
 
@@ -113,7 +133,7 @@ module iqc_bist (
   logic       read_valid  [3];
   logic [2:0] read_select [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         read_valid[k]  <= 1'b0;
@@ -129,7 +149,7 @@ module iqc_bist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_rdata <= '0;
     end else if (read_valid[2]) begin

@@ -6,6 +6,7 @@ module iqc_capture
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic [11:0] det_data,
   input  logic [15:0] cap_delay,
@@ -26,10 +27,38 @@ module iqc_capture
   input  logic [31:0] sram_dout [4]
 );
 
+  // ---------------------------------------------------------- clock gate
+  logic       waiting;
+  logic       take;
+  logic       last_write;
+  logic       read_valid [3];
+  logic       request_held;
+  logic       unit_enable;
+  logic       unit_clk;
+
+  always_comb begin
+    request_held = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      request_held |= sram_men[k];
+    end
+  end
+
+  assign unit_enable = start | waiting | take | last_write | done
+                     | rd_en | request_held | read_valid[2];
+
+  iqc_clock_gate u_cg (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_enable),
+    .gclk        (unit_clk)
+  );
+
   // ------------------------------------------------------ detector input
+  // det_q can hold an old sample outside a capture. Only a take reads it,
+  // and waiting keeps the gate open at the edge before the first take.
   logic [11:0] det_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       det_q <= '0;
     end else begin
@@ -41,13 +70,11 @@ module iqc_capture
   // The counter is loaded with cap_delay + 1 at the start edge s, so the
   // first sample is taken into det_q at edge s + 2 + cap_delay. After every
   // edge that takes sample j, take is high and index holds j.
-  logic        waiting;
   logic [16:0] delay_count;
-  logic        take;
   logic        pair_q;
   logic [10:0] index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting     <= 1'b0;
       delay_count <= '0;
@@ -80,7 +107,7 @@ module iqc_capture
   logic        write_now;
   logic [1:0]  write_sram;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (take && !index[0]) begin
       even_sample <= det_q;
     end
@@ -98,7 +125,7 @@ module iqc_capture
   assign read_sram  = {rd_pair, rd_addr[9]};
   assign write_word = {4'b0, det_q, 4'b0, even_sample};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         sram_men[k]  <= 1'b0;
@@ -130,7 +157,7 @@ module iqc_capture
   // One data register serves the four SRAMs, since only writes use it
   logic [31:0] din_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (write_now) begin
       din_q <= write_word;
     end
@@ -143,9 +170,7 @@ module iqc_capture
   end
 
   // ----------------------------------------------------------------- done
-  logic last_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_write <= 1'b0;
       done       <= 1'b0;
@@ -158,8 +183,9 @@ module iqc_capture
   // ------------------------------------------------------------ read path
   // A read that rd_en requests at edge r is taken by the SRAM at r + 1,
   // reaches the wrapper's read register at r + 2 and rd_data at r + 3.
-  // rd_data then holds until the next read returns.
-  logic       read_valid [3];
+  // rd_data then holds until the next read returns. The valid pipeline is
+  // on the free clock because read_valid[0] must fall in the clock after a
+  // read, when the gate may be closed.
   logic [1:0] read_select [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -178,7 +204,7 @@ module iqc_capture
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (read_valid[2]) begin
       rd_data <= sram_dout[read_select[2]];
     end

@@ -6,6 +6,7 @@ module iqc_comp
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic [11:0]            tx_in_i,
   input  logic [11:0]            tx_in_q,
   input  logic                   gen_sel,
@@ -86,10 +87,21 @@ module iqc_comp
   end
 
   // ------------------------------------------------------------- tap sets
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate is also open in reset, for a simulation that starts with the
+  // reset already asserted and sees no edge of it.
+  logic taps_clk;
+
+  iqc_clock_gate u_taps_cg (
+    .clk         (clk),
+    .enable      (swap | !rst_n),
+    .test_enable (test_enable),
+    .gclk        (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_taps <= IDENTITY;
-    end else if (swap) begin
+    end else begin
       active_taps <= shadow_taps;
     end
   end

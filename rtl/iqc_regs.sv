@@ -6,6 +6,7 @@ module iqc_regs
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic                   port_req,
   input  logic                   port_write,
@@ -81,8 +82,21 @@ module iqc_regs
   assign tap_window = (port_addr[7:4] == ADDR_SHADOW[7:4]) && tap_valid;
   assign ctrl_write = write && (port_addr == ADDR_CTRL);
 
+  // ---------------------------------------------------- clock gate
+  // The gate is also open in reset. A simulation that starts with the reset
+  // already asserted sees no edge of it, so the reset values must be loaded
+  // on a clock edge.
+  logic access_clk;
+
+  iqc_clock_gate u_cg (
+    .clk         (clk),
+    .enable      (access | solver_tap_we | !rst_n),
+    .test_enable (test_enable),
+    .gclk        (access_clk)
+  );
+
   // ---------------------------------------------------- configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_auto_swap <= 1'b1;
       cfg_npoints   <= 6'd8;
@@ -110,7 +124,8 @@ module iqc_regs
   end
 
   // ---------------------------------------------------- command pulses
-  // START wins over SWAP in one write, and SWAP acts only while idle.
+  // START wins over SWAP in one write, and SWAP acts only while idle. The
+  // pulses stay on the free clock, so that each falls in the next clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cal_start <= 1'b0;
@@ -127,7 +142,8 @@ module iqc_regs
   // STATUS[3] SAT (release 1.1): set in the clock after the compensator
   // writes a clipped Q result and held until a write of 1 to CTRL[4]
   // (SAT_CLEAR). A clip in the clock of the clear leaves it set. Only the
-  // sample reset clears it.
+  // sample reset clears it. It stays on the free clock, because a clip
+  // sets it with no access.
   logic sat_clear;
   logic sat_q;
 
@@ -153,7 +169,7 @@ module iqc_regs
   assign solver_tap_coef = 4'(solver_tap_index[3] ? TAPS + int'(solver_tap_index[2:0])
                                                   : int'(solver_tap_index[2:0]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_taps <= IDENTITY;
     end else begin
@@ -212,7 +228,7 @@ module iqc_regs
 
   // Read data is held until the next access, with no reset, so that a
   // reset never changes it under the front end's acknowledge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access) begin
       port_rdata <= read_value;
     end

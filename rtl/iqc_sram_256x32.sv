@@ -4,6 +4,7 @@
 module iqc_sram_256x32 (
   input  logic        clk,
   input  logic        scan_mode,
+  input  logic        test_enable,
   input  logic        block,
 
   input  logic        men,
@@ -13,6 +14,7 @@ module iqc_sram_256x32 (
   input  logic [31:0] din,
   output logic [31:0] dout,
 
+  input  logic        bist_window,
   input  logic        bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
@@ -23,8 +25,18 @@ module iqc_sram_256x32 (
 );
 
   // --------------------------------------------------- BIST second stage
-  // These registers sit beside the macro and have no reset. They load from
-  // u_bist every clock, so they follow its outputs one clock later.
+  // These registers sit beside the macro and have no reset. They are
+  // clocked only in the BIST window of u_bist, which stays open until they
+  // have taken A_BIST_EN = 0.
+  logic        bist_clk;
+
+  iqc_clock_gate u_bist_cg (
+    .clk         (clk),
+    .enable      (bist_window),
+    .test_enable (test_enable),
+    .gclk        (bist_clk)
+  );
+
   logic        bist_en_q;
   logic        bist_men_q;
   logic        bist_wen_q;
@@ -33,7 +45,7 @@ module iqc_sram_256x32 (
   logic [31:0] bist_din_q;
   logic [31:0] bist_bm_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bist_clk) begin
     bist_en_q   <= bist_en;
     bist_men_q  <= bist_men;
     bist_wen_q  <= bist_wen;
@@ -79,10 +91,17 @@ module iqc_sram_256x32 (
     read_q <= (macro_men & ren) | (macro_bist_men & bist_ren_q);
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      dout <= macro_dout;
-    end
+  logic read_clk;
+
+  iqc_clock_gate u_read_cg (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    dout <= macro_dout;
   end
 
   // --------------------------------------------------------- BIST switch
@@ -110,6 +129,26 @@ module iqc_sram_256x32 (
 
   assert property (no_access_at_switch)
     else $error("%m: SRAM access next to a change of A_BIST_EN");
+
+  // The stage holds its power-up value until the BIST window first opens,
+  // which the sample reset does through block, so the check starts in the
+  // clock after the first edge with block high.
+  logic block_seen;
+
+  initial block_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (block && !scan_mode) begin
+      block_seen <= 1'b1;
+    end
+  end
+
+  property bist_en_follows;
+    @(posedge clk) block_seen |-> bist_en_q === $past(bist_en);
+  endproperty
+
+  assert property (bist_en_follows)
+    else $error("%m: A_BIST_EN does not follow bist_en of the clock before");
 `endif
 
 endmodule

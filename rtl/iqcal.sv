@@ -155,6 +155,7 @@ module iqcal
   iqc_regs u_regs (
     .clk              (clk_sample),
     .rst_n            (sample_rst_n),
+    .test_enable      (scan_en),
     .port_req         (port_req),
     .port_write       (port_write),
     .port_addr        (port_addr),
@@ -197,6 +198,7 @@ module iqcal
   iqc_comp u_comp (
     .clk         (clk_sample),
     .rst_n       (sample_rst_n),
+    .test_enable (scan_en),
     .tx_in_i     (tx_in_i),
     .tx_in_q     (tx_in_q),
     .gen_sel     (gen_sel),
@@ -244,6 +246,7 @@ module iqcal
 
   logic        sram_block;
   logic        bist_active;
+  logic        bist_window;
   logic        bist_en_q;
   logic [5:0]  bist_men_q;
   logic        bist_wen_q;
@@ -268,23 +271,24 @@ module iqcal
   assign corr_rd_en = corr_rd_request & corr_clk_en;
 
   iqc_capture u_capture (
-    .clk        (clk_sample),
-    .rst_n      (sample_rst_n),
-    .det_data   (det_data),
-    .cap_delay  (cfg_cap_delay),
-    .start      (cap_start),
-    .pair       (cap_pair),
-    .done       (cap_done),
-    .rd_en      (corr_rd_en),
-    .rd_pair    (corr_rd_pair),
-    .rd_addr    (corr_rd_addr),
-    .rd_data    (corr_rd_data),
-    .sram_men   (cap_men),
-    .sram_wen   (cap_wen),
-    .sram_ren   (cap_ren),
-    .sram_addr  (cap_addr),
-    .sram_din   (cap_din),
-    .sram_dout  (cap_dout)
+    .clk         (clk_sample),
+    .rst_n       (sample_rst_n),
+    .test_enable (scan_en),
+    .det_data    (det_data),
+    .cap_delay   (cfg_cap_delay),
+    .start       (cap_start),
+    .pair        (cap_pair),
+    .done        (cap_done),
+    .rd_en       (corr_rd_en),
+    .rd_pair     (corr_rd_pair),
+    .rd_addr     (corr_rd_addr),
+    .rd_data     (corr_rd_data),
+    .sram_men    (cap_men),
+    .sram_wen    (cap_wen),
+    .sram_ren    (cap_ren),
+    .sram_addr   (cap_addr),
+    .sram_din    (cap_din),
+    .sram_dout   (cap_dout)
   );
 
   // ------------------------------------------------------------ correlator
@@ -371,6 +375,7 @@ module iqcal
     .clk          (clk_sample),
     .rst_n        (sample_rst_n),
     .scan_mode    (scan_mode),
+    .test_enable  (scan_en),
     .bist_en      (bist_en),
     .bist_sel     (bist_sel),
     .bist_men     (bist_men),
@@ -381,6 +386,7 @@ module iqcal
     .bist_bm      (bist_bm),
     .bist_rdata   (bist_rdata),
     .bist_active  (bist_active),
+    .bist_window  (bist_window),
     .sram_block   (sram_block),
     .sram_bist_en (bist_en_q),
     .sram_men     (bist_men_q),
@@ -395,122 +401,134 @@ module iqcal
   // ----------------------------------------------------------------- SRAMs
   // bist_sel 0 and 1 are the solver SRAMs, 2 to 5 the capture SRAMs
   iqc_sram_256x32 u_sram_meas (
-    .clk        (clk_sample),
-    .scan_mode  (scan_mode),
-    .block      (sram_block),
-    .men        (sol_men[0]),
-    .wen        (sol_wen[0]),
-    .ren        (sol_ren[0]),
-    .addr       (sol_addr[0]),
-    .din        (sol_din[0]),
-    .dout       (sol_dout[0]),
-    .bist_en    (bist_en_q),
-    .bist_men   (bist_men_q[0]),
-    .bist_wen   (bist_wen_q),
-    .bist_ren   (bist_ren_q),
-    .bist_addr  (bist_addr_q[7:0]),
-    .bist_din   (bist_wdata_q),
-    .bist_bm    (bist_bm_q)
+    .clk         (clk_sample),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en),
+    .block       (sram_block),
+    .men         (sol_men[0]),
+    .wen         (sol_wen[0]),
+    .ren         (sol_ren[0]),
+    .addr        (sol_addr[0]),
+    .din         (sol_din[0]),
+    .dout        (sol_dout[0]),
+    .bist_window (bist_window),
+    .bist_en     (bist_en_q),
+    .bist_men    (bist_men_q[0]),
+    .bist_wen    (bist_wen_q),
+    .bist_ren    (bist_ren_q),
+    .bist_addr   (bist_addr_q[7:0]),
+    .bist_din    (bist_wdata_q),
+    .bist_bm     (bist_bm_q)
   );
   assign bist_dout[0] = sol_dout[0];
 
   iqc_sram_256x32 u_sram_norm (
-    .clk        (clk_sample),
-    .scan_mode  (scan_mode),
-    .block      (sram_block),
-    .men        (sol_men[1]),
-    .wen        (sol_wen[1]),
-    .ren        (sol_ren[1]),
-    .addr       (sol_addr[1]),
-    .din        (sol_din[1]),
-    .dout       (sol_dout[1]),
-    .bist_en    (bist_en_q),
-    .bist_men   (bist_men_q[1]),
-    .bist_wen   (bist_wen_q),
-    .bist_ren   (bist_ren_q),
-    .bist_addr  (bist_addr_q[7:0]),
-    .bist_din   (bist_wdata_q),
-    .bist_bm    (bist_bm_q)
+    .clk         (clk_sample),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en),
+    .block       (sram_block),
+    .men         (sol_men[1]),
+    .wen         (sol_wen[1]),
+    .ren         (sol_ren[1]),
+    .addr        (sol_addr[1]),
+    .din         (sol_din[1]),
+    .dout        (sol_dout[1]),
+    .bist_window (bist_window),
+    .bist_en     (bist_en_q),
+    .bist_men    (bist_men_q[1]),
+    .bist_wen    (bist_wen_q),
+    .bist_ren    (bist_ren_q),
+    .bist_addr   (bist_addr_q[7:0]),
+    .bist_din    (bist_wdata_q),
+    .bist_bm     (bist_bm_q)
   );
   assign bist_dout[1] = sol_dout[1];
 
   iqc_sram_512x32 u_sram_cap0a (
-    .clk        (clk_sample),
-    .scan_mode  (scan_mode),
-    .block      (sram_block),
-    .men        (cap_men[0]),
-    .wen        (cap_wen[0]),
-    .ren        (cap_ren[0]),
-    .addr       (cap_addr[0]),
-    .din        (cap_din[0]),
-    .dout       (cap_dout[0]),
-    .bist_en    (bist_en_q),
-    .bist_men   (bist_men_q[2]),
-    .bist_wen   (bist_wen_q),
-    .bist_ren   (bist_ren_q),
-    .bist_addr  (bist_addr_q),
-    .bist_din   (bist_wdata_q),
-    .bist_bm    (bist_bm_q)
+    .clk         (clk_sample),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en),
+    .block       (sram_block),
+    .men         (cap_men[0]),
+    .wen         (cap_wen[0]),
+    .ren         (cap_ren[0]),
+    .addr        (cap_addr[0]),
+    .din         (cap_din[0]),
+    .dout        (cap_dout[0]),
+    .bist_window (bist_window),
+    .bist_en     (bist_en_q),
+    .bist_men    (bist_men_q[2]),
+    .bist_wen    (bist_wen_q),
+    .bist_ren    (bist_ren_q),
+    .bist_addr   (bist_addr_q),
+    .bist_din    (bist_wdata_q),
+    .bist_bm     (bist_bm_q)
   );
   assign bist_dout[2] = cap_dout[0];
 
   iqc_sram_512x32 u_sram_cap0b (
-    .clk        (clk_sample),
-    .scan_mode  (scan_mode),
-    .block      (sram_block),
-    .men        (cap_men[1]),
-    .wen        (cap_wen[1]),
-    .ren        (cap_ren[1]),
-    .addr       (cap_addr[1]),
-    .din        (cap_din[1]),
-    .dout       (cap_dout[1]),
-    .bist_en    (bist_en_q),
-    .bist_men   (bist_men_q[3]),
-    .bist_wen   (bist_wen_q),
-    .bist_ren   (bist_ren_q),
-    .bist_addr  (bist_addr_q),
-    .bist_din   (bist_wdata_q),
-    .bist_bm    (bist_bm_q)
+    .clk         (clk_sample),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en),
+    .block       (sram_block),
+    .men         (cap_men[1]),
+    .wen         (cap_wen[1]),
+    .ren         (cap_ren[1]),
+    .addr        (cap_addr[1]),
+    .din         (cap_din[1]),
+    .dout        (cap_dout[1]),
+    .bist_window (bist_window),
+    .bist_en     (bist_en_q),
+    .bist_men    (bist_men_q[3]),
+    .bist_wen    (bist_wen_q),
+    .bist_ren    (bist_ren_q),
+    .bist_addr   (bist_addr_q),
+    .bist_din    (bist_wdata_q),
+    .bist_bm     (bist_bm_q)
   );
   assign bist_dout[3] = cap_dout[1];
 
   iqc_sram_512x32 u_sram_cap1a (
-    .clk        (clk_sample),
-    .scan_mode  (scan_mode),
-    .block      (sram_block),
-    .men        (cap_men[2]),
-    .wen        (cap_wen[2]),
-    .ren        (cap_ren[2]),
-    .addr       (cap_addr[2]),
-    .din        (cap_din[2]),
-    .dout       (cap_dout[2]),
-    .bist_en    (bist_en_q),
-    .bist_men   (bist_men_q[4]),
-    .bist_wen   (bist_wen_q),
-    .bist_ren   (bist_ren_q),
-    .bist_addr  (bist_addr_q),
-    .bist_din   (bist_wdata_q),
-    .bist_bm    (bist_bm_q)
+    .clk         (clk_sample),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en),
+    .block       (sram_block),
+    .men         (cap_men[2]),
+    .wen         (cap_wen[2]),
+    .ren         (cap_ren[2]),
+    .addr        (cap_addr[2]),
+    .din         (cap_din[2]),
+    .dout        (cap_dout[2]),
+    .bist_window (bist_window),
+    .bist_en     (bist_en_q),
+    .bist_men    (bist_men_q[4]),
+    .bist_wen    (bist_wen_q),
+    .bist_ren    (bist_ren_q),
+    .bist_addr   (bist_addr_q),
+    .bist_din    (bist_wdata_q),
+    .bist_bm     (bist_bm_q)
   );
   assign bist_dout[4] = cap_dout[2];
 
   iqc_sram_512x32 u_sram_cap1b (
-    .clk        (clk_sample),
-    .scan_mode  (scan_mode),
-    .block      (sram_block),
-    .men        (cap_men[3]),
-    .wen        (cap_wen[3]),
-    .ren        (cap_ren[3]),
-    .addr       (cap_addr[3]),
-    .din        (cap_din[3]),
-    .dout       (cap_dout[3]),
-    .bist_en    (bist_en_q),
-    .bist_men   (bist_men_q[5]),
-    .bist_wen   (bist_wen_q),
-    .bist_ren   (bist_ren_q),
-    .bist_addr  (bist_addr_q),
-    .bist_din   (bist_wdata_q),
-    .bist_bm    (bist_bm_q)
+    .clk         (clk_sample),
+    .scan_mode   (scan_mode),
+    .test_enable (scan_en),
+    .block       (sram_block),
+    .men         (cap_men[3]),
+    .wen         (cap_wen[3]),
+    .ren         (cap_ren[3]),
+    .addr        (cap_addr[3]),
+    .din         (cap_din[3]),
+    .dout        (cap_dout[3]),
+    .bist_window (bist_window),
+    .bist_en     (bist_en_q),
+    .bist_men    (bist_men_q[5]),
+    .bist_wen    (bist_wen_q),
+    .bist_ren    (bist_ren_q),
+    .bist_addr   (bist_addr_q),
+    .bist_din    (bist_wdata_q),
+    .bist_bm     (bist_bm_q)
   );
   assign bist_dout[5] = cap_dout[3];
 
