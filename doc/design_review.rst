@@ -352,10 +352,10 @@ in the release 1.2 run record.
        input port to a latch enable. Accesses sampled before the window
        opens are masked by the enable guard, so the term only adds a port
        path.
-     - Kept while the port path meets its gating check at both corners. It
-       clocks the input stage at the edge that takes the rise, so the stage
-       holds the values of release 1.1 there.
-     - Sign-off timing of the clock-gating checks at slow and fast.
+     - The term is dropped, and the controller's gate opens on the BIST
+       window alone, so no port reaches a gate enable.
+     - Locked bench ``test=bist`` and the extra testbench; sign-off slack
+       at slow and fast.
    * - Q5
      - medium
      - ``det_q``, the BIST input stage and ``bist_rdata`` move onto gated
