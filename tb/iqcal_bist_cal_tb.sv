@@ -698,6 +698,35 @@ module iqcal_bist_cal_tb;
     stream_check(200, "stream after the BIST read");
   endtask
 
+  // A sample reset in the wait before a capture's first sample must stop the
+  // capture, so the capture SRAMs keep what the memory test wrote.
+  task automatic reset_in_capture_wait();
+    logic [31:0] status;
+
+    phase = "sample reset in a capture's wait";
+    reg_wr(A_CAP_DELAY, 32'h0000_FFFF);
+    reg_wr(A_CTRL, C_START);
+    steps(250);
+    reg_rd(A_STATUS, status);
+    check(status[0] === 1'b1, $sformatf("STATUS 0x%08h before the reset, expected BUSY", status));
+
+    rst_sample_n = 1'b0;
+    #(2.0 * RESET_NS);
+    rst_sample_n = 1'b1;
+    steps(20);
+    identity_set(tap_active);
+    reg_expect(A_STATUS, 32'h0, "STATUS after the reset (specification 9)");
+
+    // a capture left running would have written all 2,048 samples by now
+    steps(2300);
+    bist_switch(1'b1);
+    for (int sel = 2; sel < SRAMS; sel++)
+      for (int a = 0; a < sram_depth(sel); a++)
+        bist_read(sel, a);
+    bist_drain();
+    bist_switch(1'b0);
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -750,13 +779,16 @@ module iqcal_bist_cal_tb;
     reg_expect(A_STATUS, 32'h0, "STATUS after reset");
   endtask
 
-  // memory test, calibration, errors read back through BIST
+  // memory test, a reset in a capture's wait, calibration, errors read back
+  // through BIST
   task automatic test_bist_cal();
     stream_check(200, "identity stream after reset");
     for (int k = 0; k < case_names.size(); k++) begin
       memory_test(k);
       phase = "after the memory test";
       expect_taps(A_ACTIVE, tap_active, "active set after the memory test");
+      if (k == 0)
+        reset_in_capture_wait();
       calibrate(case_names[k], $sformatf("after memory test %0d", k));
       read_errors(case_names[k]);
     end
