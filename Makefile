@@ -30,7 +30,7 @@ FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc $(wildcard
 
 INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/slices.tcl flow/pdn.tcl
 INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
-INPUTS_cts       = $(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl
+INPUTS_cts       = $(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_groups.tcl
 INPUTS_route     = $(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
 INPUTS_eco       = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/corners.tcl flow/extract.tcl $(SHIFT_SDC)
 INPUTS_finish    = $(PNR_DIR)/5_1_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/corners.tcl flow/extract.tcl

@@ -1,13 +1,38 @@
 # ============================================================================
-# cts.tcl : clock trees, SRAM clock advance, timing and hold repair
+# cts.tcl : clock trees, gate and SRAM clock taps, timing and hold repair
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_groups.tcl]
 
 read_stage 3_place
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# ------------------------------------------------------------ clock gates
+# Each gate moves to the centre of the clock pins that it drives, so that
+# the tree below it stays short and the always-on tree reaches it there.
+foreach cell [get_cells -hierarchical -filter "is_clock_gate == true" *] {
+  set inst [$block findInst [get_full_name $cell]]
+  set gated [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $sinks - [$master getWidth] / 2}] [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+  puts [format "cts: gate %-26s %5d sinks, centre %8.2f %7.2f um" [get_full_name $cell] $sinks \
+    [expr {double($sum_x) / $sinks / [$block getDefUnits]}] [expr {double($sum_y) / $sinks / [$block getDefUnits]}]]
+}
+detailed_placement
 
 # ------------------------------------------------------- SRAM clock pins
 # The SRAM clock pins come off the net before the tree is built, so that
@@ -26,7 +51,9 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------ clock trees
-# The kit's fanout limit of 8 binds the tree as well, so clusters stay at 8.
+# The tree builder hangs each gate on the tree early enough for the tree
+# below it, which it builds at the same time. The kit's fanout limit of 8
+# binds the tree as well, so clusters stay at 8.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   {*}$cts_tool_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -36,34 +63,26 @@ estimate_parasitics -placement
 
 # ----------------------------------------------------- SRAM clock advance
 # Each SRAM gets its own clock buffer under its clock pin, fed from the tree
-# net whose arrival, plus the buffer, comes closest to the registers' mean
-# arrival less the advance. The macros' address and data hold of about
-# 0.9 ns then holds against a flop's clock-to-output of 0.4 ns.
-proc pin_arrival {pin} {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
-  expr {$arrival eq "" ? 0.0 : $arrival}
-}
-
-set leaf_sum 0.0
-set leaf_count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_sequential] && [string match "*sdf*" [get_property [get_lib_cells -of_objects $cell] name]]} {
-    set leaf_sum [expr {$leaf_sum + [pin_arrival $pin]}]
-    incr leaf_count
-  }
-}
-set leaf_mean [expr {$leaf_sum / max(1, $leaf_count)}]
-set target    [expr {$leaf_mean - $::env(SRAM_CLOCK_ADVANCE)}]
-puts [format "cts: register clock mean arrival %.3f ns over %d flops, SRAM target %.3f ns" $leaf_mean $leaf_count $target]
-
+# net whose arrival, plus the buffer, comes closest to the mean arrival of
+# the registers that drive the SRAM's inputs, less the advance. The macros'
+# address and data hold of about 0.9 ns then holds against a flop's
+# clock-to-output of 0.4 ns.
 set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUF)]
 set buffer_delay  0.15
 set index 0
 foreach {inst iterm net} $sram_pins {
-  if {[$iterm getMTerm] ne [[$inst findITerm A_CLK] getMTerm]} {
+  if {[[$iterm getMTerm] getName] ne "A_CLK"} {
     continue
   }
+  set name [$inst getName]
+  set drivers {}
+  foreach pin [get_fanin -to [get_pins -filter "direction == input" $name/A_*] -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend drivers [pin_arrival $pin]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $::env(SRAM_CLOCK_ADVANCE)}]
+
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [$pin_box yMin]
@@ -77,7 +96,7 @@ foreach {inst iterm net} $sram_pins {
     set nets [lassign $nets candidate]
     set driver [$candidate getFirstOutput]
     if {$driver ne "NULL"} {
-      set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      set arrival [pin_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
       set box [[$driver getInst] getBBox]
       set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
       set cost [expr {abs($arrival + $buffer_delay - $target) + 1e-4 * $distance / 1000.0}]
@@ -108,6 +127,7 @@ foreach {inst iterm net} $sram_pins {
   }
   $buffer setLocation $pin_x [expr {$pin_y - 2 * [$buffer_master getHeight]}]
   $buffer setPlacementStatus PLACED
+  puts [format "cts: %-24s %4d driving registers, clock target %.3f ns" $name [llength $drivers] $target]
   incr index
 }
 detailed_placement
@@ -158,12 +178,7 @@ detailed_placement
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-foreach {inst iterm net} $sram_pins {
-  if {[[$iterm getMTerm] getName] eq "A_CLK"} {
-    puts [format "cts: %-24s clock arrival %.3f ns" [$inst getName] [pin_arrival "[$inst getName]/A_CLK"]]
-  }
-}
+report_clock_groups "cts: tree"
 
 # ---------------------------------------------------------------- repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -172,5 +187,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_clock_groups "cts: repaired"
 report_stage cts
 write_stage 4_cts

@@ -163,6 +163,12 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   }
 }
 
+# ------------------------------------------------ latency by group
+# The always-on registers of each clock, the registers behind each clock
+# gate, the gates' own clock pins and the SRAM clock pins
+source [file join [file dirname [info script]] .. flow clock_groups.tcl]
+report_clock_groups "CLOCK group"
+
 # -------------------------------------------------------- clock slew
 # Every pin of the clock network, found by a walk from the clock's source
 # through buffers, inverters, clock gates and muxes. The walk stops at any
