@@ -102,7 +102,7 @@ export CLOCK_DELAY_BUF = sg13g2_buf_2
 export CLOCK_DELAY_PITCH = 20.16
 export CLOCK_DELAY_MAX = 40
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 1.0
 
 # ----------------------------------------------------------------- routing
 # Metal2 and Metal3 carry most short wires, so the global router keeps more
