@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_groups.tcl : clock latency by gate, clock and SRAM
+# clock_groups.tcl : clock latency by group, and taps on the tree
 # ============================================================================
 
 # Clock pins by group, found by a walk of each clock's network from its
@@ -64,4 +64,54 @@ proc report_clock_groups {prefix} {
     puts [format "%s %-22s %6d %8.3f %8.3f %8.3f %8.3f" $prefix $group [llength $pins] $low $high $mean \
       [expr {$high - $low}]]
   }
+}
+
+# Hangs clock pins on a built tree through a tap buffer of their own at
+# (x, y). The buffer is fed from the net of the tree below root whose
+# arrival, plus the buffer's delay, comes nearest the target, and then
+# from the nearest of such nets. Nets that already drive the fanout limit
+# are passed over.
+proc hang_on_tree {name pins root target x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_TAP_BUF)]
+  set best $root
+  set best_cost Inf
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets candidate]
+    set driver [$candidate getFirstOutput]
+    if {$driver ne "NULL" && [llength [$candidate getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
+      set arrival [pin_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      set cost [expr {abs($arrival + $::env(CLOCK_TAP_DELAY) - $target) + 1e-4 * $distance / 1000.0}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    foreach load [$candidate getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+        foreach out [$cell getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $master "${name}_buf"]
+  set leaf   [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $leaf
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }

@@ -93,11 +93,14 @@ export PLACE_WNS_GOAL  = -0.41
 export CTS_BUF_LIST    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF    = sg13g2_buf_16
 export CTS_MAX_SKEW    = 0.15
-export SRAM_CLOCK_BUF  = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CTS_BUF_DISTANCE = 300
 export SRAM_CLOCK_ADVANCE = 1.0
+# An SRAM's tap drives its two clock pins of 3.8 fF each, so the smallest
+# clock buffer serves. Its delay at the slow corner is about 0.12 ns.
+export CLOCK_TAP_BUF   = sg13g2_buf_2
+export CLOCK_TAP_DELAY = 0.12
 export CLOCK_DELAY_BUF = sg13g2_buf_2
 export CLOCK_DELAY_PITCH = 20.16
 export CLOCK_DELAY_MAX = 40

@@ -62,14 +62,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------- SRAM clock advance
-# Each SRAM gets its own clock buffer under its clock pin, fed from the tree
-# net whose arrival, plus the buffer, comes closest to the mean arrival of
-# the registers that drive the SRAM's inputs, less the advance. The macros'
-# address and data hold of about 0.9 ns then holds against a flop's
+# Each SRAM gets a tap buffer under its clock pin, timed to the mean arrival
+# of the registers that drive the SRAM's inputs, less the advance. The
+# macros' address and data hold of about 0.9 ns then holds against a flop's
 # clock-to-output of 0.4 ns.
-set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUF)]
-set buffer_delay  0.15
-set index 0
 foreach {inst iterm net} $sram_pins {
   if {[[$iterm getMTerm] getName] ne "A_CLK"} {
     continue
@@ -82,53 +78,12 @@ foreach {inst iterm net} $sram_pins {
     }
   }
   set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $::env(SRAM_CLOCK_ADVANCE)}]
-
   set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [$pin_box yMin]
-
-  # Tree nets of the SRAM's own clock, by how near their arrival comes to
-  # the target, and then by distance
-  set best $net
-  set best_cost Inf
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets candidate]
-    set driver [$candidate getFirstOutput]
-    if {$driver ne "NULL"} {
-      set arrival [pin_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-      set box [[$driver getInst] getBBox]
-      set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
-      set cost [expr {abs($arrival + $buffer_delay - $target) + 1e-4 * $distance / 1000.0}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $candidate
-      }
-    }
-    foreach load [$candidate getITerms] {
-      set cell [$load getInst]
-      if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
-        foreach out [$cell getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      }
-    }
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buf_$index"]
-  set leaf   [odb::dbNet_create $block "sram_clock_$index"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $leaf
-  foreach pin {A_CLK A_BIST_CLK} {
-    [$inst findITerm $pin] connect $leaf
-  }
-  $buffer setLocation $pin_x [expr {$pin_y - 2 * [$buffer_master getHeight]}]
-  $buffer setPlacementStatus PLACED
+  set tap_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set tap_y [expr {[$pin_box yMin] - 2 * [[$db findMaster $::env(CLOCK_TAP_BUF)] getHeight]}]
+  set unit [lindex [split [string map {\\ {}} $name] /] 0]
+  hang_on_tree ${unit}_clock [list $iterm [$inst findITerm A_BIST_CLK]] $net $target $tap_x $tap_y
   puts [format "cts: %-24s %4d driving registers, clock target %.3f ns" $name [llength $drivers] $target]
-  incr index
 }
 detailed_placement
 estimate_parasitics -placement
@@ -142,7 +97,7 @@ set ::clock_tree_built 1
 set root_net [[$block findBTerm clk_ctrl] getNet]
 set root_box [[lindex [[$block findBTerm clk_ctrl] getBPins] 0] getBBox]
 set chain_x  [$root_box xMin]
-set chain_y  [expr {[[$block getCoreArea] yMin] + 4 * [$buffer_master getHeight]}]
+set chain_y  [expr {[[$block getCoreArea] yMin] + 4 * [[$db findMaster $::env(CLOCK_TAP_BUF)] getHeight]}]
 set delay_master [$db findMaster $::env(CLOCK_DELAY_BUF)]
 set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set tail $root_net
