@@ -517,14 +517,27 @@ and cell pins).
 13. Clocking and timing budgets
 ===============================
 
-Each clock has its own tree, and the clock gates of the generator,
-correlator and solver stand at the roots of their branches. The SRAM clock
-pins are clocked about 0.6 ns ahead of the registers that drive them,
-because the macros' address and data hold at the slow corner is 0.85 to
-0.92 ns against a flop clock-to-output of about 0.39 ns. The same advance
-adds to the read path's margin. A 512x32 read of 6.38 ns at the slow corner
-in a period of 8.138 ns, less the 0.25 ns uncertainty and the 5% derate,
-leaves about 1.2 ns for wire, setup and skew with the advance.
+Each clock has its own tree. Every clock gate of section 16.2 is placed at
+the centre of the registers that it drives and roots a subtree of its own.
+The tree builder hangs each gate on the always-on tree early enough for
+that subtree, so that the gated registers arrive with the always-on ones.
+The always-on tree thus drives only the gates, the registers that clock
+every cycle and one tap buffer for each SRAM, and in mission mode nothing
+below a closed gate switches. Leaf clusters hold up to 8 registers, the
+kit's fanout limit, within 120 um, and tree buffers stand up to 300 um
+apart. At 60 um the leaves held 4 registers on average, and buffers 150 um
+apart made the sample clock's tree 16 levels deep.
+
+The SRAM clock pins are clocked about 1.0 ns ahead of the mean arrival of
+the registers that drive them, because the macros' address and data hold
+at the slow corner is 0.85 to 0.92 ns against a flop clock-to-output of
+about 0.39 ns. At 0.6 ns the BIST data and mask pins still missed the
+flow's hold margin at both corners, which took about 500 hold buffers. The
+advance adds to the read path's margin. A 512x32 read of 6.38 ns at the
+slow corner in a period of 8.138 ns, less the 0.25 ns uncertainty and the
+5% derate, leaves about 1.2 ns for wire, setup and skew, and the advance
+adds 1.0 ns to that. The paths into the SRAMs lose the advance and keep
+more than 3 ns.
 
 The port budgets leave the sample clock's paths between 3.8 and 4.6 ns
 before wire and setup. An input at 3.3 ns has 8.138 - 3.3 - 0.25 = 4.59 ns,

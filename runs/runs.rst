@@ -34,10 +34,19 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.1, 7ce10c8        4    SAT ECO      35,935   n/a     n/a     n/a      n/a       0     55.3%  release_1_1
 1.1, 7ce10c8        4    ECO          35,936   +1.056  0.000   +0.032   n/a       0     55.3%  release_1_1
 1.1, 7ce10c8        4    sign-off     35,936   +1.056  0.000   +0.063   n/a       0     55.3%  release_1_1
+1.2 tree, old RTL   4    final        35,424   +1.258  0.000   +0.028   0         0     55.0%  release_1_2_clock_tree
+1.2 tree, old RTL   4    sign-off     35,424   +1.259  0.000   +0.028   n/a       n/a   55.0%  release_1_2_clock_tree
+1.2, gated RTL      4    clock tree   34,575   +1.531  0.000   +0.100   n/a       n/a   54.7%  release_1_2_clock_tree
+1.2, gated RTL      4    global route 34,933   +1.594  0.000   +0.100   0         n/a   54.8%  release_1_2_clock_tree
+1.2, gated RTL      4    final        34,933   +1.596  0.000   +0.030   0         0     54.8%  release_1_2_clock_tree
+1.2, gated RTL      4    sign-off     34,933   +1.597  0.000   +0.030   n/a       n/a   54.8%  release_1_2_clock_tree
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
 ECO is the functional edit and ECO the timing stage after it, whose hold
 figure is the shift mode's at the fast corner read with the hand-off SDC.
 The trial row is the first sign-off of release 1.1, with ``--record``, on
-the tree of commit 2cc4f15.
+the tree of commit 2cc4f15. The release 1.2 rows are placed and routed
+anew. Their sign-off rows ran the power, slack and electrical checks
+alone, the gated one the clocks check as well. The old RTL rows are those
+of the RTL with three gates under the release 1.2 clock tree.
