@@ -105,6 +105,8 @@ export CLOCK_DELAY_BUF = sg13g2_buf_2
 export CLOCK_DELAY_PITCH = 20.16
 export CLOCK_DELAY_MAX = 40
 export HOLD_SLACK_MARGIN = 0.1
+# Repair stops at its setup margin. At 0 it left the compensator's product
+# paths at +0.53 ns after the tree, with the gated RTL.
 export SETUP_SLACK_MARGIN = 1.0
 
 # ----------------------------------------------------------------- routing
