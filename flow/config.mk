@@ -93,16 +93,21 @@ export PLACE_WNS_GOAL  = -0.41
 export CTS_BUF_LIST    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF    = sg13g2_buf_16
 export CTS_MAX_SKEW    = 0.15
-export SRAM_CLOCK_BUF  = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
-export SRAM_CLOCK_ADVANCE = 0.6
+export CTS_CLUSTER_DIAMETER = 120
+export CTS_BUF_DISTANCE = 300
+export SRAM_CLOCK_ADVANCE = 1.0
+# An SRAM's tap drives its two clock pins of 3.8 fF each, so the smallest
+# clock buffer serves. Its delay at the slow corner is about 0.12 ns.
+export CLOCK_TAP_BUF   = sg13g2_buf_2
+export CLOCK_TAP_DELAY = 0.12
 export CLOCK_DELAY_BUF = sg13g2_buf_2
 export CLOCK_DELAY_PITCH = 20.16
 export CLOCK_DELAY_MAX = 40
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Repair stops at its setup margin. At 0 it left the compensator's product
+# paths at +0.53 ns after the tree, with the gated RTL.
+export SETUP_SLACK_MARGIN = 1.0
 
 # ----------------------------------------------------------------- routing
 # Metal2 and Metal3 carry most short wires, so the global router keeps more
