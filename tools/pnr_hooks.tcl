@@ -6,3 +6,8 @@
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it;
 # unbounded, the sample clock's tree came out with 790 ps of skew.
 set cts_tool_options [list -max_skew $::env(CTS_MAX_SKEW)]
+
+# ------------------------------------------------------------ hold repair
+# laypnr's hold repair also pads ends that meet its margin already. At
+# global route it padded all 80 BIST input paths where 18 missed.
+set hold_tool_options [list -hold_missed_only]
