@@ -104,6 +104,10 @@ export CLOCK_TAP_DELAY = 0.12
 export CLOCK_DELAY_BUF = sg13g2_buf_2
 export CLOCK_DELAY_PITCH = 20.16
 export CLOCK_DELAY_MAX = 40
+# Gates hung higher on the tree, with the advance of each in ns at the slow
+# corner. The BIST controller's branch runs on long trunk wire and came out
+# 0.13 ns late once routed.
+export CTS_GATE_ADVANCE = u_bist/u_cg 0.10
 export HOLD_SLACK_MARGIN = 0.1
 # Repair stops at its setup margin. At 0 it left the compensator's product
 # paths at +0.53 ns after the tree, with the gated RTL.

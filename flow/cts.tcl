@@ -127,6 +127,47 @@ while {$gap > $step / 2 && $added < $::env(CLOCK_DELAY_MAX)} {
 puts [format "cts: clk_ctrl delayed by %d buffers, %.3f ns short of clk_sample" $added $gap]
 detailed_placement
 
+# ----------------------------------------------------- gate clock advance
+# A gate named here is moved up its own branch to the net that reaches it
+# nearest its arrival less the advance, and buffers left without a load go.
+# The placement estimate prices long trunk wire low, so a gate whose branch
+# runs mostly on it comes out late once routed.
+foreach {gate advance} $::env(CTS_GATE_ADVANCE) {
+  set clock_pin [[$block findInst $gate/u_cell] findITerm CLK]
+  set arrival [pin_arrival [get_pins $gate/u_cell/CLK]]
+  set net [$clock_pin getNet]
+  set best $net
+  set best_offset $advance
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set offset [expr {abs($arrival - $advance - [pin_arrival [get_pins [[$driver getInst] getName]/A]])}]
+    if {$offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  set removed 0
+  while {$old ne $best && [llength [$old getITerms]] == 1} {
+    set driver [[$old getFirstOutput] getInst]
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+    incr removed
+  }
+  estimate_parasitics -placement
+  puts [format "cts: gate %s hung on %s, %d buffers removed, clock %.3f ns, was %.3f" $gate [$best getName] \
+    $removed [pin_arrival [get_pins $gate/u_cell/CLK]] $arrival]
+}
+
 # --------------------------------------------------- constraints again
 # The port budgets count from the mean clock arrival, which only the built
 # tree has, so the constraints are read once more.

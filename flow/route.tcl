@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_tool_options
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_file reports/route_congestion_repair.rpt]
 

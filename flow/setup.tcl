@@ -25,6 +25,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 # Options that only the installed router takes stand in the tool folder,
 # so these scripts keep to the common command set.
 set cts_tool_options {}
+set hold_tool_options {}
 if {[file exists $::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }

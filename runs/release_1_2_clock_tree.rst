@@ -22,6 +22,10 @@ gated               the gated RTL, ``make finish`` from synthesis, then sign-off
                     power, slack and electrical checks and its clocks check, each
                     with its own output folder, and the project's checks of the
                     layout
+bisthold            the gated RTL with the BIST controller's gate hung higher and
+                    hold repair at global route on missed ends only, from placement
+                    to the final stage, then sign-off's power, slack, electrical and
+                    clocks checks in one run, and the project's checks of the layout
 =================== ==================================================================
 
 2. Tree
@@ -100,6 +104,67 @@ buffers to 17. It also moved the register file's registers a further
 0.06 ns late and the last SRAM's tap later, which gave 191 hold buffers
 at global route against 175 without it. It was left out.
 
+The BIST controller's gate u_bist/u_cg hangs ten buffers deep on a branch
+that runs east to x = 1,960 um and returns 200 um on a net of 640 um. Six
+of the ten nets on its way are over 260 um long, most of them on Metal5,
+and their routes lie within 4% of their half-perimeters. The placement
+estimate, by which the tree is balanced, gives these nets 13 to 28% less
+capacitance than extraction, so the stages that drive them come out 10
+to 20 ps slower once routed. At the slow corner the gate's clock
+pin arrives 0.105 ns later than at the tree stage, the always-on
+registers 0.038 ns later. The slow corner's clock path to one BIST input
+register, at the tree stage and then extracted, reads:
+
+.. code-block:: text
+
+   Cap    Slew   Delay   Time                         Cap    Slew   Delay   Time
+   0.047  0.158  0.219   0.444 clkbuf_1_0_0   (buf_2)  0.054  0.181  0.237   0.459
+   0.035  0.079  0.182   0.812 clkbuf_3_0_0   (buf_4)  0.048  0.098  0.200   0.862
+   0.077  0.078  0.145   1.241 clkbuf_6_1_0   (buf_8)  0.102  0.098  0.156   1.328
+   0.006  0.036  0.105   1.585 clkbuf_leaf_11 (buf_2)  0.006  0.037  0.106   1.691
+   0.071  0.051  0.170   1.969 clkbuf_0_u_bist__0001_  0.099  0.061  0.177   2.081
+                         2.324 u_bist/wdata_q[5]/CLK                          2.463
+
+The tree stage now hangs the gate on the net ahead of the leaf buffer
+that drove it alone, and removes that buffer (``CTS_GATE_ADVANCE``,
+0.10 ns). The rest of the tree and the SRAM taps stay as they were:
+
+.. code-block:: text
+
+   cts: gate u_bist/u_cg hung on clknet_8_4__f_clk_sample, 1 buffers removed, clock 1.481 ns, was 1.586
+
+With the gate moved alone, the BIST inputs still took 83 hold buffers.
+Their paths meet hold at the fast corner by 0.07 to 0.15 ns at global
+route before repair, and the router's hold repair padded every end near
+its margin of 0.1 ns, met or not, so all 80 got a buffer. Hold repair at
+global route now pads only the ends that miss, as the ECO stage already
+did. Either change alone leaves the BIST inputs at 82 or 83 buffers at
+global route, and both together give 24. In the run bisthold the BIST
+controller's registers arrive 0.008 ns after the always-on mean at the
+slow corner (2.343 ns) and 0.007 ns at the fast one (0.951 ns), and every
+other group lies within 0.014 ns of where it was. The hold buffers of the
+final layouts are counted below by the group of the register that they
+pad.
+
+=============================== ======= ========= ==========
+Group                           Gated   Gate only bisthold
+=============================== ======= ========= ==========
+u_bist/u_cg, from bist_* ports  83      83        24
+u_bist/u_cg, other paths        22      1         0
+u_capture/u_cg                  19      19        15
+clk_sample, always-on           18      19        19
+clk_ctrl                        16      16        16
+Other gated groups              9       16        14
+SRAM pins                       5       0         0
+No register found               3       1         0
+Total                           175     155       88
+=============================== ======= ========= ==========
+
+Sign-off's power, slack, electrical and clocks checks passed on the
+layout with the gate moved alone as well, at 9.689 mW, +1.521 ns of
+setup and +0.030 ns of hold. The benches, equivalence, DRC, LVS and
+the rest of sign-off were not run on either layout.
+
 4. Setup
 ========
 
@@ -120,35 +185,41 @@ for 571, for 0.2% more area, and the final layout met setup by
 5. Figures
 ==========
 
-Sign-off's figures of the three layouts are listed below. Power is on the
+Sign-off's figures of the four layouts are listed below. Power is on the
 testbench's workload run at the typical corner, slacks are in ns.
 
-=============================== ============ ============ ============
-Figure                          Release 1.1  Old RTL      Gated RTL
-=============================== ============ ============ ============
-Power                           19.1 mW      18.855 mW    9.706 mW
-Clock power                     n/a          4.300 mW     2.178 mW
-Setup, func slow                +1.056       +1.259       +1.597
-Hold, worst                     +0.063       +0.028       +0.030
-Tree buffers                    1,109        785          847
-Hold buffers                    729          n/a          175
-Placed cells                    35,936       35,424       34,933
-=============================== ============ ============ ============
+=============================== ============ ============ ============ ============
+Figure                          Release 1.1  Old RTL      Gated RTL    bisthold
+=============================== ============ ============ ============ ============
+Power                           19.1 mW      18.855 mW    9.706 mW     9.695 mW
+Clock power                     n/a          4.300 mW     2.178 mW     2.171 mW
+Setup, func slow                +1.056       +1.259       +1.597       +1.530
+Hold, worst                     +0.063       +0.028       +0.030       +0.030
+Tree buffers                    1,109        785          847          846
+Hold buffers                    729          n/a          175          88
+Placed cells                    35,936       35,424       34,933       34,879
+=============================== ============ ============ ============ ============
 
 Release 1.0 drew 4.6 mW in its clock tree. Tree buffers count the SRAM
 taps and the control clock's delay buffers. The slacks of the gated
-layout at every corner are listed below.
+layout and of the run bisthold at every corner are listed below.
 
-===== ======= ========== ==========
-Mode  Corner  Setup      Hold
-===== ======= ========== ==========
-func  slow    +1.597     +0.258
-func  typical +2.913     +0.163
-func  fast    +3.249     +0.092
-shift slow    +18.205    +0.173
-shift typical +18.590    +0.079
-shift fast    +18.795    +0.030
-===== ======= ========== ==========
+===== ======= ========== ========== ========== ==========
+Mode  Corner  Setup      Hold       Setup      Hold
+              gated      gated      bisthold   bisthold
+===== ======= ========== ========== ========== ==========
+func  slow    +1.597     +0.258     +1.530     +0.241
+func  typical +2.913     +0.163     +2.981     +0.154
+func  fast    +3.249     +0.092     +3.257     +0.092
+shift slow    +18.205    +0.173     +18.159    +0.172
+shift typical +18.590    +0.079     +18.564    +0.079
+shift fast    +18.795    +0.030     +18.782    +0.030
+===== ======= ========== ========== ========== ==========
+
+In the run bisthold, sign-off's clocks check passed with a clock latency
+of 2.266 ns, a skew of 0.287 ns, port skew of 0.186 ns and a clock-pin
+slew of 63 ps at the typical corner. The figures of section 6 are those
+of the gated layout.
 
 Of the 847 tree buffers, 611 stand below the gates and stop in mission
 mode. The power of the gated layout by part, from sign-off's list of

@@ -40,6 +40,8 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.2, gated RTL      4    global route 34,933   +1.594  0.000   +0.100   0         n/a   54.8%  release_1_2_clock_tree
 1.2, gated RTL      4    final        34,933   +1.596  0.000   +0.030   0         0     54.8%  release_1_2_clock_tree
 1.2, gated RTL      4    sign-off     34,933   +1.597  0.000   +0.030   n/a       n/a   54.8%  release_1_2_clock_tree
+1.2, bisthold       4    final        34,879   +1.530  0.000   +0.030   0         0     54.9%  release_1_2_clock_tree
+1.2, bisthold       4    sign-off     34,879   +1.530  0.000   +0.030   n/a       n/a   54.9%  release_1_2_clock_tree
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -49,4 +51,7 @@ The trial row is the first sign-off of release 1.1, with ``--record``, on
 the tree of commit 2cc4f15. The release 1.2 rows are placed and routed
 anew. Their sign-off rows ran the power, slack and electrical checks
 alone, the gated one the clocks check as well. The old RTL rows are those
-of the RTL with three gates under the release 1.2 clock tree.
+of the RTL with three gates under the release 1.2 clock tree. The
+bisthold rows hang the BIST controller's gate higher on the tree and pad
+at global route only the hold ends that miss, and their sign-off row ran
+the clocks check too.
