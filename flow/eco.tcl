@@ -70,10 +70,7 @@ if {$missed} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  # Only the ends that miss are padded, so that a routed layout changes
-  # no more than it must. Without it, two ends 15 ps short of a 50 ps
-  # margin took 215 buffers.
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_tool_options
   legalize_changed $before
 
   # Changed cells and the nets on their pins
