@@ -20,7 +20,7 @@ SHELL       = /bin/bash
 .PHONY: all floorplan place cts route eco finish final-timing final-ir gds views signoff check-lef test-lef-check ci ci-flow model-test signoff-ci signoff-early equiv-place \
         test-sat-mutants \
         check-floorplan test-floorplan-check \
-        check-final comp-timing test-comp-timing mutant-equiv picture picture-final density tcl clean-pnr FORCE
+        check-final comp-timing test-comp-timing mutant-equiv picture picture-final picture-gating density tcl clean-pnr FORCE
 
 all: gds final-timing final-ir
 
@@ -28,11 +28,18 @@ all: gds final-timing final-ir
 # Settings enter each stage by value, through the variables its scripts read
 FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc $(wildcard $(PNR_HOOKS))
 
+# The ECO stage times the shift mode with the hand-off constraints, which
+# leave out the neighbours' driving cells. The reset pins' hold at the
+# fast corner is then repaired for the environment that the chip's views
+# read, where sign-off's drivers alone left it 10 ps short.
+ECO_SHIFT_SDC = $(PNR_DIR)/views/constraints/iqcal_shift.sdc
+
 INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/slices.tcl flow/pdn.tcl
 INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
 INPUTS_cts       = $(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_groups.tcl
 INPUTS_route     = $(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
-INPUTS_eco       = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/corners.tcl flow/extract.tcl $(SHIFT_SDC)
+INPUTS_eco       = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/corners.tcl flow/extract.tcl $(ECO_SHIFT_SDC) \
+                   $(PNR_DIR)/views/constraints/iqcal_common.sdc
 INPUTS_finish    = $(PNR_DIR)/5_1_eco.odb $(FLOW_COMMON) flow/finish.tcl flow/corners.tcl flow/extract.tcl
 
 # --------------------------------------------------------- stage hashing
@@ -50,7 +57,7 @@ $(PNR_DIR)/floorplan.hash: $(NETLIST)
 $(PNR_DIR)/place.hash:     $(PNR_DIR)/2_floorplan.odb
 $(PNR_DIR)/cts.hash:       $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/route.hash:     $(PNR_DIR)/4_cts.odb
-$(PNR_DIR)/eco.hash:       $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/eco.hash:       $(PNR_DIR)/5_route.odb $(ECO_SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
 $(PNR_DIR)/finish.hash:    $(PNR_DIR)/5_1_eco.odb
 
 # ------------------------------------------------------------------ stages
@@ -80,7 +87,7 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 
 $(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/eco.hash
 	$(call run_extract,$(PNR_DIR)/5_route.def,$(PNR_DIR)/eco.spef)
-	$(call run_stage,eco)
+	SHIFT_SDC=$(ECO_SHIFT_SDC) $(call run_stage,eco)
 
 # The final stage changes no cell or wire, so 5_1_eco.def is its layout
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.hash
@@ -269,6 +276,14 @@ picture: $(PNR_DIR)/3_place.odb
 picture-final: $(PNR_DIR)/6_final.odb
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/final_layout.png PICTURE_WIDTH=1200 PICTURE_ROUTES=1 \
 	  QT_QPA_PLATFORM=offscreen $(CHECK) scripts/layout_picture.tcl
+
+# Release 1.2: the units behind the new clock gates, the gates and the
+# active tap set picked out
+GATED_CELLS = u_sram_* u_bist* u_capture* u_regs* u_comp?/active_taps* *_cg*
+
+picture-gating: $(PNR_DIR)/6_final.odb
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/gating_layout.png PICTURE_WIDTH=1200 \
+	  PICTURE_HIGHLIGHT="$(GATED_CELLS)" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
 density: $(PNR_DIR)/3_place.odb
 	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=800 \
