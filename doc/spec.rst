@@ -21,25 +21,26 @@ The number of taps per filter is the package constant ``TAPS`` (4). Every
 format in this document is bit-exact against the reference model
 (``model/iqc_model.py``).
 
-This text specifies release 1.1. It adds one function to release 1.0,
-the sticky saturation flag SAT in STATUS[3] with its clear SAT_CLEAR in
-CTRL[4], and changes nothing else. Each behaviour that release 1.1 adds is
-marked as of release 1.1.
+This text specifies release 1.2. Release 1.1 added one function to
+release 1.0, the sticky saturation flag SAT in STATUS[3] with its clear
+SAT_CLEAR in CTRL[4], and each behaviour that it adds is marked as of
+release 1.1. Release 1.2 changes no function. It gates the clocks of the
+registers that hold while the block streams (section 16).
 
 The block is divided into the units below.
 
-=========================== ============ =========== ====================
+=========================== ============ =========== =======================
 Unit                        Module       Instance    Clock
-=========================== ============ =========== ====================
-Compensator                 iqc_comp     u_comp      clk_sample
+=========================== ============ =========== =======================
+Compensator                 iqc_comp     u_comp      clk_sample, taps gated
 Tone-pair generator         iqc_gen      u_gen       clk_sample, gated
-Capture                     iqc_capture  u_capture   clk_sample
+Capture                     iqc_capture  u_capture   clk_sample, gated
 Correlator                  iqc_corr     u_corr      clk_sample, gated
 Solver and sequencer        iqc_solver   u_solver    clk_sample, gated
-Register file               iqc_regs     u_regs      clk_sample
+Register file               iqc_regs     u_regs      clk_sample, gated
 Register port front end     iqc_regport  u_regport   clk_ctrl
-SRAM BIST access            iqc_bist     u_bist      clk_sample
-=========================== ============ =========== ====================
+SRAM BIST access            iqc_bist     u_bist      clk_sample, gated
+=========================== ============ =========== =======================
 
 2. Notation
 ===========
@@ -705,3 +706,39 @@ under each gate stop as well, which the estimate takes as 1.0 to 3.0 mW,
 since the gates' own clock pins and the taps to the SRAM clock pins stay
 on the free-running tree. From 19.1 mW the estimate is 9.1 to 11.1 mW,
 against the target of 12.0 mW.
+
+16.5 Measured result
+--------------------
+
+Sign-off's power check of the routed layout gives 9.69 mW on the
+workload at the typical corner, against 19.10 mW for release 1.1 and the
+estimate of 9.1 to 11.1 mW. The clock power falls from 4.62 to 2.17 mW.
+The table below sums sign-off's instance report by group, for the
+release 1.1 layout and for the layout of the release 1.2 release run
+(run record *Release 1.2 run*).
+
+==================================== ============ ============
+Group                                Release 1.1  Release 1.2
+==================================== ============ ============
+Flops, SRAM wrappers                 3.49 mW      0.05 mW
+Flops, register file                 1.49 mW      0.05 mW
+Flops, capture                       0.94 mW      0.08 mW
+Flops, BIST controller               0.68 mW      0.03 mW
+Flops, compensator                   4.68 mW      4.16 mW
+Flops, other units                   0.18 mW      0.17 mW
+Clock gates                          0.01 mW      0.04 mW
+Clock tree buffers                   4.61 mW      2.11 mW
+Compensator logic                    2.20 mW      2.19 mW
+Other logic and buffers              0.84 mW      0.83 mW
+Total                                19.10 mW     9.69 mW
+==================================== ============ ============
+
+The gated flops hold their clock pins still, so the four gated groups
+fall from 6.59 to 0.20 mW, and the active tap set saves the 0.52 mW by
+which the compensator's flops fall. The 1,309 gated flops of the netlist
+(the capture's eight constant bits are removed) thus save 6.90 mW, the
+5.3 uW each that the estimate took. The clock tree saves 2.5 mW, in the upper half of
+the estimate's 1.0 to 3.0 mW, because the gated subtrees stop whole and
+the always-on tree has fewer, fuller leaves (section 13). The compensator's
+pipeline, delay lines and logic, 6.35 mW, now make up two thirds of the
+block's power.
