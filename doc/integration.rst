@@ -19,7 +19,8 @@ listed in the layout run records. Figures marked *views reading* in
 sections 2 to 8 come from ``make check-views`` in the release run of
 release 1.0, ``make signoff`` from a clean checkout of commit f245208 (run
 record *Release 1.0 run*). Section 9 gives what release 1.1 changes for
-the chip, with the figures of its own release run.
+the chip, and section 10 what release 1.2 changes, each with the figures
+of its own release run.
 
 2. Placement
 ============
@@ -504,3 +505,77 @@ on the control reset's path, so the views time clean as handed off. The
 functional setup slack falls from +1.104 to +1.056 ns, to the path into
 the new clip register.
 
+
+10. Release 1.2
+===============
+
+10.1 Function and power
+-----------------------
+
+Release 1.2 gates the clocks of the registers that hold while the block
+streams (specification, section 16). Ports, registers, function, latency
+and the behaviour of every port in the functional mode are those of
+release 1.1, so software and the chip's logic run unchanged. The power
+figures of the release run (run record *Release 1.2 run*), on the
+testbench's workload at the typical corner, are listed below.
+
+===================== =========== ===========
+Figure                Release 1.1 Release 1.2
+===================== =========== ===========
+Power                 19.10 mW    9.69 mW
+Clock power           4.62 mW     2.17 mW
+===================== =========== ===========
+
+In the shift mode every clock gate passes the clock, so every register
+shifts as before. The chains keep their pins and their lengths of 458
+and 459 flops, but the flops are placed anew, so the chip's test
+patterns must be generated from the release 1.2 netlist. After functional
+operation the chains hold other values than in release 1.1, because some
+gated registers keep older values while their clock is stopped.
+
+10.2 Pins, outline and abstract
+-------------------------------
+
+Release 1.2 is placed and routed anew from its RTL, within the outline,
+pins and floorplan of release 1.1. In the release run the sign-off frozen
+check against release 1.1's final DEF found no change of ports, pin
+shapes, pin order or outline. The LEF equals release 1.1's line for
+line but for the antenna areas of 117 pins, which follow the new
+wiring behind them (``make check-lef``). The chip's floorplan, supply and
+pin connections therefore stand as they are. The chip must take the new
+GDS, LEF, netlist, SPEF, timing models and SDC, which ``make views``
+writes into ``build/pnr/views/``.
+
+10.3 Clocks and timing
+----------------------
+
+The clock tree is new. Each gate roots a subtree of its own, and the SRAM
+clocks are advanced by about 1.0 ns, where release 1.1 had 0.6 ns. The
+mean clock arrivals, from which the port budgets count and at which the
+chip must clock the neighbours' registers, are listed below (views
+reading of the release run).
+
+=========== ====================== ====================== ======================
+Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========== ====================== ====================== ======================
+clk_sample  2.147 ns               1.339 ns               0.884 ns
+clk_ctrl    2.097 ns               1.301 ns               0.871 ns
+=========== ====================== ====================== ======================
+
+The same run's flat figures with the written SDC are listed below,
+against those of sign-off.
+
+============================= =============== ==================
+Figure (ns)                   Views reading   Sign-off run
+============================= =============== ==================
+func setup, slow              +1.530          +1.530
+func hold, fast               +0.065          +0.092
+shift setup, slow             +18.113         +18.159
+shift hold, fast              +0.008          +0.065
+============================= =============== ==================
+
+The shift mode's hold at the fast corner is on the reset pins, as in
+release 1.1. The ECO stage repairs it with the hand-off SDC, which has no
+driving cells, so the views time clean as handed off. The interface
+slacks of each model change with the new clock tree, and ``make
+check-views`` holds every one of them to the budgets of section 7.1.
