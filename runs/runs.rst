@@ -34,6 +34,7 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.1, 7ce10c8        4    SAT ECO      35,935   n/a     n/a     n/a      n/a       0     55.3%  release_1_1
 1.1, 7ce10c8        4    ECO          35,936   +1.056  0.000   +0.032   n/a       0     55.3%  release_1_1
 1.1, 7ce10c8        4    sign-off     35,936   +1.056  0.000   +0.063   n/a       0     55.3%  release_1_1
+1.2 trial, 26378a3  4    sign-off     35,904   +1.077  0.000   +0.012   n/a       n/a   n/a    release_1_2
 1.2 tree, old RTL   4    final        35,424   +1.258  0.000   +0.028   0         0     55.0%  release_1_2_clock_tree
 1.2 tree, old RTL   4    sign-off     35,424   +1.259  0.000   +0.028   n/a       n/a   55.0%  release_1_2_clock_tree
 1.2, gated RTL      4    clock tree   34,575   +1.531  0.000   +0.100   n/a       n/a   54.7%  release_1_2_clock_tree
@@ -42,6 +43,8 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.2, gated RTL      4    sign-off     34,933   +1.597  0.000   +0.030   n/a       n/a   54.8%  release_1_2_clock_tree
 1.2, bisthold       4    final        34,879   +1.530  0.000   +0.030   0         0     54.9%  release_1_2_clock_tree
 1.2, bisthold       4    sign-off     34,879   +1.530  0.000   +0.030   n/a       n/a   54.9%  release_1_2_clock_tree
+1.2, hand-off ECO   4    ECO          34,880   +1.530  0.000   +0.008   n/a       0     54.9%  release_1_2
+1.2, hand-off ECO   4    sign-off     34,880   +1.530  0.000   +0.065   0         0     54.9%  release_1_2
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -54,4 +57,8 @@ alone, the gated one the clocks check as well. The old RTL rows are those
 of the RTL with three gates under the release 1.2 clock tree. The
 bisthold rows hang the BIST controller's gate higher on the tree and pad
 at global route only the hold ends that miss, and their sign-off row ran
-the clocks check too.
+the clocks check too. The 1.2 trial is the gated RTL under the clock tree
+of release 1.1, with sign-off's power, slack and clocks checks. The
+hand-off ECO rows time the shift mode in the ECO stage with the hand-off
+SDC, whose hold figure is the shift mode's at the fast corner read with
+that SDC. Their sign-off row is the full run with ``--record``.
