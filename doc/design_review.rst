@@ -303,8 +303,9 @@ in the release 1.2 run record.
      - An estimate of about 9 mW counted the clock tree's whole share of the
        gated groups, although the macro branches and the gates' own clock
        pins stay on the free-running tree.
-     - The estimate is a range, 9.5 to 11.5 mW, and is measured on the
-       first routed trial. The clock tree's clustering and the macro taps
+     - The estimate is a range, 9.5 to 11.5 mW (9.1 to 11.1 mW with the
+       flop counts of synthesis), and is measured on the first routed
+       trial. The clock tree's clustering and the macro taps
        are the next lever.
      - Sign-off power and clock power of the trial and of the release run,
        by group (``make power-groups``).

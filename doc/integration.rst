@@ -516,7 +516,8 @@ Release 1.2 gates the clocks of the registers that hold while the block
 streams (specification, section 16). Ports, registers, function, latency
 and the behaviour of every port in the functional mode are those of
 release 1.1, so software and the chip's logic run unchanged. The power
-figures of the release run (run record *Release 1.2 run*), on the
+figures of the release run, ``make signoff`` from a clean checkout of
+commit 8e0eea6 (run record *Release 1.2 run*), on the
 testbench's workload at the typical corner, are listed below.
 
 ===================== =========== ===========

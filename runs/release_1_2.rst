@@ -18,11 +18,14 @@ of release 1.1 held, a clock tree that gives each gate its own subtree
 (run record *Release 1.2 clock tree run*), and the outline and floorplan
 of release 1.1.
 
-The figures below come from ``signoff run signoff/iqcal.toml --record``
-on the layout of the tree, with the locked limits beside it, and from the
-project's own checks on the same database. The release run, ``make
-signoff`` from a clean checkout of the commit that first holds this
-record, is given in section 7.
+The release run was ``make signoff`` from a clean checkout of commit
+8e0eea6, with the locked limits beside it. It rebuilt release 1.1 from its
+commit for the frozen start, built release 1.2 from the tree, signed it
+off with ``signoff/iqcal.toml`` and ran the project's own checks on its
+database. It took 38 minutes on 15 CPUs, with release 1.1 built beside
+the layout of release 1.2. The figures of its sign-off equal those of the
+run with ``--record`` that wrote ``runs/signoff.csv`` before it, on the
+same layout: the release run's final DEF equals that run's byte for byte.
 
 2. Fold of release 1.1
 ======================
@@ -90,7 +93,7 @@ Gate                           Flops Enable
 Sign-off's power check reads the workload run's activity at the typical
 corner. The table below sums its instance report by group
 (``make power-groups``), for release 1.1 on its rebuilt layout and for
-the release run of release 1.2.
+release 1.2, both from the release run.
 
 ==================================== ======= ========= ======= =========
 Group                                Cells   1.1 (mW)  Cells   1.2 (mW)
@@ -239,6 +242,26 @@ four of the BIST and calibration testbench. The goals check holds
 ``power_mw`` at 9.6949 against at most 12.0. The record check compared
 nothing in this run, since it wrote the figures to ``runs/signoff.csv``,
 which drops the rows of the retired release 1.1 configuration.
+
+The release run of commit 8e0eea6 ended as below, with the record check
+comparing every figure with ``runs/signoff.csv``. Its rebuilt release 1.1
+final DEF and LEF were equal byte for byte to those of the earlier
+rebuild, and its power check of release 1.1 gave 19.097 mW.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 190 s
+   OPEN  mutants      1 of 2 items passed, 408 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1728 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=9.6949 period_ns=8.138 setup_slack_ns=1.5303 hold_slack_ns=0.065423 ...
+   SIGNOFF OPEN iqcal (not signed off): 30 passed; open: mutants;
+   not applicable: rebuilt, levels, faults
+
+Every own check below passed again in the release run, with the same
+lines.
 
 
 8. Mutants

@@ -45,6 +45,7 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.2, bisthold       4    sign-off     34,879   +1.530  0.000   +0.030   n/a       n/a   54.9%  release_1_2_clock_tree
 1.2, hand-off ECO   4    ECO          34,880   +1.530  0.000   +0.008   n/a       0     54.9%  release_1_2
 1.2, hand-off ECO   4    sign-off     34,880   +1.530  0.000   +0.065   0         0     54.9%  release_1_2
+1.2, 8e0eea6        4    sign-off     34,880   +1.530  0.000   +0.065   0         0     54.9%  release_1_2
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -61,4 +62,5 @@ the clocks check too. The 1.2 trial is the gated RTL under the clock tree
 of release 1.1, with sign-off's power, slack and clocks checks. The
 hand-off ECO rows time the shift mode in the ECO stage with the hand-off
 SDC, whose hold figure is the shift mode's at the fast corner read with
-that SDC. Their sign-off row is the full run with ``--record``.
+that SDC. Their sign-off row is the full run with ``--record``, and the
+row of 8e0eea6 the release run from a clean checkout of that commit.
