@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_sample", "period_ns": 8.138, "target_ns": 8.138},
+    {"port": "clk_sample", "period_ns": 6.510, "target_ns": 6.510},
     {"port": "clk_ctrl",   "period_ns": 25.0,  "target_ns": 25.0}
   ],
   "reset": {"port": "rst_sample_n", "active": "low", "sync": false},

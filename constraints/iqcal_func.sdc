@@ -3,7 +3,10 @@
 # ============================================================================
 
 # ----------------------------------------------------------------- clocks
-create_clock -name clk_sample -period 8.138 [get_ports clk_sample]
+# 153.6 MHz speed grade. The sample period also bounds every crossing below.
+set sample_period 6.510
+
+create_clock -name clk_sample -period $sample_period [get_ports clk_sample]
 create_clock -name clk_ctrl   -period 25.0  [get_ports clk_ctrl]
 
 set_clock_uncertainty -setup 0.25 [get_clocks clk_sample]
@@ -66,7 +69,7 @@ if {[llength $lockups] > 0} {
     # Chains pass between the clocks only through these lockup latches, and
     # scan_en = 0 deselects every scan input, so the paths carry nothing
     # here. They are bounded like the other crossings.
-    set_max_delay 8.138 -ignore_clock_latency -through $lockups
+    set_max_delay $sample_period -ignore_clock_latency -through $lockups
     # Shift data only, with no hold relation between the clocks here.
     set_false_path -hold -through $lockups
 }
@@ -77,7 +80,7 @@ set control_launch [get_cells {u_regport/port_req* u_regport/port_write* u_regpo
 # Request level into the sample-side synchronizer, with the address, write
 # flag and data that it qualifies, held while the request is in flight.
 # One sample period bounds their skew against the request.
-set_max_delay 8.138 -ignore_clock_latency -from $control_launch -to [get_clocks clk_sample]
+set_max_delay $sample_period -ignore_clock_latency -from $control_launch -to [get_clocks clk_sample]
 # Asynchronous crossing, so no hold relation exists between the clocks.
 set_false_path -hold -from $control_launch -to [get_clocks clk_sample]
 
@@ -87,7 +90,7 @@ set sample_launch [get_cells {u_regs/port_ack* u_regs/port_rdata*}]
 # Acknowledge level into the control-side synchronizer, with the read data
 # that it qualifies, held until the request falls. One sample period keeps
 # the skew well inside the 25 ns control period.
-set_max_delay 8.138 -ignore_clock_latency -from $sample_launch -to [get_clocks clk_ctrl]
+set_max_delay $sample_period -ignore_clock_latency -from $sample_launch -to [get_clocks clk_ctrl]
 # Asynchronous crossing, so no hold relation exists between the clocks.
 set_false_path -hold -from $sample_launch -to [get_clocks clk_ctrl]
 
@@ -98,6 +101,6 @@ set reset_ports [get_ports {rst_sample_n rst_ctrl_n}]
 # synchronizers, the sample reset also through one on clk_ctrl. One sample
 # period bounds the reset wires, so that every synchronizer of a reset sees
 # its release within one clock.
-set_max_delay 8.138 -ignore_clock_latency -from $reset_ports
+set_max_delay $sample_period -ignore_clock_latency -from $reset_ports
 # The release is synchronized, so removal against the clocks does not apply.
 set_false_path -hold -from $reset_ports
