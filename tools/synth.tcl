@@ -83,6 +83,11 @@ read_sdc -read_dir /opt/signoff constraints/iqcal_func.sdc
 # otherwise be taken out.
 set_dont_touch [get_cells {u_gen_cg/u_cell u_corr_cg/u_cell u_solver_cg/u_cell}]
 
+# The tree clocks each SRAM ahead of the registers around it, so its read
+# has that much more than a period. Without the advance here, gatesyn sees
+# the reads miss the clock by far and relaxes the whole clock (FLOW-042).
+set_clock_latency [expr {-$env(SRAM_CLOCK_ADVANCE)}] [get_pins u_sram_*/u_macro/A_CLK]
+
 # Synthesis aims 0.6 ns inside the sample period, which placement, the
 # clock tree and repair take back. The reports use the real uncertainty.
 set_clock_uncertainty -setup 0.85 [get_clocks clk_sample]

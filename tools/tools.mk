@@ -22,8 +22,9 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # --------------------------------------------------------------- synthesis
 # The netlist is the same byte for byte for the same inputs, so a rerun
-# leaves the layout's content-hashed stages as they are.
-$(SYNTH_DIR)/iqcal.v: tools/synth.tcl design.json constraints/iqcal_func.sdc constraints/iqcal_common.sdc $(RTL_FILES)
+# leaves the layout's content-hashed stages as they are. The SRAM clock
+# advance comes from the flow settings.
+$(SYNTH_DIR)/iqcal.v: tools/synth.tcl flow/config.mk design.json constraints/iqcal_func.sdc constraints/iqcal_common.sdc $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl design.json $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
