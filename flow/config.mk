@@ -96,7 +96,7 @@ export CTS_MAX_SKEW    = 0.15
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 120
 export CTS_BUF_DISTANCE = 300
-export SRAM_CLOCK_ADVANCE = 1.0
+export SRAM_CLOCK_ADVANCE = 1.2
 # An SRAM's tap drives its two clock pins of 3.8 fF each, so the smallest
 # clock buffer serves. Its delay at the slow corner is about 0.12 ns.
 export CLOCK_TAP_BUF   = sg13g2_buf_2
