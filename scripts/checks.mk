@@ -18,6 +18,8 @@ CELL_MODELS     = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 SRAM_MODELS     = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(foreach m,$(CHECK_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(m).v)
 RTL_FILES      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Own benches run at the sample period of the design file, as sign-off's do
+SAMPLE_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # Layout views, as the flow settings give them
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -48,7 +50,7 @@ require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must 
 define run_xcheck
 	mkdir -p $(1)
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(addprefix $(2)/,$(RTL_FILES)) tb/iqcal_xcheck_tb.sv > $(1)/files.f
-	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) +nospecify -f $(1)/files.f --top iqcal_xcheck_tb > $(1)/sim.log 2>&1 \
+	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) +nospecify -f $(1)/files.f --top iqcal_xcheck_tb +period_ns=$(SAMPLE_PERIOD) > $(1)/sim.log 2>&1 \
 	  && status=0 || status=$$?; echo "exit $$status" >> $(1)/sim.log
 	grep '^XCHECK\|^exit' $(1)/sim.log
 endef
@@ -82,10 +84,10 @@ DIVIDER_BENCH   = tb/iqc_divider_check.sv tb/iqc_divider_tb.sv
 define run_rules
 	mkdir -p $(1)
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(addprefix $(2)/,$(RTL_FILES)) $(RULES_BENCH) > $(1)/top.f
-	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) +nospecify -f $(1)/top.f --top iqcal_rules_tb > $(1)/top.log 2>&1 \
+	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) +nospecify -f $(1)/top.f --top iqcal_rules_tb +period_ns=$(SAMPLE_PERIOD) > $(1)/top.log 2>&1 \
 	  && status=0 || status=$$?; echo "exit $$status" >> $(1)/top.log
 	printf '%s\n' $(2)/rtl/iqc_solver_divider.sv $(DIVIDER_BENCH) > $(1)/divider.f
-	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) -f $(1)/divider.f --top iqc_divider_tb > $(1)/divider.log 2>&1 \
+	timeout $(CHECK_TIME) $(LIMIT_CPUS) $(SIM) -f $(1)/divider.f --top iqc_divider_tb +period_ns=$(SAMPLE_PERIOD) > $(1)/divider.log 2>&1 \
 	  && status=0 || status=$$?; echo "exit $$status" >> $(1)/divider.log
 	grep -h '^RULES \(PASS\|FAIL\)\|^exit' $(1)/top.log $(1)/divider.log
 endef

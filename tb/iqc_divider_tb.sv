@@ -5,7 +5,6 @@
 
 module iqc_divider_tb;
 
-  localparam real CLOCK_NS    = 8.138;
   localparam int  RANDOM_RUNS = 400;
   localparam int  BURST_EDGES = 3000;
   localparam int  IDLE_EDGES  = 40;
@@ -44,7 +43,14 @@ module iqc_divider_tb;
     .quotient (quotient)
   );
 
-  always #(CLOCK_NS / 2.0) clk = ~clk;
+  // Sample period from the design file, given by make
+  real clock_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clock_ns))
+      $fatal(1, "RULES FAIL divider: no +period_ns given");
+    forever #(clock_ns / 2.0) clk = ~clk;
+  end
 
   // ==========================================================================
   // Operands
@@ -279,7 +285,7 @@ module iqc_divider_tb;
       clocks(after);
       #2.1;
       rst_n = 1'b0;
-      #(CLOCK_NS * 2.0);
+      #(clock_ns * 2.0);
       rst_n = 1'b1;
       clocks(1);
       random_operands(a, b);

@@ -6,7 +6,6 @@
 module iqcal_rules_tb;
   import iqc_pkg::*;
 
-  localparam real SAMPLE_NS   = 8.138;
   localparam real CTRL_NS     = 25.0;
   localparam real RESET_NS    = 100.0;
   localparam int  HIST        = 64;
@@ -129,7 +128,14 @@ module iqcal_rules_tb;
   // ==========================================================================
   // Clocks, stream and detector
   // ==========================================================================
-  always #(SAMPLE_NS / 2.0) clk_sample = ~clk_sample;
+  // Sample period from the design file, given by make
+  real sample_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", sample_ns))
+      $fatal(1, "RULES FAIL no +period_ns given");
+    forever #(sample_ns / 2.0) clk_sample = ~clk_sample;
+  end
 
   initial begin
     #3.1;

@@ -6,7 +6,6 @@
 module iqcal_xcheck_tb;
   import iqc_pkg::*;
 
-  localparam real SAMPLE_NS = 8.138;
   localparam real CTRL_NS   = 25.0;
   localparam real RESET_NS  = 100.0;
   localparam int  ACK_WAIT  = 200;
@@ -82,7 +81,15 @@ module iqcal_xcheck_tb;
   // ==========================================================================
   // Clocks and streaming inputs
   // ==========================================================================
-  always #(SAMPLE_NS / 2.0) clk_sample = ~clk_sample;
+  // Sample period from the design file, given by make
+  real sample_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", sample_ns))
+      $fatal(1, "XCHECK FAIL no +period_ns given");
+    forever #(sample_ns / 2.0) clk_sample = ~clk_sample;
+  end
+
   always #(CTRL_NS / 2.0)   clk_ctrl   = ~clk_ctrl;
 
   logic [11:0] stream_count = '0;

@@ -15,6 +15,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 scratch=$(mkdir -p "$1" && cd "$1" && pwd)
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cd "$root"
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # ------------------------------------------------------------ faults
 # patch                 run that must fail
@@ -53,7 +54,7 @@ run_case() {
     echo tb/iqcal_tb.sv
   } > "$work/files.f"
 
-  timeout 600 $SIM +nospecify -f "$work/files.f" --top iqcal_tb --seed 1 $2 +period_ns=8.138 > "$work/sim.log" 2>&1
+  timeout 600 $SIM +nospecify -f "$work/files.f" --top iqcal_tb --seed 1 $2 +period_ns=$period > "$work/sim.log" 2>&1
   local status=$?
   [ $status -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)$' "$work/sim.log" | tail -1)" = "BENCH PASS" ] || return 1
 }
