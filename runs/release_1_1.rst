@@ -101,7 +101,7 @@ a free load, and the base layers.
 4. Equivalence
 ==============
 
-eqcheck proved the ECO's final netlist equal to the synthesized netlist
+The equivalence check proved the ECO's final netlist equal to the synthesized netlist
 of the patched RTL, both with scan, with the scan outputs taken off and
 ``scan_en`` held at 0 (``make equiv-netlist`` in the copy), and equal to
 the patched RTL through the reference of synthesis with its stage hints
@@ -213,7 +213,7 @@ below.
    TM2 PASS no shape on TopMetal2 (14 layers) in iqcal
    CLOCK PASS mode func corner slow (and fast, and the shift mode at both)
    VIEWS PASS abstract, sdc (func, shift), gds
-   eqcheck Verdict: EQUIVALENT (equiv-layout, equiv-netlist)
+   equivalence: proved equal (equiv-layout, equiv-netlist)
    equivalence finds the other netlist different at reg_rdata[3]
    LEF PASS 2423 lines equal besides the antenna areas of 1 pins
    compare_lef rejects the taller outline
