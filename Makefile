@@ -176,7 +176,10 @@ views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 .PHONY: check-views test-views-check
 
 VIEW_CHECK_DIR = $(BUILD)/own/views
+DESIGN_PERIODS := $(shell python3 -c 'import json; \
+                    print(" ".join(c["port"] + " " + str(c["period_ns"]) for c in json.load(open("design.json"))["clocks"]))')
 VIEW_READ = VIEW_LIMITS="signoff/iqcal.limits.toml signoff/iqcal_block.toml" \
+            VIEW_PERIODS="$(DESIGN_PERIODS)" \
             $(foreach c,$(VIEW_CORNERS),VIEW_LIBS_$(c)="$($(call upper,$(c))_LIB_FILES)" \
               VIEW_CELL_LIB_$(c)=$(firstword $($(call upper,$(c))_LIB_FILES))) \
             taskset -c $(PNR_CPUS) $(PNR) scripts/check_views.tcl
@@ -218,6 +221,41 @@ test-views-check: views
 	fi
 	grep -q '^VIEWS FAIL .*views_fast.rpt has no mean arrival of clk_ctrl' $(VIEW_CASE_DIR)/report/abstract.log
 	@echo "check-views rejects the bad views and the incomplete report"
+
+# ----------------------------------------------- the 122.88 MHz product
+# Every port budget is given in ns, so a layout closed at 6.510 ns must
+# also meet the functional constraints at release 1.2's 8.138 ns. They are
+# timed on this layout at both corners, with the period as the only change.
+# $(1) sample period, $(2) name of the reports and figures
+define grade_timing
+	mkdir -p $(PNR_DIR)/grade
+	sed 's/^set sample_period .*/set sample_period $(1)/' constraints/iqcal_func.sdc > $(PNR_DIR)/grade/iqcal_func.sdc
+	grep -q '^set sample_period $(1)$$' $(PNR_DIR)/grade/iqcal_func.sdc
+	cp constraints/iqcal_common.sdc $(PNR_DIR)/grade/
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
+	  TIMING_NAME=$(2) TIMING_MODE=func TIMING_CORNER=$$corner TIMING_SDC=$(PNR_DIR)/grade/iqcal_func.sdc \
+	    TIMING_LIBS="$$libs" taskset -c $(PNR_CPUS) $(PNR) flow/final_timing.tcl > $(PNR_DIR)/logs/$(2)_$$corner.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/logs/$(2)_$$corner.log; exit 1; }; \
+	done
+	grep -h '^FIGURE $(2)_' $(PNR_DIR)/logs/$(2)_slow.log $(PNR_DIR)/logs/$(2)_fast.log | tee $(PNR_DIR)/reports/$(2).figures
+	test $$(grep -c '^FIGURE $(2)_func_\(slow\|fast\)_\(setup\|hold\)_ns ' $(PNR_DIR)/reports/$(2).figures) = 4
+	awk '$$3 < 0 { print "GRADE FAIL " $$2 " " $$3 " ns"; bad = 1 } END { exit bad }' $(PNR_DIR)/reports/$(2).figures
+endef
+
+.PHONY: check-grade-8138 test-grade-check
+
+check-grade-8138: $(PNR_DIR)/6_final.odb
+	$(call grade_timing,8.138,grade_8138)
+	@echo "GRADE PASS the layout meets the functional constraints at 8.138 ns"
+
+# At 5.0 ns the same layout must fail setup
+test-grade-check: $(PNR_DIR)/6_final.odb
+	if ( $(call grade_timing,5.0,grade_5000) ) > $(PNR_DIR)/logs/grade_5000.out 2>&1; then \
+	  echo "the grade check passed a 5.0 ns sample clock"; exit 1; \
+	fi
+	grep -q '^GRADE FAIL grade_5000_func_slow_setup_ns -' $(PNR_DIR)/logs/grade_5000.out
+	@echo "the grade check rejects the 5.0 ns sample clock"
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place:     $(PNR_DIR)/3_place.odb
@@ -303,22 +341,22 @@ SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
 
 # The whole sign-off of the block against the frozen layout of release
-# 1.1, then the project's own checks. The release build runs on its own
+# 1.2, then the project's own checks. The release build runs on its own
 # CPUs beside this tree's layout when make is given -j.
-signoff: release-1.1 views final-timing final-ir
+signoff: release-1.2 views final-timing final-ir
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
-	  check-lef test-lef-check test-sat-mutants power-groups
+	  check-lef test-lef-check test-sat-mutants power-groups check-grade-8138 test-grade-check
 
-# The abstract must equal release 1.1's but for the antenna areas of pins,
+# The abstract must equal release 1.2's but for the antenna areas of pins,
 # which follow the wires behind them, and a taller outline must fail.
-RELEASE_LEF = $(RELEASE_DIR)/1.1/iqcal.lef
+RELEASE_LEF = $(RELEASE_DIR)/1.2/iqcal.lef
 LEF_CASE    = $(BUILD)/own/lef_case
 
-check-lef: views release-1.1
+check-lef: views release-1.2
 	python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEW_DIR)/$(DESIGN_NAME).lef
 
-test-lef-check: views release-1.1
+test-lef-check: views release-1.2
 	mkdir -p $(LEF_CASE)
 	sed 's/SIZE 2949.6 BY 608.58/SIZE 2949.6 BY 620/' $(VIEW_DIR)/$(DESIGN_NAME).lef > $(LEF_CASE)/taller.lef
 	if python3 scripts/compare_lef.py $(RELEASE_LEF) $(LEF_CASE)/taller.lef > $(LEF_CASE)/taller.log; then \
@@ -331,8 +369,8 @@ test-lef-check: views release-1.1
 # Each release is rebuilt by the make of its own commit, in a checkout at
 # build/releases/<version>/src, and its final DEF and LEF are copied to
 # build/releases/<version>. Release 1.1 builds release 1.0 in its checkout
-# and then its ECO.
-RELEASES      = release-1.0 release-1.1
+# and then its ECO. Release 1.2 is the 122.88 MHz product.
+RELEASES      = release-1.0 release-1.1 release-1.2
 RELEASE_DIR   = $(BUILD)/releases
 RELEASE_CPUS ?= 3-8
 RELEASE_ENV   = $(filter-out MAKEFLAGS MFLAGS MAKELEVEL GNUMAKEFLAGS PNR_% RELEASE_% %%, \
@@ -344,6 +382,9 @@ RELEASE_1.0_GOALS  = gds views final-timing final-ir
 RELEASE_1.1_COMMIT = 7ce10c8bf7b780be5a5ec1e54abbc57f94d9f11e
 RELEASE_1.1_LAYOUT = build/eco/pnr
 RELEASE_1.1_GOALS  = eco-layout
+RELEASE_1.2_COMMIT = 8e0eea65a03df033aa633e790721645be1070600
+RELEASE_1.2_LAYOUT = build/pnr
+RELEASE_1.2_GOALS  = views
 
 .PHONY: $(RELEASES)
 

@@ -7,6 +7,7 @@
 # near the mean at all of them, which differs at each from its own mean.
 set mode   $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
+set name   [expr {[info exists ::env(TIMING_NAME)] ? $::env(TIMING_NAME) : "final"}]
 
 set_thread_count $::env(PNR_THREADS)
 read_lef $::env(TECH_LEF)
@@ -41,10 +42,10 @@ if {![regexp {Found (\d+) unannotated} $annotation -> bare]
 }
 
 # ----------------------------------------------------------------- report
-set report [build_file reports/final_${mode}_$corner.timing.rpt]
+set report [build_file reports/${name}_${mode}_$corner.timing.rpt]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 4 > $report.new
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report.new
 file rename -force $report.new $report
 
-puts "FIGURE final_${mode}_${corner}_setup_ns [format %.4f [worst_slack -max]]"
-puts "FIGURE final_${mode}_${corner}_hold_ns [format %.4f [worst_slack -min]]"
+puts "FIGURE ${name}_${mode}_${corner}_setup_ns [format %.4f [worst_slack -max]]"
+puts "FIGURE ${name}_${mode}_${corner}_hold_ns [format %.4f [worst_slack -min]]"

@@ -82,6 +82,17 @@ foreach path $::env(VIEW_LIMITS) {
   set limits [concat $limits [read_limits $path]]
 }
 
+# Functional periods of the design file, which may lie under the
+# specification's longest period
+set design_periods $::env(VIEW_PERIODS)
+
+proc period {clock mode} {
+  if {$mode eq "func" && [dict exists $::design_periods $clock]} {
+    return [dict get $::design_periods $clock]
+  }
+  return [limit timing.clock $clock $mode period_ns]
+}
+
 # Interfaces whose budgets are judged, by port pattern
 set interfaces {
   tx_in     {tx_in_*}
@@ -369,7 +380,7 @@ if {$part eq "abstract"} {
   # pin, so the clocks are propagated.
   set port_names [dict keys $signal_pins]
   foreach clock {clk_sample clk_ctrl} {
-    create_clock -name $clock -period [limit timing.clock $clock func period_ns] [get_ports $clock]
+    create_clock -name $clock -period [period $clock func] [get_ports $clock]
     lassign [limit timing.clock $clock func uncertainty_ns] hold setup
     set_clock_uncertainty -setup $setup [get_clocks $clock]
     set_clock_uncertainty -hold $hold [get_clocks $clock]
@@ -587,8 +598,11 @@ if {$part eq "sdc"} {
   }
   foreach {clock period} [dict get $written clock] {
     set limit [limit timing.clock $clock $mode period_ns]
-    if {$limit eq "" || abs($period - $limit) > 0.0005} {
-      fail "$mode: clock $clock period $period ns, the specification's $limit ns"
+    set wanted [period $clock $mode]
+    if {$limit eq "" || $period > $limit + 0.0005} {
+      fail "$mode: clock $clock period $period ns, over the specification's $limit ns"
+    } elseif {abs($period - $wanted) > 0.0005} {
+      fail "$mode: clock $clock period $period ns, the design's $wanted ns"
     }
   }
   finish

@@ -10,19 +10,25 @@ def   = "build/pnr/final.def"
 gds   = "build/pnr/iqcal.gds"
 
 # ---------------------------------------------------------------- frozen
-# Release 1.2 is a new implementation from the RTL and drops in for
-# release 1.1, whose final layout make release-1.1 rebuilds from its commit.
+# Release 1.3 is the 153.6 MHz grade of release 1.2 and drops in for it.
+# make release-1.2 rebuilds release 1.2's final layout from its commit.
 [frozen]
-start  = "build/releases/1.1/final.def"
+start  = "build/releases/1.2/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 1.2 keeps the ports, pin shapes, pin order and outline of release 1.1. Placement, netlist, clock tree and base layers are not kept, because release 1.2 is placed and routed anew from RTL with clock gates."
+reason = "Release 1.3 keeps the ports, pin shapes, pin order and outline of release 1.2. Placement, netlist, clock tree and base layers are not kept, because release 1.3 is synthesized, placed and routed anew from the RTL at the shorter sample period."
 
 # ----------------------------------------------------------------- goals
-# Mission-mode power on the streaming workload, from the estimate of the
-# specification's power section; the clock tree's share is recorded.
+# The period of the speed grade, and mission-mode power on the streaming
+# workload at 153.6 MHz: release 1.2's 9.695 mW scaled by frequency, plus
+# a tenth for the cells that the faster clock upsizes. The clock tree's
+# share is recorded.
+[[goal]]
+figure = "period_ns"
+max    = 6.510
+
 [[goal]]
 figure = "power_mw"
-max    = 12.0
+max    = 13.3
 
 [[goal]]
 figure = "clock_power_mw"
