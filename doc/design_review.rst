@@ -12,7 +12,8 @@ D4 were found while the specification, the reference model and the RTL were
 written. Rows C1 to C6 came from a reading of the first sign-off's record
 and the flow's reports against the sign-off command's documentation, and
 from the traces of the rule testbenches. Section 2 holds the review of the
-release 1.2 power plan.
+release 1.2 power plan and section 3 the review of the release 1.3 speed
+grade, whose rows S1 to S4 are cited with their section (3.S1).
 
 1. Findings
 ===========
@@ -515,3 +516,85 @@ in the release 1.2 run record.
      - Not built. The locked bench compares every port with the reference
        model in its twelve runs, and the extra testbench adds BIST.
      - Listed as not run in the run record.
+
+3. Release 1.3 speed grade
+==========================
+
+The plan for closing the block at 153.6 MHz (6.510 ns on ``clk_sample``) was
+reviewed once before the constraints changed. It keeps release 1.2's RTL,
+outline, pins and clock structure, and closes the period with synthesis,
+repair and the SRAM clock advance. No pipeline stage and no new clock
+structure was needed (run record of release 1.3), so no further review
+took place. The rows below give the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 30
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - S1
+     - medium
+     - The plan asked for an SRAM clock advance of 1.3 to 1.6 ns. In release
+       1.2's tree the root buffer's output arrives at 0.22 ns and the first
+       level at 0.46 ns, against a mean register arrival of 2.27 ns. With
+       1.6 ns of advance the taps fall near 0.67 ns, where all six SRAM
+       clocks would hang on one level-1 buffer with about 4 mm of tap wire.
+       No tap can come earlier than about 0.34 ns, so the advance is bounded
+       by the mean insertion delay less that. The measured need is smaller:
+       the worst 512x32 read had +1.641 ns at 8.138 ns with 1.0 ns of
+       advance, which is +0.013 ns at 6.510 ns.
+     - Advance of 1.2 ns, tapped low in the tree near each macro. The
+       tree's insertion delay is kept above the advance plus the tap's own
+       delay. A dedicated SRAM clock trunk is the step if more is ever
+       needed. Synthesis is given the same advance, so that it does not
+       relax the whole clock.
+     - Clock report by group (SRAM clock pins against the registers), the
+       512x32 and 256x32 read slacks at slow in the run record, sign-off
+       timing.
+   * - S2
+     - medium
+     - The plan's fallback, a two-clock SRAM read path, breaks BIST reads.
+       The BIST port and the correlator share the wrapper's read register,
+       and BIST may read one word per clock. With words 0 and 1 of one bank
+       read at edges e and e + 1, a two-clock path takes word 0 at e + 4
+       while the macro's output already changes for word 1, so the register
+       can take a mixed word, and ``bist_rdata`` would move by a clock. The
+       correlator already reads every second clock.
+     - Fallback dropped. The reads close with the advance of S1, with no
+       exception on any SRAM read path. If they ever did not, the
+       correlator would get its own read register with the exception on it
+       alone, and the BIST read stays single-cycle.
+     - Sign-off timing with no new exception; the locked bench's ``bist``
+       run and the BIST and calibration testbench.
+   * - S3
+     - medium
+     - The plan changed only ``target_ns`` in ``design.json``. Sign-off
+       appends ``+period_ns`` from ``period_ns`` to every bench run and
+       requires a run within 1% of it, so every bench run, gate-level run
+       and power activity would stay at 122.88 MHz, or a plusarg of the
+       project's own would fail the bench check.
+     - Both ``period_ns`` and ``target_ns`` of ``clk_sample`` are 6.510.
+       The rule, divider, four-state and SAT fault benches take
+       ``+period_ns`` from ``design.json`` through make and stop without it.
+       The scan shift simulation stays at the shift mode's 40 ns, at which
+       the tester clocks both ports.
+     - Sign-off's bench and power checks (period in the run's figures);
+       the own benches' logs.
+   * - S4
+     - low
+     - The interface document gave no calibration time, and the locked
+       bench only polls STATUS every microsecond. A solver or correlator
+       stage that lengthened the calibration, or moved the window of the
+       last 2 x ``TAPS`` + 2 clocks in which ABORT is ignored, would pass
+       unnoticed.
+     - The interface document gives the calibration length in clocks as a
+       formula in the point count, the capture delay and ``TAPS``. An own
+       testbench measures it to the clock from START to BUSY falling and
+       checks the ABORT window. Stream, latency and every register
+       behaviour stay cycle-identical to release 1.2.
+     - ``make bench-cal-timing``, with a deliberate fault that lengthens
+       the solver by one clock (``make test-bench-bist-cal``).
