@@ -7,7 +7,8 @@ iqcal: IQ imbalance calibrator specification
 
 ``iqcal`` is the frequency-dependent IQ imbalance calibrator of a
 single-chain wideband transmitter. It is hardened as one macro on IHP SG13G2
-and runs at the transmit sample rate of 122.88 MHz.
+and runs at the transmit sample rate of 153.6 MHz. Release 1.2, the same
+block closed at 122.88 MHz, remains the product for that rate.
 
 In normal operation the compensator corrects every transmitted complex
 sample. I passes through a matched delay and Q is replaced by the sum of two
@@ -25,7 +26,9 @@ This text specifies release 1.2. Release 1.1 added one function to
 release 1.0, the sticky saturation flag SAT in STATUS[3] with its clear
 SAT_CLEAR in CTRL[4], and each behaviour that it adds is marked as of
 release 1.1. Release 1.2 changes no function. It gates the clocks of the
-registers that hold while the block streams (section 16).
+registers that hold while the block streams (section 16). Release 1.3 is
+the 153.6 MHz speed grade of release 1.2 and changes neither function nor
+any register, port or latency in clocks (section 17).
 
 The block is divided into the units below.
 
@@ -406,7 +409,8 @@ diagonal pass therefore restarts one of those, 29 edges after its start.
 9. Clocks and resets
 ====================
 
-``clk_sample`` runs at 122.88 MHz (8.138 ns) and clocks every unit except
+``clk_sample`` runs at 153.6 MHz (6.510 ns, 122.88 MHz and 8.138 ns in
+release 1.2) and clocks every unit except
 the register port front end, which runs on ``clk_ctrl`` at 40 MHz (25 ns).
 The two clocks are asynchronous. The generator, correlator and solver clocks
 are gated off outside a calibration. From release 1.2 the SRAM BIST stages
@@ -529,21 +533,30 @@ kit's fanout limit, within 120 um, and tree buffers stand up to 300 um
 apart. At 60 um the leaves held 4 registers on average, and buffers 150 um
 apart made the sample clock's tree 16 levels deep.
 
-The SRAM clock pins are clocked about 1.0 ns ahead of the mean arrival of
-the registers that drive them, because the macros' address and data hold
-at the slow corner is 0.85 to 0.92 ns against a flop clock-to-output of
-about 0.39 ns. At 0.6 ns the BIST data and mask pins still missed the
+The SRAM clock pins are clocked 1.2 ns ahead of the mean arrival of the
+registers that drive them. The macros' address and data hold at the slow
+corner is 0.85 to 0.92 ns against a flop clock-to-output of about 0.39 ns,
+and at 0.6 ns of advance the BIST data and mask pins still missed the
 flow's hold margin at both corners, which took about 500 hold buffers. The
-advance adds to the read path's margin. A 512x32 read of 6.38 ns at the
-slow corner in a period of 8.138 ns, less the 0.25 ns uncertainty and the
-5% derate, leaves about 1.2 ns for wire, setup and skew, and the advance
-adds 1.0 ns to that. The paths into the SRAMs lose the advance and keep
-more than 3 ns.
+read path sets the rest. A 512x32 read takes 6.38 to 6.52 ns at the slow
+corner, about 6.8 ns with the 5% derate, so in a period of 6.510 ns less
+the 0.25 ns uncertainty it misses by about 0.5 ns without the advance.
+1.2 ns of advance leaves about 0.7 ns for wire, setup and the spread of
+the SRAM taps. The 256x32 read takes 5.13 ns and has about 1.3 ns more.
+No tap can come earlier than about 0.34 ns, the tree's first levels and
+the tap's own delay, so the advance is bounded by the mean insertion delay
+less that, about 1.9 ns at the slow corner. The paths into the SRAMs lose
+the advance. The tightest is the BIST block flag into the memory enables
+along the SRAM row, with about 0.6 ns left. No SRAM read is a multicycle path,
+because the BIST port and the correlator share the wrapper's read register
+(design review, row 3.S2).
 
-The port budgets leave the sample clock's paths between 3.8 and 4.6 ns
-before wire and setup. An input at 3.3 ns has 8.138 - 3.3 - 0.25 = 4.59 ns,
-an input at 4.1 ns has 3.79 ns, and an output at 3.7 ns has 4.19 ns. Every
-port path goes straight to or from a register at the block edge.
+The port budgets leave the sample clock's paths between 2.1 and 3.0 ns
+before wire and setup. An input at 3.3 ns has 6.510 - 3.3 - 0.25 = 2.96 ns,
+an input at 4.1 ns has 2.16 ns, and an output at 3.7 ns has 2.56 ns. Every
+port path goes straight to or from a register at the block edge. The
+budgets are given in ns and stay those of release 1.2, so a layout that
+meets them at 6.510 ns also meets them at 8.138 ns.
 
 In the shift mode both clock ports carry the tester clock, so the control
 clock's tree is delayed at its root to the sample clock's mean arrival. The
