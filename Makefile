@@ -243,7 +243,7 @@ define grade_timing
 	awk '$$3 < 0 { print "GRADE FAIL " $$2 " " $$3 " ns"; bad = 1 } END { exit bad }' $(PNR_DIR)/reports/$(2).figures
 endef
 
-.PHONY: check-grade-8138 test-grade-check
+.PHONY: check-grade-8138 test-grade-check slack-groups
 
 check-grade-8138: $(PNR_DIR)/6_final.odb
 	set -e; $(call grade_timing,8.138,grade_8138)
@@ -256,6 +256,17 @@ test-grade-check: $(PNR_DIR)/6_final.odb
 	fi
 	grep -q '^GRADE FAIL grade_5000_func_slow_setup_ns -' $(PNR_DIR)/logs/grade_5000.out
 	@echo "the grade check rejects the 5.0 ns sample clock"
+
+# Setup slack by register group at the slow corner, for run records. Any
+# routed layout with its SPEF and any functional SDC can be named.
+SLACK_DEF   ?= $(PNR_DIR)/final.def
+SLACK_SPEF  ?= $(PNR_DIR)/final_slow.spef
+SLACK_SDC   ?= $(FLOW_SDC)
+SLACK_LIMIT ?= 0.5
+
+slack-groups:
+	SLACK_DEF=$(SLACK_DEF) SLACK_SPEF=$(SLACK_SPEF) SLACK_SDC=$(SLACK_SDC) SLACK_LIMIT=$(SLACK_LIMIT) \
+	  SLACK_LIBS="$(SLOW_LIB_FILES)" taskset -c $(PNR_CPUS) $(CHECK) scripts/slack_by_group.tcl 2>&1 | grep '^SLACK'
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 place:     $(PNR_DIR)/3_place.odb
