@@ -134,6 +134,50 @@ sets SAT (release 1.1)                              clear
 SAT_CLEAR while BUSY (release 1.1)                  SAT is cleared; the calibration goes on
 =================================================== ===============================================
 
+2.4 Calibration time
+--------------------
+
+Calibration time is counted in rising edges of ``clk_sample``. Edge 0 is
+the edge at which the solver takes START and BUSY rises. The solver takes a
+START or an ABORT written to CTRL at the third edge after the first edge
+that captures the front end's request, because the request passes a
+two-flop synchronizer and a command register. A calibration that ends with
+DONE ends at edge L, at which BUSY falls, so STATUS reads BUSY for L sample
+clocks. With N = NPOINTS and D = CAP_DELAY, L is
+
+.. code-block:: text
+
+   L = (D + 2054) + (2 N - 1) max(D + 2054, 2063) + 2062
+       + N (6 TAPS^2 + 25 TAPS + 104)
+       + (8 TAPS^3 + 372 TAPS^2 + 250 TAPS - 6) / 3
+
+The parts of L are listed below.
+
+========================================================= ==========================================
+Part                                                      Sample clocks
+========================================================= ==========================================
+First measurement, edge 0 to the start of its correlation D + 2054
+Each further measurement, to the start of its correlation max(D + 2054, 2063), 2 N - 1 times
+Correlation of the last measurement and its SRAM writes   2062
+Errors, table rows and normal equations, per point        6 TAPS^2 + 25 TAPS + 104
+Rest of the solver, with the tap writes and swap          (8 TAPS^3 + 372 TAPS^2 + 250 TAPS - 6) / 3
+========================================================= ==========================================
+
+A measurement lasts D + 2054 clocks when the capture sets its pace, which
+is the case for D of 9 or more. Below that the correlation of the previous
+measurement and its writes set the pace at 2063 clocks. For D of 9 or more
+at ``TAPS`` = 4 the length is L = 2 N D + 4408 N + 4548, so 4 points at a
+capture delay of 2061 take 38,668 clocks. An error or a ``bist_en`` ends a
+calibration earlier.
+
+For an ABORT, L is the length that the calibration would have without it.
+An ABORT that the solver takes at an edge before edge L - 2 TAPS - 1 ends
+the calibration at that edge. BUSY falls at that edge, ERROR is set with
+code ABORT, and both tap sets are unchanged. An ABORT taken at edges
+L - 2 TAPS - 1 to L, the last 2 TAPS + 2 clocks, in which the solver writes
+the taps and requests the swap, is ignored. The calibration then ends at
+edge L with DONE and the new taps.
+
 3. SRAM BIST
 ============
 
