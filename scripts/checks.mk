@@ -35,9 +35,9 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
-        bench-bist-cal test-bench-bist-cal release-1.1-power power-groups test-power-groups
+        bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.1-power power-groups test-power-groups
 
-own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal
+own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
                  test-bench-bist-cal test-power-groups
 
@@ -271,6 +271,27 @@ bench-bist-cal:
 test-bench-bist-cal:
 	$(require_sim)
 	$(LIMIT_CPUS) tests/cases/run_bench_faults.sh tests/cases/bench_faults.txt $(OWN_DIR)/bench_faults
+
+# ---------------------------------------------------- calibration timing
+# Calibration length against the interface's formula, and the ABORT window
+CAL_TIMING_TOP  = iqcal_cal_timing_tb
+CAL_TIMING_DIR  = $(OWN_DIR)/cal_timing
+CAL_TIMING_RUNS = "+test=length" "+test=abort_window"
+
+bench-cal-timing:
+	$(require_sim)
+	rm -rf $(CAL_TIMING_DIR)
+	mkdir -p $(CAL_TIMING_DIR)
+	failed=0; run=0; \
+	for plusargs in $(CAL_TIMING_RUNS); do \
+	  run=$$((run + 1)); begin=$$(date +%s%N); \
+	  if $(LIMIT_CPUS) scripts/run_bench.sh . $(CAL_TIMING_TOP) x $(CAL_TIMING_DIR)/run$$run.log $$plusargs; then \
+	    result=passes; else result=FAILS; failed=1; fi; \
+	  seconds=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+	  printf 'x      %-52s %s in %d.%03d s (run%d.log)\n' "$$plusargs" $$result $$((seconds / 1000)) $$((seconds % 1000)) $$run; \
+	  grep -h '^length:\|^reference:\|^abort:\|BENCH FAIL at' $(CAL_TIMING_DIR)/run$$run.log | cut -c1-200; \
+	done; \
+	test $$failed = 0
 
 # ---------------------------------------------------------- power groups
 # Sign-off's instance power by group, release 1.1's beside this tree's.
