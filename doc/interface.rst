@@ -11,7 +11,7 @@ edge.
 =============== ===== ====== ============ =========================================
 Port            Dir   Width  Clock        Function
 =============== ===== ====== ============ =========================================
-clk_sample      in    1                   sample clock, 122.88 MHz
+clk_sample      in    1                   sample clock, 153.6 MHz
 clk_ctrl        in    1                   control clock, 40 MHz
 rst_sample_n    in    1      async        sample-domain reset, active low
 rst_ctrl_n      in    1      async        control-domain reset, active low

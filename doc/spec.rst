@@ -405,6 +405,13 @@ quotient holds.
 The forward pass of section 8.4 starts a division at the end of each of its
 dot products but the last and uses none of them. The first division of the
 diagonal pass therefore restarts one of those, 29 edges after its start.
+That restart comes 4 ``TAPS`` + 13 edges after the start. At ``TAPS`` = 4
+it abandons the spare division, and at 6 to 8 it comes after the spare's
+done, which nothing reads (simulated at 6 only). At ``TAPS`` = 5 it falls
+on edge s + 33, the solver takes the spare division's done with a stale
+quotient, and the taps are wrong, as a simulation against the reference
+model's own cases showed. The released ``TAPS`` is 4, and the value 5 needs
+that restart moved first.
 
 9. Clocks and resets
 ====================
