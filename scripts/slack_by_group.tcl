@@ -63,6 +63,14 @@ puts [format "SLACK %-9s %5s  %s" worst ends "start -> end"]
 foreach {key value} [lsort -real -stride 2 -index 1 $worst] {
   puts [format "SLACK %9.3f %5d  %s" $value [dict get $count $key] $key]
 }
-puts [format "SLACK endpoints under %.3f ns: %d, under 0: %d, worst %.3f ns" $limit [llength $paths] \
-        [llength [lsearch -all -inline -not [lmap path $paths {expr {[get_property $path slack] < 0}}] 0]] \
-        [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : $limit}]]
+set failing 0
+set total 0.0
+foreach path $paths {
+  set slack [get_property $path slack]
+  if {$slack < 0} {
+    incr failing
+    set total [expr {$total + $slack}]
+  }
+}
+puts [format "SLACK endpoints under %.3f ns: %d, under 0: %d (total %.3f ns), worst %.3f ns" $limit [llength $paths] \
+        $failing $total [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : $limit}]]
