@@ -46,6 +46,15 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.2, hand-off ECO   4    ECO          34,880   +1.530  0.000   +0.008   n/a       0     54.9%  release_1_2
 1.2, hand-off ECO   4    sign-off     34,880   +1.530  0.000   +0.065   0         0     54.9%  release_1_2
 1.2, 8e0eea6        4    sign-off     34,880   +1.530  0.000   +0.065   0         0     54.9%  release_1_2
+1.2 at 6.510 ns     4    final        34,880   -0.098  -0.389  n/a      n/a       n/a   54.9%  release_1_3
+1.3, 1.2 flow       4    global route 37,536   -0.085  -5.569  +0.100   n/a       n/a   n/a    release_1_3
+1.3, advance        4    placement    36,195   -0.789  -101.88 n/a      n/a       n/a   n/a    release_1_3
+1.3, advance        4    clock tree   37,370   +0.043  0.000   +0.100   n/a       n/a   n/a    release_1_3
+1.3, advance        4    global route 37,406   +0.129  0.000   +0.100   0         n/a   n/a    release_1_3
+1.3, advance        4    final        37,409   +0.110  0.000   +0.081   0         0     55.9%  release_1_3
+1.3, advance        4    sign-off     37,409   +0.110  0.000   +0.053   0         0     55.9%  release_1_3
+1.3, margin 0.5     4    final        37,246   +0.106  0.000   +0.081   0         0     n/a    release_1_3
+1.3, margin 0.5     4    sign-off     37,246   +0.107  0.000   +0.044   n/a       n/a   n/a    release_1_3
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -64,3 +73,12 @@ hand-off ECO rows time the shift mode in the ECO stage with the hand-off
 SDC, whose hold figure is the shift mode's at the fast corner read with
 that SDC. Their sign-off row is the full run with ``--record``, and the
 row of 8e0eea6 the release run from a clean checkout of that commit.
+
+The release 1.3 rows run at 6.510 ns. The row of release 1.2 at
+6.510 ns times its rebuilt final layout at the new period with ``make
+slack-groups``. The 1.2 flow row is release 1.2's flow at the new period,
+and the advance rows give synthesis the SRAM clock advance and raise it
+to 1.2 ns. Their sign-off row is the full run, followed by the run with
+``--record``. The margin 0.5 rows halve the repair margin, a trial that
+was not kept, and their sign-off row ran the power and slack checks
+alone.
