@@ -19,8 +19,8 @@ listed in the layout run records. Figures marked *views reading* in
 sections 2 to 8 come from ``make check-views`` in the release run of
 release 1.0, ``make signoff`` from a clean checkout of commit f245208 (run
 record *Release 1.0 run*). Section 9 gives what release 1.1 changes for
-the chip, and section 10 what release 1.2 changes, each with the figures
-of its own release run.
+the chip, section 10 what release 1.2 changes and section 11 what release
+1.3 changes, each with the figures of its own release run.
 
 2. Placement
 ============
@@ -580,3 +580,86 @@ release 1.1. The ECO stage repairs it with the hand-off SDC, which has no
 driving cells, so the views time clean as handed off. The interface
 slacks of each model change with the new clock tree, and ``make
 check-views`` holds every one of them to the budgets of section 7.1.
+
+11. Release 1.3
+===============
+
+11.1 Products
+-------------
+
+Release 1.3 is the 153.6 MHz speed grade of release 1.2, closed at
+6.510 ns on ``clk_sample``. The releases serve the products below.
+
+=========== ===================== ================ =========================
+Release     Product               clk_sample       Build
+=========== ===================== ================ =========================
+1.2         122.88 MHz            8.138 ns         ``make release-1.2``
+1.3         153.6 MHz             6.510 ns         the tree, ``make views``
+=========== ===================== ================ =========================
+
+Every port budget of section 7.1 is given in ns and is the same in both
+releases, so release 1.3 also meets every 122.88 MHz constraint. Timed at
+8.138 ns, its layout has +1.738 ns of setup slack at the slow corner and
+the same hold slack (``make check-grade-8138``, run record *Release 1.3
+run*). A chip at 122.88 MHz may therefore take either release. Release
+1.2 draws less power there, 9.69 mW against an estimate of 10.1 mW for
+release 1.3, its 153.6 MHz figure scaled by frequency.
+
+11.2 Function, power and calibration time
+-----------------------------------------
+
+The RTL is that of release 1.2. Ports, registers, function, the latency of
+8 clocks and the behaviour of every port in every clock are unchanged, so
+software and the chip's logic run as before. Times that software counts
+in sample clocks stay the same number of clocks and so become 20%
+shorter. The calibration length in clocks is now stated in the interface
+document, section 2.4, and is that of release 1.2. Power on the
+testbench's workload at the typical corner is 12.66 mW at 153.6 MHz,
+with 2.99 mW of clock power, against a goal of 13.3 mW. The chain lengths
+and scan pins are those of release 1.2, but the flops are placed anew, so
+test patterns must be generated from the release 1.3 netlist.
+
+11.3 Pins, outline and abstract
+-------------------------------
+
+Release 1.3 is synthesized, placed and routed anew within release 1.2's
+outline, pins and floorplan. The sign-off frozen check against release
+1.2's final DEF found no change of ports, pin shapes, pin order or
+outline, and the LEF equals release 1.2's line for line but for the
+antenna areas of 135 pins (``make check-lef``). The chip's floorplan,
+supply and pin connections stand as they are, and it takes the new GDS,
+LEF, netlist, SPEF, timing models and SDC from ``make views``.
+
+11.4 Clocks and timing
+----------------------
+
+The functional SDC sets the sample period once, and every crossing,
+lockup and reset bound is that period. The SRAM clocks are advanced by
+1.2 ns, where release 1.2 had 1.0 ns. The mean clock arrivals, from which
+the port budgets count and at which the chip must clock the neighbours'
+registers, are listed below (views reading of the release run).
+
+=========== ====================== ====================== ======================
+Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========== ====================== ====================== ======================
+clk_sample  2.100 ns               1.315 ns               0.880 ns
+clk_ctrl    2.137 ns               1.326 ns               0.889 ns
+=========== ====================== ====================== ======================
+
+The same run's flat figures with the written SDC are listed below,
+against those of sign-off.
+
+============================= =============== ==================
+Figure (ns)                   Views reading   Sign-off run
+============================= =============== ==================
+func setup, slow              +0.110          +0.110
+func hold, fast               +0.050          +0.083
+shift setup, slow             +18.011         +18.056
+shift hold, fast              +0.012          +0.053
+============================= =============== ==================
+
+The interface slacks of the models are smaller than in release 1.2, since
+the budgets are unchanged and the period is shorter. ``make check-views``
+holds each of them to the budgets of section 7.1 at 6.510 ns. The tightest
+is the BIST read data output, with +0.79 ns of setup at the slow corner in
+the model.
