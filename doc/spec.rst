@@ -762,3 +762,44 @@ the estimate's 1.0 to 3.0 mW, because the gated subtrees stop whole and
 the always-on tree has fewer, fuller leaves (section 13). The compensator's
 pipeline, delay lines and logic, 6.35 mW, now make up two thirds of the
 block's power.
+
+17. Speed grade
+===============
+
+17.1 Plan
+---------
+
+Release 1.3 runs ``clk_sample`` at 153.6 MHz (6.510 ns) with the RTL,
+outline, pins, floorplan, clock gates and scan chains of release 1.2.
+Uncertainty, corners, derates, the control and shift clocks and every port
+budget in ns stay as they are, and every crossing, lockup and reset bound
+is the sample period. The constraints of the grade are listed below.
+
+=============================== ================ ================
+Item                            Release 1.2      Release 1.3
+=============================== ================ ================
+``clk_sample`` period           8.138 ns         6.510 ns
+Crossing and lockup bounds      8.138 ns         6.510 ns
+Power on the workload, typical  at most 12.0 mW  at most 13.3 mW
+=============================== ================ ================
+
+The power bound is release 1.2's 9.695 mW scaled by frequency, 12.12 mW,
+plus a tenth for cells that the faster clock upsizes. Synthesis, repair
+and the clock tree aim at the new period from the first run. A pipeline
+stage in the solver or correlator would change only the calibration's
+length in clocks (interface document, section 2.4), and none in the
+compensator is allowed, since its latency of 8 clocks must hold. SRAM
+reads close by the clock advance of section 13, never by a multicycle
+path.
+
+17.2 Measured result
+--------------------
+
+Sign-off of the routed layout gives +0.110 ns of setup slack at the slow
+corner, on the worst 512x32 read, and +0.053 ns of hold, in both modes at
+every corner. No RTL change was needed, so the calibration length is that
+of release 1.2. Power on the workload at the typical corner is
+12.66 mW, of which 2.99 mW is clock power. The flops scale with the
+frequency, and the faster grade adds 0.54 mW of repair buffers, larger
+cells and tree buffers over release 1.2 scaled. The run record *Release
+1.3 run* gives the figures by group.
