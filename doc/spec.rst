@@ -492,6 +492,9 @@ operand selection. The RTL is frozen at ``TAPS`` = 4 with the outline of section
 about 36,000 placed cells at ``TAPS`` = 4, which the first routed layout
 reached with 35,842 cells including the clock trees and repair buffers
 (run record *First routed layout at TAPS 4*).
+At 153.6 MHz (release 1.3) synthesis gives 33,204 cells and the routed
+layout 37,409, 4% over that size, because synthesis and repair aim at the
+shorter period (run record *Release 1.3 run*).
 
 12. Floorplan
 =============
