@@ -588,7 +588,9 @@ check-views`` holds every one of them to the budgets of section 7.1.
 -------------
 
 Release 1.3 is the 153.6 MHz speed grade of release 1.2, closed at
-6.510 ns on ``clk_sample``. The releases serve the products below.
+6.510 ns on ``clk_sample``. Its figures come from the release run,
+``make signoff`` from a clean checkout of commit e451a84 (run record
+*Release 1.3 run*). The releases serve the products below.
 
 =========== ===================== ================ =========================
 Release     Product               clk_sample       Build

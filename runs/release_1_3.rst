@@ -15,11 +15,14 @@ from the same file. The port budgets stay in ns, and every crossing,
 lockup and reset bound is the sample period, set once in the functional
 SDC.
 
-The release run was ``make signoff`` from a clean checkout, with the
-locked limits beside it. It rebuilt release 1.2 from commit 8e0eea6 for
-the frozen start, built release 1.3 from the tree, signed it off with
-``signoff/iqcal.toml`` and ran the project's own checks on its database.
-Section 7 gives its result.
+The release run was ``make signoff`` from a clean checkout of commit
+e451a84 with an empty HOME, with the locked limits beside it. It rebuilt
+release 1.2 from commit 8e0eea6 for the frozen start, built release 1.3
+from the tree, signed it off with ``signoff/iqcal.toml`` and ran the
+project's own checks on its database. It took 30 minutes on 15 CPUs.
+Its final DEF equals byte for byte that of the runs in sections 3 to 9,
+and its rebuilt release 1.2 final DEF and LEF equal those of release
+1.2's own release run. Section 7 gives its result.
 
 2. Where the period was lost
 ============================
@@ -234,6 +237,23 @@ checks, which had passed. Lines of the full run are below.
    PASS  lvs          11 of 11 items passed, 649 s
    PASS  rtl          7 of 7 items passed, 750 s
    PASS  drc          3 of 3 items passed, 1685 s
+
+The release run of commit e451a84 ended as below, with the record check
+comparing every figure with ``runs/signoff.csv``. Every own check of
+section 9 passed again in the release run, with the same lines.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 172 s
+   PASS  power        4 of 4 items passed, 374 s
+   OPEN  mutants      1 of 2 items passed, 398 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1453 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=12.657 period_ns=6.51 setup_slack_ns=0.10977 hold_slack_ns=0.052894 ...
+   SIGNOFF OPEN iqcal (not signed off): 30 passed; open: mutants;
+   not applicable: rebuilt, levels, faults
 
 The goals check holds ``period_ns`` at 6.51 against at most 6.510 and
 ``power_mw`` at 12.657 against at most 13.3. Static IR drop is 0.17% on

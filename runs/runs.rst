@@ -55,6 +55,7 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.3, advance        4    sign-off     37,409   +0.110  0.000   +0.053   0         0     55.9%  release_1_3
 1.3, margin 0.5     4    final        37,246   +0.106  0.000   +0.081   0         0     n/a    release_1_3
 1.3, margin 0.5     4    sign-off     37,246   +0.107  0.000   +0.044   n/a       n/a   n/a    release_1_3
+1.3, e451a84        4    sign-off     37,409   +0.110  0.000   +0.053   0         0     55.9%  release_1_3
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -81,4 +82,5 @@ and the advance rows give synthesis the SRAM clock advance and raise it
 to 1.2 ns. Their sign-off row is the full run, followed by the run with
 ``--record``. The margin 0.5 rows halve the repair margin, a trial that
 was not kept, and their sign-off row ran the power and slack checks
-alone.
+alone. The row of e451a84 is the release run from a clean checkout of
+that commit.
