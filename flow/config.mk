@@ -89,6 +89,25 @@ export SLICE_GAP       = 5.76
 export SLICE_EDGE      = 2.88
 export PLACE_WNS_GOAL  = -0.41
 
+# ------------------------------------------------------------ spare cells
+# Clusters for metal-only changes, in staggered rows under each SRAM size
+# and upright in the west region. Kinds are listed as name, cell, count.
+# Control clusters add the scan flops, on the clock of the unit they stand
+# in, over the register file, the register port and the solver sequencer.
+export SPARE_LOGIC     = inv sg13g2_inv_2 2 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 \
+                         xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1 a21oi sg13g2_a21oi_1 1 \
+                         o21ai sg13g2_o21ai_1 1 buf sg13g2_buf_4 1
+export SPARE_FLOPS     = dff sg13g2_sdfrbp_1 2
+export SPARE_TIE       = sg13g2_tielo
+export SPARE_TIE_PINS  = 8
+export SPARE_PITCH     = 150
+export SPARE_ROWS      = 3
+export SPARE_CLUSTERS  = 64
+export SPARE_CONTROL   = 12
+export SPARE_CONTROL_UNITS = u_regs u_regport u_solver
+export SPARE_REACH     = 150
+export SPARE_FLOP_REACH = 300
+
 # ------------------------------------------------------------- clock tree
 export CTS_BUF_LIST    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUF    = sg13g2_buf_16
