@@ -17,7 +17,7 @@ export FLOW_DIR  = flow
 SHELL       = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
 
-.PHONY: all floorplan place cts route eco finish final-timing final-ir gds views signoff check-lef test-lef-check ci ci-flow model-test signoff-ci signoff-early equiv-place \
+.PHONY: all floorplan global-place spares place cts route eco finish final-timing final-ir gds views signoff check-lef test-lef-check ci ci-flow model-test signoff-ci signoff-early equiv-place \
         test-sat-mutants \
         check-floorplan test-floorplan-check \
         check-final comp-timing test-comp-timing mutant-equiv picture picture-final picture-gating density tcl clean-pnr FORCE
@@ -35,7 +35,9 @@ FLOW_COMMON = flow/setup.tcl $(FLOW_SDC) constraints/iqcal_common.sdc $(wildcard
 ECO_SHIFT_SDC = $(PNR_DIR)/views/constraints/iqcal_shift.sdc
 
 INPUTS_floorplan = $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/slices.tcl flow/pdn.tcl
-INPUTS_place     = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan.tcl
+INPUTS_global_place = $(PNR_DIR)/2_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan.tcl
+INPUTS_spares    = $(PNR_DIR)/3_1_global_place.odb $(FLOW_COMMON) flow/spares.tcl flow/spare_cells.tcl
+INPUTS_place     = $(PNR_DIR)/3_2_spares.odb $(FLOW_COMMON) flow/place.tcl
 INPUTS_cts       = $(PNR_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clock_groups.tcl
 INPUTS_route     = $(PNR_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
 INPUTS_eco       = $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/corners.tcl flow/extract.tcl $(ECO_SHIFT_SDC) \
@@ -54,7 +56,9 @@ $(PNR_DIR)/%.hash: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $*: inputs changed"; fi
 
 $(PNR_DIR)/floorplan.hash: $(NETLIST)
-$(PNR_DIR)/place.hash:     $(PNR_DIR)/2_floorplan.odb
+$(PNR_DIR)/global_place.hash: $(PNR_DIR)/2_floorplan.odb
+$(PNR_DIR)/spares.hash:   $(PNR_DIR)/3_1_global_place.odb
+$(PNR_DIR)/place.hash:    $(PNR_DIR)/3_2_spares.odb
 $(PNR_DIR)/cts.hash:       $(PNR_DIR)/3_place.odb
 $(PNR_DIR)/route.hash:     $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/eco.hash:       $(PNR_DIR)/5_route.odb $(ECO_SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
@@ -75,6 +79,12 @@ run_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) taskset -c $(PNR_CPUS) $(EXTRAC
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.hash
 	$(call run_stage,floorplan)
+
+$(PNR_DIR)/3_1_global_place.odb: $(PNR_DIR)/global_place.hash
+	$(call run_stage,global_place)
+
+$(PNR_DIR)/3_2_spares.odb: $(PNR_DIR)/spares.hash
+	$(call run_stage,spares)
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.hash
 	$(call run_stage,place)
@@ -269,6 +279,8 @@ slack-groups:
 	  SLACK_LIBS="$(SLOW_LIB_FILES)" taskset -c $(PNR_CPUS) $(CHECK) scripts/slack_by_group.tcl 2>&1 | grep '^SLACK'
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
+global-place: $(PNR_DIR)/3_1_global_place.odb
+spares:    $(PNR_DIR)/3_2_spares.odb
 place:     $(PNR_DIR)/3_place.odb
 cts:       $(PNR_DIR)/4_cts.odb
 route:     $(PNR_DIR)/5_route.odb
@@ -352,22 +364,22 @@ SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
 
 # The whole sign-off of the block against the frozen layout of release
-# 1.2, then the project's own checks. The release build runs on its own
+# 1.3, then the project's own checks. The release build runs on its own
 # CPUs beside this tree's layout when make is given -j.
-signoff: release-1.2 views final-timing final-ir
+signoff: release-1.3 views final-timing final-ir
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
 	  check-lef test-lef-check test-sat-mutants power-groups check-grade-8138 test-grade-check
 
-# The abstract must equal release 1.2's but for the antenna areas of pins,
+# The abstract must equal release 1.3's but for the antenna areas of pins,
 # which follow the wires behind them, and a taller outline must fail.
-RELEASE_LEF = $(RELEASE_DIR)/1.2/iqcal.lef
+RELEASE_LEF = $(RELEASE_DIR)/1.3/iqcal.lef
 LEF_CASE    = $(BUILD)/own/lef_case
 
-check-lef: views release-1.2
+check-lef: views release-1.3
 	python3 scripts/compare_lef.py $(RELEASE_LEF) $(VIEW_DIR)/$(DESIGN_NAME).lef
 
-test-lef-check: views release-1.2
+test-lef-check: views release-1.3
 	mkdir -p $(LEF_CASE)
 	sed 's/SIZE 2949.6 BY 608.58/SIZE 2949.6 BY 620/' $(VIEW_DIR)/$(DESIGN_NAME).lef > $(LEF_CASE)/taller.lef
 	if python3 scripts/compare_lef.py $(RELEASE_LEF) $(LEF_CASE)/taller.lef > $(LEF_CASE)/taller.log; then \
@@ -380,8 +392,9 @@ test-lef-check: views release-1.2
 # Each release is rebuilt by the make of its own commit, in a checkout at
 # build/releases/<version>/src, and its final DEF and LEF are copied to
 # build/releases/<version>. Release 1.1 builds release 1.0 in its checkout
-# and then its ECO. Release 1.2 is the 122.88 MHz product.
-RELEASES      = release-1.0 release-1.1 release-1.2
+# and then its ECO. Release 1.2 is the 122.88 MHz product, release 1.3 its
+# 153.6 MHz grade.
+RELEASES      = release-1.0 release-1.1 release-1.2 release-1.3
 RELEASE_DIR   = $(BUILD)/releases
 RELEASE_CPUS ?= 3-8
 RELEASE_ENV   = $(filter-out MAKEFLAGS MFLAGS MAKELEVEL GNUMAKEFLAGS PNR_% RELEASE_% %%, \
@@ -396,6 +409,9 @@ RELEASE_1.1_GOALS  = eco-layout
 RELEASE_1.2_COMMIT = 8e0eea65a03df033aa633e790721645be1070600
 RELEASE_1.2_LAYOUT = build/pnr
 RELEASE_1.2_GOALS  = views
+RELEASE_1.3_COMMIT = e451a84a9b99f477e9e9ed3639007aa121f3fac3
+RELEASE_1.3_LAYOUT = build/pnr
+RELEASE_1.3_GOALS  = views
 
 .PHONY: $(RELEASES)
 

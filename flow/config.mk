@@ -103,10 +103,11 @@ export SPARE_TIE_PINS  = 8
 export SPARE_PITCH     = 150
 export SPARE_ROWS      = 3
 export SPARE_CLUSTERS  = 69
-export SPARE_CONTROL   = 12
+export SPARE_CONTROL   = 13
+export SPARE_CONTROL_SHARE = u_regport 2 u_regs 4 u_solver 7
 export SPARE_CONTROL_UNITS = u_regs u_regport u_solver
 export SPARE_REACH     = 150
-export SPARE_FLOP_REACH = 250
+export SPARE_FLOP_REACH = 300
 
 # ------------------------------------------------------------- clock tree
 export CTS_BUF_LIST    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8

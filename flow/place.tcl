@@ -1,22 +1,12 @@
 # ============================================================================
-# place.tcl : global placement, scan stitching, repair and legalization
+# place.tcl : port buffers, repair and legalization
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] scan.tcl]
 
-read_stage 2_floorplan
-
-# -------------------------------------------------------- global placement
-# Timing-driven placement also buffers the scan enable, which reaches every
-# flop since the swap, into a tree within the fanout limit.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-
-# ------------------------------------------------------------- scan chains
-stitch_scan_chains
-
-# The constraints are read again, now that they can name the lockup latches
-read_constraints
+# The constraints are read with the stage, now that they can name the
+# lockup latches
+read_stage 3_2_spares
 
 # ----------------------------------------------------------- constraints
 # Every endpoint must be timed, scan inputs included now that they are

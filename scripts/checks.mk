@@ -37,7 +37,7 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
-        bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.2-power power-groups test-power-groups
+        bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.3-power power-groups test-power-groups
 
 own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
@@ -296,17 +296,17 @@ bench-cal-timing:
 	test $$failed = 0
 
 # ---------------------------------------------------------- power groups
-# Sign-off's instance power by group, release 1.2's at 122.88 MHz beside
-# this tree's. Release 1.2's figure comes from its own sign-off
+# Sign-off's instance power by group, release 1.3's beside this tree's, at
+# 153.6 MHz both. Release 1.3's figure comes from its own sign-off
 # configuration, run on its rebuilt layout in its checkout.
-RELEASE_1.2_POWER = $(RELEASE_DIR)/1.2/src/build/signoff/power
+RELEASE_1.3_POWER = $(RELEASE_DIR)/1.3/src/build/signoff/power
 
-release-1.2-power: release-1.2
-	cd $(RELEASE_DIR)/1.2/src && $(LIMIT_CPUS) $(SIGNOFF) run signoff/iqcal.toml --only power \
+release-1.3-power: release-1.3
+	cd $(RELEASE_DIR)/1.3/src && $(LIMIT_CPUS) $(SIGNOFF) run signoff/iqcal.toml --only power \
 	  --out build/signoff/power
 
-power-groups: release-1.2-power
-	python3 scripts/power_groups.py $(RELEASE_1.2_POWER)/power/instances.tsv \
+power-groups: release-1.3-power
+	python3 scripts/power_groups.py $(RELEASE_1.3_POWER)/power/instances.tsv \
 	  $(BUILD)/signoff/iqcal/power/instances.tsv
 
 # A power figure that does not parse must stop the table.

@@ -33,6 +33,7 @@ MACRO = re.compile(r"^RM_")
 TREE_NAME = re.compile(r"^(clkbuf_|clkload|clkinv|sram_clock_buf_|gate_clock_buf_|cts_|clk_)")
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv)_")
 FILL = re.compile(r"^sg13g2_(fill|decap|antennanp)")
+SPARE = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 
 
 def unit_of(instance):
@@ -44,6 +45,8 @@ def unit_of(instance):
 
 
 def group_of(instance, cell):
+    if SPARE.match(instance):
+        return "spare cells"
     if MACRO.match(cell):
         return "SRAM macros"
     if FILL.match(cell):
@@ -86,7 +89,7 @@ def main():
     reports = [read_report(path) for path in sys.argv[1:]]
     order = ["flops: " + label for _, label in UNITS] + ["flops: other units"]
     order += ["clock gates", "clock tree buffers and inverters", "compensator logic",
-              "other logic and buffers", "SRAM macros", "fill, decap and antenna cells"]
+              "other logic and buffers", "SRAM macros", "fill, decap and antenna cells", "spare cells"]
     width = max(len(name) for name in order)
     print(f"{'group':<{width}}" + "".join(f"  {'cells':>6} {'mW':>7}" for _ in reports))
     for name in order:

@@ -10,18 +10,19 @@ def   = "build/pnr/final.def"
 gds   = "build/pnr/iqcal.gds"
 
 # ---------------------------------------------------------------- frozen
-# Release 1.3 is the 153.6 MHz grade of release 1.2 and drops in for it.
-# make release-1.2 rebuilds release 1.2's final layout from its commit.
+# Release 1.4 is release 1.3 with spare cells in the base layers and drops
+# in for it. make release-1.3 rebuilds release 1.3's final layout from its
+# commit.
 [frozen]
-start  = "build/releases/1.2/final.def"
+start  = "build/releases/1.3/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 1.3 keeps the ports, pin shapes, pin order and outline of release 1.2. Placement, netlist, clock tree and base layers are not kept, because release 1.3 is synthesized, placed and routed anew from the RTL at the shorter sample period."
+reason = "Release 1.4 keeps the ports, pin shapes, pin order and outline of release 1.3. Placement, netlist, clock tree and base layers are not kept, because release 1.4 adds spare cells for metal-only changes after global placement and is placed and routed anew around them."
 
 # ----------------------------------------------------------------- goals
 # The period of the speed grade, and mission-mode power on the streaming
 # workload at 153.6 MHz: release 1.2's 9.695 mW scaled by frequency, plus
-# a tenth for the cells that the faster clock upsizes. The clock tree's
-# share is recorded.
+# a tenth for the cells that the faster clock upsizes, as for release 1.3.
+# The clock tree's share is recorded.
 [[goal]]
 figure = "period_ns"
 max    = 6.510
