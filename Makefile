@@ -236,32 +236,18 @@ test-views-check: views
 # Every port budget is given in ns, so a layout closed at 6.510 ns must
 # also meet the functional constraints at release 1.2's 8.138 ns. They are
 # timed on this layout at both corners, with the period as the only change.
-# $(1) sample period, $(2) name of the reports and figures
-define grade_timing
-	mkdir -p $(PNR_DIR)/grade; \
-	sed 's/^set sample_period .*/set sample_period $(1)/' constraints/iqcal_func.sdc > $(PNR_DIR)/grade/iqcal_func.sdc; \
-	grep -q '^set sample_period $(1)$$' $(PNR_DIR)/grade/iqcal_func.sdc; \
-	cp constraints/iqcal_common.sdc $(PNR_DIR)/grade/; \
-	for corner in slow fast; do \
-	  libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
-	  TIMING_NAME=$(2) TIMING_MODE=func TIMING_CORNER=$$corner TIMING_SDC=$(PNR_DIR)/grade/iqcal_func.sdc \
-	    TIMING_LIBS="$$libs" taskset -c $(PNR_CPUS) $(PNR) flow/final_timing.tcl > $(PNR_DIR)/logs/$(2)_$$corner.log 2>&1 \
-	    || { tail -5 $(PNR_DIR)/logs/$(2)_$$corner.log; exit 1; }; \
-	done; \
-	grep -h '^FIGURE $(2)_' $(PNR_DIR)/logs/$(2)_slow.log $(PNR_DIR)/logs/$(2)_fast.log | tee $(PNR_DIR)/reports/$(2).figures; \
-	test $$(grep -c '^FIGURE $(2)_func_\(slow\|fast\)_\(setup\|hold\)_ns ' $(PNR_DIR)/reports/$(2).figures) = 4; \
-	awk '$$3 < 0 { print "GRADE FAIL " $$2 " " $$3 " ns"; bad = 1 } END { exit bad }' $(PNR_DIR)/reports/$(2).figures
-endef
+GRADE_TIMING = PNR_DIR=$(PNR_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+               scripts/grade_timing.sh
 
 .PHONY: check-grade-8138 test-grade-check slack-groups
 
-check-grade-8138: $(PNR_DIR)/6_final.odb
-	set -e; $(call grade_timing,8.138,grade_8138)
+check-grade-8138: $(PNR_DIR)/6_final.odb scripts/grade_timing.sh
+	$(GRADE_TIMING) 8.138
 	@echo "GRADE PASS the layout meets the functional constraints at 8.138 ns"
 
 # At 5.0 ns the same layout must fail setup
-test-grade-check: $(PNR_DIR)/6_final.odb
-	if ( set -e; $(call grade_timing,5.0,grade_5000) ) > $(PNR_DIR)/logs/grade_5000.out 2>&1; then \
+test-grade-check: $(PNR_DIR)/6_final.odb scripts/grade_timing.sh
+	if $(GRADE_TIMING) 5.0 > $(PNR_DIR)/logs/grade_5000.out 2>&1; then \
 	  echo "the grade check passed a 5.0 ns sample clock"; exit 1; \
 	fi
 	grep -q '^GRADE FAIL grade_5000_func_slow_setup_ns -' $(PNR_DIR)/logs/grade_5000.out

@@ -33,13 +33,26 @@ set ::clock_tree_built 1
 read_mode_constraints $::env(TIMING_SDC)
 read_spef $spef
 
+# Spare cells' outputs have no net, so they alone may go without parasitics
 with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated} $annotation -> bare]
-    || ![regexp {Found (\d+) partially} $annotation -> partly] || $bare + $partly > 0} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> bare pins partly]} {
+  error "final_timing: no parasitic annotation report\n$annotation"
+}
+set spare_outputs 0
+foreach pin [string trim $pins] {
+  lassign [split $pin /] inst_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {[llength [split $pin /]] == 2 && [regexp {^spare_\d+_[a-z0-9]+_\d+$} $inst_name] && $inst ne "NULL"
+      && [[$inst findITerm [lindex [split $pin /] 1]] getNet] eq "NULL"} {
+    incr spare_outputs
+  }
+}
+if {$bare != [llength [string trim $pins]] || $bare - $spare_outputs + $partly > 0} {
   error "final_timing: nets without parasitics\n$annotation"
 }
+puts "final_timing: every net annotated, $spare_outputs spare outputs without a net"
 
 # ----------------------------------------------------------------- report
 set report [build_file reports/${name}_${mode}_$corner.timing.rpt]

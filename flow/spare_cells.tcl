@@ -41,15 +41,26 @@ proc unescaped {inst} {
   string map {\\ {}} [$inst getName]
 }
 
+# A register without a reset has its reset pin tied high, in places
+# through the buffers and inverters that synthesis put on the tie net
 proc has_reset {inst} {
   set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+  for {set level 0} {$level < 32} {incr level} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       return 0
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
   }
   return 1
 }
