@@ -37,9 +37,11 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
-        bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.2-power power-groups test-power-groups
+        bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.2-power power-groups test-power-groups \
+        check-spares
 
-own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing
+own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing \
+                 check-spares
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
                  test-bench-bist-cal test-power-groups
 
@@ -314,3 +316,14 @@ test-power-groups:
 	mkdir -p $(OWN_DIR)
 	! python3 scripts/power_groups.py tests/cases/power_bad.tsv > $(OWN_DIR)/power_bad.log 2>&1
 	grep -q "power_bad.tsv:3: power 'n/a' does not parse" $(OWN_DIR)/power_bad.log
+
+# ------------------------------------------------------------ spare cells
+SPARES_DEF      ?= $(FINAL_DEF)
+SPARES_CHECK     = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(LIMIT_CPUS) \
+                   $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl
+
+check-spares:
+	mkdir -p $(OWN_DIR)/spares
+	CHECK_DEF=$(SPARES_DEF) $(SPARES_CHECK) > $(OWN_DIR)/spares/check.log 2>&1 \
+	  || { grep -v '^\[INFO' $(OWN_DIR)/spares/check.log; exit 1; }
+	grep -v '^\[INFO' $(OWN_DIR)/spares/check.log
