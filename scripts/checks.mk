@@ -38,12 +38,12 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
         bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.2-power power-groups test-power-groups \
-        check-spares
+        check-spares test-spares-check
 
 own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing \
                  check-spares
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
-                 test-bench-bist-cal test-power-groups
+                 test-bench-bist-cal test-power-groups test-spares-check
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
 
@@ -319,6 +319,8 @@ test-power-groups:
 
 # ------------------------------------------------------------ spare cells
 SPARES_DEF      ?= $(FINAL_DEF)
+SPARES_TEST_DEF ?= $(BUILD)/pnr/3_place.def
+SPARE_LOGIC_KINDS = $(shell printf '%s %s %s\n' $(SPARE_LOGIC) | cut -d' ' -f1)
 SPARES_CHECK     = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(LIMIT_CPUS) \
                    $(OPENROAD) -no_init -no_splash -exit scripts/check_spares.tcl
 
@@ -327,3 +329,22 @@ check-spares:
 	CHECK_DEF=$(SPARES_DEF) $(SPARES_CHECK) > $(OWN_DIR)/spares/check.log 2>&1 \
 	  || { grep -v '^\[INFO' $(OWN_DIR)/spares/check.log; exit 1; }
 	grep -v '^\[INFO' $(OWN_DIR)/spares/check.log
+
+# The placed layout without its clusters under the 256x32 SRAMs must fail
+# that region and the reach of every logic kind.
+test-spares-check:
+	rm -rf $(OWN_DIR)/spares_case
+	mkdir -p $(OWN_DIR)/spares_case
+	python3 tests/cases/remove_spares.py $(SPARES_TEST_DEF) $(OWN_DIR)/spares_case/removed.def
+	if CHECK_DEF=$(OWN_DIR)/spares_case/removed.def $(SPARES_CHECK) > $(OWN_DIR)/spares_case/check.log 2>&1; then \
+	  echo "check-spares passed a layout without the spares under the 256x32 SRAMs"; exit 1; \
+	fi
+	grep '^SPARES FAIL' $(OWN_DIR)/spares_case/check.log
+	grep -q '^SPARES FAIL region under the 256x32 SRAMs: 0 clusters, 0 of them control$$' $(OWN_DIR)/spares_case/check.log
+	for kind in $(SPARE_LOGIC_KINDS); do \
+	  grep -q "^SPARES FAIL reach $$kind: worst .* um from .*, [1-9][0-9]* registers beyond $(SPARE_REACH) um$$" \
+	    $(OWN_DIR)/spares_case/check.log || { echo "no reach failure for $$kind"; exit 1; }; \
+	done
+	grep -q '^SPARES FAIL clusters: [0-9]*, setting $(SPARE_CLUSTERS)$$' $(OWN_DIR)/spares_case/check.log
+	grep -q '^SPARES FAIL [0-9]* of [0-9]* items$$' $(OWN_DIR)/spares_case/check.log
+	@echo "check-spares rejects the layout without the spares under the 256x32 SRAMs"
