@@ -131,7 +131,7 @@ upper         = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
 VIEW_SDC_SOURCES = $(foreach m,$(VIEW_MODES) common,$(VIEW_DIR)/constraints/$(DESIGN_NAME)_$(m).sdc)
 VIEW_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME).pg.v \
              $(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).lib $(DESIGN_NAME)_$(c).spef) \
-             $(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc)
+             $(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc) $(DESIGN_NAME)_spares.csv
 
 $(VIEW_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
@@ -166,6 +166,12 @@ $(VIEW_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/final.v
 $(VIEW_DIR)/$(DESIGN_NAME).pg.v: $(PNR_DIR)/6_final.odb
 	mkdir -p $(@D)
 	cp $(PNR_DIR)/final.pg.v $@
+
+# Spare cells with kind, place and clock, for metal-only changes
+$(VIEW_DIR)/$(DESIGN_NAME)_spares.csv: $(PNR_DIR)/6_final.odb scripts/spare_list.tcl flow/spare_cells.tcl
+	mkdir -p $(@D)
+	SPARE_DEF=$(PNR_DIR)/final.def SPARE_LIST=$@ taskset -c $(PNR_CPUS) $(CHECK) scripts/spare_list.tcl 2>&1 \
+	  | tee $(PNR_DIR)/logs/spare_list.log
 
 views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	cd $(VIEW_DIR) && ls -l $(VIEW_FILES)
