@@ -178,7 +178,8 @@ views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 
 # --------------------------------------------------------- views as read
 # LEF and Liberty in a one-instance top, each mode's SDC on the netlist and
-# SPEF, the GDS against the LEF. $(1) views, $(2) reports, $(3) work folder.
+# SPEF, the GDS against the LEF, the spare list against the netlist and the
+# settings. $(1) views, $(2) reports, $(3) work folder.
 .PHONY: check-views test-views-check
 
 VIEW_CHECK_DIR = $(BUILD)/own/views
@@ -198,7 +199,9 @@ define read_views
 	done; \
 	$(PYTHON_KL) scripts/check_gds_view.py $(1)/$(DESIGN_NAME).gds $(1)/$(DESIGN_NAME).lef $(addprefix --macro ,$(SRAMS)) \
 	  > $(3)/gds.log 2>&1 || failed=1; \
-	grep -h '^VIEWS' $(3)/abstract.log $(foreach m,$(VIEW_MODES),$(3)/sdc_$(m).log) $(3)/gds.log; \
+	$(PYTHON_KL) scripts/check_spare_list.py $(1)/$(DESIGN_NAME)_spares.csv $(1)/$(DESIGN_NAME).v $(1)/$(DESIGN_NAME).lef \
+	  $(1)/$(DESIGN_NAME).gds --cells $(SC_LEF) $(addprefix --macro ,$(SRAMS)) > $(3)/spares.log 2>&1 || failed=1; \
+	grep -h '^VIEWS' $(3)/abstract.log $(foreach m,$(VIEW_MODES),$(3)/sdc_$(m).log) $(3)/gds.log $(3)/spares.log; \
 	test $$failed = 0
 endef
 
@@ -206,12 +209,15 @@ check-views: views
 	$(call read_views,$(VIEW_DIR),$(PNR_DIR)/reports,$(VIEW_CHECK_DIR))
 
 # Views with a taller outline, a pin on the north edge, TopMetal2 in a
-# supply pin and an obstruction, the slow model as the fast one and no
-# shift SDC must fail, and so must a report without a clock's arrival.
+# supply pin and an obstruction, the slow model as the fast one, no shift
+# SDC and a spare list with four faults must fail, and so must a report
+# without a clock's arrival. The spare list is not written from a layout
+# with a spare flop off the clock.
 VIEW_CASE_DIR = $(BUILD)/own/views_case
+SPARE_FLOP_COUNT = $(shell echo $$(( $(word 3,$(SPARE_FLOPS)) * $(SPARE_CONTROL) )))
 
 test-views-check: views
-	python3 tests/cases/make_bad_views.py $(VIEW_DIR) $(PNR_DIR)/reports $(VIEW_CASE_DIR)
+	$(PYTHON_KL) tests/cases/make_bad_views.py $(VIEW_DIR) $(PNR_DIR)/reports $(VIEW_CASE_DIR)
 	if ( $(call read_views,$(VIEW_CASE_DIR)/views,$(PNR_DIR)/reports,$(VIEW_CASE_DIR)/bad) ); then \
 	  echo "check-views passed the bad views"; exit 1; \
 	fi
@@ -222,11 +228,27 @@ test-views-check: views
 	grep -q '^VIEWS FAIL clock to output of tx_out not ordered' $(VIEW_CASE_DIR)/bad/abstract.log
 	grep -q '^VIEWS FAIL cannot read .*/iqcal_shift.sdc' $(VIEW_CASE_DIR)/bad/sdc_shift.log
 	grep -q '^VIEWS FAIL GDS extent 2949.60 x 608.58 um' $(VIEW_CASE_DIR)/bad/gds.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_dff_[0-9]* (sg13g2_sdfrbp_1) is in the netlist but not in the spare list' $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_nand2_[0-9]* is sg13g2_nand2_2 in the spare list and sg13g2_nand2_1 in the netlist' \
+	  $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_nand2_[0-9]* of kind nand2 is sg13g2_nand2_2, the settings give sg13g2_nand2_1' \
+	  $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q "^VIEWS FAIL spare list has $$(( $(SPARE_FLOP_COUNT) - 1 )) dff cells, the settings give $(SPARE_FLOP_COUNT)" \
+	  $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_inv_[0-9]* at (.*) um overlaps RM_IHPSG13_1P_256x32_c2_bm_bist' $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q "^VIEWS FAIL spare_[0-9]*_dff_[0-9]* has clock 'clk_fast', which is not a clock port of the design" $(VIEW_CASE_DIR)/bad/spares.log
+	sed '0,/ ( spare_[0-9]*_dff_[0-9]* CLK )/s///' $(PNR_DIR)/final.def > $(VIEW_CASE_DIR)/unclocked.def
+	if SPARE_DEF=$(VIEW_CASE_DIR)/unclocked.def SPARE_LIST=$(VIEW_CASE_DIR)/unclocked.csv \
+	   taskset -c $(PNR_CPUS) $(CHECK) scripts/spare_list.tcl > $(VIEW_CASE_DIR)/unclocked.log 2>&1; then \
+	  echo "the spare list was written with a spare flop off the clock"; exit 1; \
+	fi
+	grep -q '^SPARES FAIL no clock port behind spare_[0-9]*_dff_[0-9]*/CLK' $(VIEW_CASE_DIR)/unclocked.log
+	test ! -e $(VIEW_CASE_DIR)/unclocked.csv
 	if ( $(call read_views,$(VIEW_DIR),$(VIEW_CASE_DIR)/reports,$(VIEW_CASE_DIR)/report) ); then \
 	  echo "check-views passed a report without the control clock's arrival"; exit 1; \
 	fi
 	grep -q '^VIEWS FAIL .*views_fast.rpt has no mean arrival of clk_ctrl' $(VIEW_CASE_DIR)/report/abstract.log
-	@echo "check-views rejects the bad views and the incomplete report"
+	@echo "check-views rejects the bad views and the incomplete report, the spare list an unclocked flop"
 
 # ----------------------------------------------- the 122.88 MHz product
 # Every port budget is given in ns, so a layout closed at 6.510 ns must
