@@ -20,7 +20,7 @@ SHELL       = /bin/bash
 .PHONY: all floorplan global-place spares place cts route eco finish final-timing final-ir gds views signoff check-lef test-lef-check ci ci-flow model-test signoff-ci signoff-early equiv-place \
         test-sat-mutants \
         check-floorplan test-floorplan-check \
-        check-final comp-timing test-comp-timing mutant-equiv picture picture-final picture-gating density tcl clean-pnr FORCE
+        check-final comp-timing test-comp-timing mutant-equiv picture picture-final picture-gating picture-spares density tcl clean-pnr FORCE
 
 all: gds final-timing final-ir
 
@@ -359,6 +359,11 @@ GATED_CELLS = u_sram_* u_bist* u_capture* u_regs* u_comp?/active_taps* *_cg*
 picture-gating: $(PNR_DIR)/6_final.odb
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/gating_layout.png PICTURE_WIDTH=1200 \
 	  PICTURE_HIGHLIGHT="$(GATED_CELLS)" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
+
+# Release 1.4: the spare cell clusters picked out
+picture-spares: $(PNR_DIR)/6_final.odb
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=runs/spares_layout.png PICTURE_WIDTH=1200 \
+	  PICTURE_HIGHLIGHT="spare_*" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
 density: $(PNR_DIR)/3_place.odb
 	PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_PNG=runs/place_density.png PICTURE_WIDTH=800 \
