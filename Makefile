@@ -319,13 +319,36 @@ test-comp-timing: $(PNR_DIR)/6_final.odb
 
 # The check must reject a placed design with one SRAM turned, one pin
 # moved to the north edge and one scan pin moved along the south edge.
+# Copies of the placed design with one flop off its chain must fail the
+# scan coverage: a functional flop cut out (and nothing else fails), a
+# spare flop renamed and a spare flop of another cell.
+SCAN_DEF_CASES = $(BUILD)/own/floorplan_case
+
 test-floorplan-check: $(PNR_DIR)/3_place.odb
 	CHECK_DEF=tests/cases/floorplan_bad.def $(CHECK) scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_bad.log 2>&1 \
 	  && { echo "check_floorplan passed a bad floorplan"; exit 1; } || true
 	grep -q "FAIL macro u_sram_cap0b orientation" $(PNR_DIR)/logs/check_bad.log
 	grep -q "FAIL pin tx_in_q\[5\] side" $(PNR_DIR)/logs/check_bad.log
 	grep -q "FAIL scan pin scan_in\[3\] place Metal2 1087.580 0.000 1087.780 0.720, wanted Metal2 1082.780" $(PNR_DIR)/logs/check_bad.log
+	grep -q "FAIL spare clusters 0 clusters" $(PNR_DIR)/logs/check_bad.log
 	@echo "check_floorplan rejects the bad floorplan"
+	mkdir -p $(SCAN_DEF_CASES)
+	for mode in skip rename master; do \
+	  CASE_DEF=$(PNR_DIR)/3_place.def CASE_OUT=$(SCAN_DEF_CASES)/$$mode.def CASE_MODE=$$mode \
+	    $(CHECK) tests/cases/break_scan_def.tcl > $(SCAN_DEF_CASES)/$$mode.case.log 2>&1 \
+	    || { grep '^CASE' $(SCAN_DEF_CASES)/$$mode.case.log; exit 1; }; \
+	  flop=$$(sed -n 's/^CASE [a-z]* flop \([^ ]*\) .*/\1/p' $(SCAN_DEF_CASES)/$$mode.case.log); \
+	  test -n "$$flop"; \
+	  if CHECK_DEF=$(SCAN_DEF_CASES)/$$mode.def $(CHECK) scripts/check_floorplan.tcl > $(SCAN_DEF_CASES)/$$mode.log 2>&1; then \
+	    echo "check_floorplan passed a scan flop off its chain ($$mode)"; exit 1; \
+	  fi; \
+	  grep -F "  scan flop $$flop (" $(SCAN_DEF_CASES)/$$mode.log; \
+	  grep '^FAIL scan coverage [0-9]* of [0-9]* scan flops chained, [0-9]* spare flops apart' $(SCAN_DEF_CASES)/$$mode.log; \
+	done
+	grep -q '^check_floorplan: 1 failures' $(SCAN_DEF_CASES)/skip.log
+	grep -q '^FAIL spare cells' $(SCAN_DEF_CASES)/rename.log
+	grep -q "^  spare spare_[0-9]*_dff_[0-9]* is sg13g2_sdfrbp_2, wanted $(word 2,$(SPARE_FLOPS))" $(SCAN_DEF_CASES)/master.log
+	@echo "check_floorplan rejects each scan flop off its chain"
 
 ci-flow: check-floorplan test-floorplan-check
 

@@ -3,6 +3,8 @@
 # ============================================================================
 
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(BUILD_DIR)/3_place.def"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+source [file join $flow_dir spare_cells.tcl]
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -182,7 +184,6 @@ foreach name {clk_sample clk_ctrl rst_sample_n rst_ctrl_n} {
 
 # Scan pins at release 1.1's places, exactly. The table is read from the
 # floorplan script, so that the check and the layout never part.
-set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
 set handle [open [file join $flow_dir floorplan.tcl]]
 set floorplan_script [read $handle]
 close $handle
@@ -333,16 +334,17 @@ proc next_in_chain {net} {
   return ""
 }
 
-set scan_flops 0
+set scan_flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-    incr scan_flops
+    lappend scan_flops $inst
   }
 }
 
 set lengths {}
 set bad_lockups 0
 set chained 0
+set on_chain [dict create]
 for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
   set net [[$block findBTerm "scan_in\[$k\]"] getNet]
   set length 0
@@ -366,9 +368,10 @@ for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
       }
       set last $inst
       incr length
+      dict set on_chain $inst 1
     }
     set net [[$inst findITerm Q] getNet]
-    if {$length > $scan_flops} {
+    if {$length > [llength $scan_flops]} {
       break
     }
   }
@@ -391,7 +394,34 @@ set mean [expr {double($chained) / max(1, [llength $lengths])}]
 set spread [expr {$mean > 0 ? max(abs([tcl::mathfunc::max {*}$lengths] - $mean), abs([tcl::mathfunc::min {*}$lengths] - $mean)) / $mean : 1.0}]
 judge [expr {[llength $lengths] == $::env(SCAN_CHAINS) && $spread <= $::env(SCAN_BALANCE)}] "scan balance" \
   [format "lengths %s, %.1f%% from the mean" $lengths [expr {100 * $spread}]]
-judge [expr {$chained == $scan_flops && $scan_flops > 0}] "scan coverage" "$chained of $scan_flops scan flops chained"
+
+# Spare flops are inserted after stitching and stay off the chains. A flop
+# is taken as a spare only by its name, its cell and its place off every
+# chain, so any other unchained flop fails the coverage.
+set flop_kinds [spare_kinds SPARE_FLOPS]
+proc spare_flop {inst} {
+  set kind [spare_kind $inst]
+  expr {[dict exists $::flop_kinds $kind] && [lindex [dict get $::flop_kinds $kind] 0] eq [[$inst getMaster] getName]}
+}
+
+set spares_apart [dict create]
+set unchained {}
+foreach inst $scan_flops {
+  if {[dict exists $on_chain $inst]} {
+    continue
+  }
+  if {[spare_flop $inst]} {
+    dict set spares_apart $inst 1
+  } else {
+    lappend unchained $inst
+  }
+}
+foreach inst [lrange $unchained 0 9] {
+  puts "  scan flop [unescaped $inst] ([[$inst getMaster] getName]) on no chain"
+}
+set stitched [expr {[llength $scan_flops] - [dict size $spares_apart]}]
+judge [expr {$chained == $stitched && [llength $unchained] == 0 && $stitched > 0}] "scan coverage" \
+  "$chained of $stitched scan flops chained, [dict size $spares_apart] spare flops apart"
 judge [expr {$bad_lockups == 0}] "scan lockup latches" "$bad_lockups clock changes without a latch"
 
 # The scan enable reaches every scan flop through a tree of buffers and
@@ -409,7 +439,9 @@ while {[llength $nets] > 0} {
     incr loads
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
-      incr enabled
+      if {![dict exists $spares_apart $inst]} {
+        incr enabled
+      }
     } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -420,8 +452,201 @@ while {[llength $nets] > 0} {
   }
   set widest [expr {max($widest, $loads)}]
 }
-judge [expr {$enabled == $scan_flops && $widest <= $::env(SCAN_EN_FANOUT)}] "scan enable tree" \
-  "reaches $enabled of $scan_flops scan flops, widest net $widest loads"
+judge [expr {$enabled == $stitched && $widest <= $::env(SCAN_EN_FANOUT)}] "scan enable tree" \
+  "reaches $enabled of $stitched scan flops, [dict size $spares_apart] spare flops apart, widest net $widest loads"
+
+# ------------------------------------------------------------- spare cells
+# Every cluster holds the logic mix and each control cluster the spare
+# flops as well. The logic's inputs and the flops' are held low by tie
+# cells of their own, so the ties follow from the pins of each mix.
+set logic_kinds [spare_kinds SPARE_LOGIC]
+set tie_pins $::env(SPARE_TIE_PINS)
+
+proc tied_pins {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    puts "FAIL spare cell $master_name is not in the libraries"
+    exit 1
+  }
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc mix_ties {kinds} {
+  set pins 0
+  dict for {kind entry} $kinds {
+    lassign $entry master count
+    incr pins [expr {$count * [tied_pins $master]}]
+  }
+  expr {($pins + $::tie_pins - 1) / $::tie_pins}
+}
+
+proc wanted_master {kind} {
+  foreach kinds [list $::logic_kinds $::flop_kinds] {
+    if {[dict exists $kinds $kind]} {
+      return [lindex [dict get $kinds $kind] 0]
+    }
+  }
+  expr {$kind eq "tie" ? $::env(SPARE_TIE) : ""}
+}
+
+set logic_mix [dict create tie [mix_ties $logic_kinds]]
+dict for {kind entry} $logic_kinds {
+  dict set logic_mix $kind [lindex $entry 1]
+}
+set control_mix [dict replace $logic_mix tie [expr {[dict get $logic_mix tie] + [mix_ties $flop_kinds]}]]
+dict for {kind entry} $flop_kinds {
+  dict set control_mix $kind [lindex $entry 1]
+}
+
+# Spares by cluster and kind
+set spares {}
+set clusters [dict create]
+set wrong_cells 0
+set loose 0
+foreach inst [$block getInsts] {
+  set kind [spare_kind $inst]
+  if {$kind eq ""} {
+    continue
+  }
+  lappend spares $inst
+  set cluster [format %02d [spare_cluster $inst]]
+  set counts [expr {[dict exists $clusters $cluster] ? [dict get $clusters $cluster] : {}}]
+  dict incr counts $kind
+  dict set clusters $cluster $counts
+  set master [[$inst getMaster] getName]
+  if {$master ne [wanted_master $kind]} {
+    incr wrong_cells
+    puts "  spare [unescaped $inst] is $master, wanted [wanted_master $kind]"
+  }
+  if {![$inst isFixed]} {
+    incr loose
+  }
+}
+
+set control 0
+set wrong_mix 0
+set totals [dict create]
+set wanted_totals [dict create]
+foreach cluster [lsort [dict keys $clusters]] {
+  set counts [dict get $clusters $cluster]
+  set is_control 0
+  foreach kind [dict keys $flop_kinds] {
+    if {[dict exists $counts $kind]} {
+      set is_control 1
+    }
+  }
+  incr control $is_control
+  set mix [expr {$is_control ? $control_mix : $logic_mix}]
+  set differences {}
+  foreach kind [lsort -unique [concat [dict keys $mix] [dict keys $counts]]] {
+    set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    set want [expr {[dict exists $mix $kind] ? [dict get $mix $kind] : 0}]
+    dict incr totals $kind $have
+    if {$have != $want} {
+      lappend differences "$kind $have, wanted $want"
+    }
+  }
+  if {[llength $differences] > 0} {
+    incr wrong_mix
+    puts "  spare cluster $cluster: [join $differences {; }]"
+  }
+}
+
+set wrong_totals 0
+set clusters_wanted $::env(SPARE_CLUSTERS)
+set control_wanted  $::env(SPARE_CONTROL)
+foreach kind [lsort -unique [concat [dict keys $control_mix] [dict keys $totals]]] {
+  set want [expr {[dict exists $logic_mix $kind] ? [dict get $logic_mix $kind] * ($clusters_wanted - $control_wanted) : 0}]
+  if {[dict exists $control_mix $kind]} {
+    incr want [expr {[dict get $control_mix $kind] * $control_wanted}]
+  }
+  dict set wanted_totals $kind $want
+  if {![dict exists $totals $kind]} {
+    dict set totals $kind 0
+  }
+  if {[dict get $totals $kind] != $want} {
+    incr wrong_totals
+  }
+}
+set kind_list [lmap kind [dict keys $wanted_totals] {
+  format "%s %d/%d" $kind [dict get $totals $kind] [dict get $wanted_totals $kind]
+}]
+
+judge [expr {[dict size $clusters] == $clusters_wanted && $control == $control_wanted}] "spare clusters" \
+  "[dict size $clusters] clusters, $control of them control clusters, wanted $clusters_wanted and $control_wanted"
+judge [expr {$wrong_totals == 0 && $wrong_mix == 0 && $wrong_cells == 0 && [llength $spares] > 0}] "spare cells" \
+  "[llength $spares] cells, placed/wanted by kind: [join $kind_list {, }]"
+judge [expr {$loose == 0 && [llength $spares] > 0}] "spare placement" "$loose of [llength $spares] spare cells not fixed"
+
+# Inputs low on a tie of the own cluster, outputs open, and each spare flop
+# clocked from a clock port through the tree of the unit it stands in
+set untied 0
+set driven 0
+set widest_tie 0
+set clocked [dict create]
+foreach inst $spares {
+  set kind [spare_kind $inst]
+  if {$kind eq "tie"} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          incr loads [$load isInputSignal]
+        }
+      }
+    }
+    set widest_tie [expr {max($widest_tie, $loads)}]
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL"} {
+        incr driven
+        puts "  spare output [unescaped $inst]/[$mterm getName] drives [$net getName]"
+      }
+      continue
+    }
+    if {[$mterm getName] eq "CLK"} {
+      dict lappend clocked [clock_port $iterm] [unescaped $inst]
+      continue
+    }
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set tie [$driver getInst]
+        }
+      }
+    }
+    if {$tie eq "" || [spare_kind $tie] ne "tie" || [spare_cluster $tie] != [spare_cluster $inst]} {
+      incr untied
+      if {$untied <= 10} {
+        puts "  spare input [unescaped $inst]/[$mterm getName] not held by a tie cell of its cluster"
+      }
+    }
+  }
+}
+judge [expr {$untied == 0 && $driven == 0 && $widest_tie <= $tie_pins && [llength $spares] > 0}] "spare connections" \
+  "$untied inputs not tied in their cluster, $driven outputs connected, widest tie $widest_tie pins of $tie_pins"
+
+set clock_list [lmap port [lsort [dict keys $clocked]] {
+  format "%d on %s" [llength [dict get $clocked $port]] [expr {$port eq "" ? "no clock port" : $port}]
+}]
+foreach name [expr {[dict exists $clocked ""] ? [dict get $clocked ""] : {}}] {
+  puts "  spare flop $name has no clock"
+}
+judge [expr {![dict exists $clocked ""] && [dict size $clocked] > 0}] "spare flop clocks" [join $clock_list {, }]
 
 # ------------------------------------------------------------------ result
 if {$failures > 0} {
