@@ -141,35 +141,59 @@ test-rules-check: check-rules
 # ------------------------------------------------------------ scan shift
 SCAN_DEF       ?= $(FINAL_DEF)
 SCAN_SHIFT      = python3 scripts/scan_shift.py --sim "$(LIMIT_CPUS) $(SIM)" --timeout $(CHECK_TIME) \
-                  --cells $(word 2,$(CELL_MODELS)) --udp $(word 1,$(CELL_MODELS))
+                  --cells $(word 2,$(CELL_MODELS)) --udp $(word 1,$(CELL_MODELS)) --spare-flops "$(SPARE_FLOPS)"
+
+# $(1) DEF, $(2) folder: the layout's netlist as $(2)/netlist.v
+define scan_netlist
+	mkdir -p $(2)
+	SCAN_DEF=$(1) SCAN_VERILOG=$(2)/netlist.v TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	  SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(LIMIT_CPUS) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
+	  > $(2)/netlist.log 2>&1 || { grep '^SCAN' $(2)/netlist.log; exit 1; }
+	grep '^SCAN' $(2)/netlist.log
+endef
 
 check-scan:
 	$(require_sim)
-	mkdir -p $(OWN_DIR)/scan
-	SCAN_DEF=$(SCAN_DEF) SCAN_VERILOG=$(OWN_DIR)/scan/netlist.v TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
-	  SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(LIMIT_CPUS) $(OPENROAD) -no_init -no_splash -exit scripts/scan_netlist.tcl \
-	  > $(OWN_DIR)/scan/netlist.log 2>&1 || { grep '^SCAN' $(OWN_DIR)/scan/netlist.log; exit 1; }
-	grep '^SCAN' $(OWN_DIR)/scan/netlist.log
+	$(call scan_netlist,$(SCAN_DEF),$(OWN_DIR)/scan)
 	$(SCAN_SHIFT) $(addprefix --macro ,$(SRAM_MODELS)) --work $(OWN_DIR)/scan $(OWN_DIR)/scan/netlist.v
 
-# A small stitched netlist must pass, then fail with one flop's scan
-# enable tied low (seen only by the shift) and with one chain cut.
-test-scan-check:
+# A small stitched netlist with two spare flops must pass, then fail with
+# one flop's scan enable tied low (seen only by the shift), with one chain
+# cut, with one flop cut out of its chain and with a spare flop renamed.
+# The placed design with one flop cut out of its chain must fail too.
+SCAN_CASE_DIR   = $(OWN_DIR)/scan_case
+SCAN_PLACED_DEF = $(BUILD)/pnr/3_place.def
+
+test-scan-check: $(SCAN_PLACED_DEF)
 	$(require_sim)
-	rm -rf $(OWN_DIR)/scan_case
-	mkdir -p $(OWN_DIR)/scan_case
-	python3 tests/cases/make_scan_netlist.py $(OWN_DIR)/scan_case/good.v
-	$(SCAN_SHIFT) --work $(OWN_DIR)/scan_case/good $(OWN_DIR)/scan_case/good.v
-	for mode in enable cut; do \
-	  python3 tests/cases/break_scan_chain.py $(OWN_DIR)/scan_case/good.v $(OWN_DIR)/scan_case/$$mode.v $$mode 150; \
-	  if $(SCAN_SHIFT) --work $(OWN_DIR)/scan_case/$$mode $(OWN_DIR)/scan_case/$$mode.v > $(OWN_DIR)/scan_case/$$mode.log 2>&1; then \
+	rm -rf $(SCAN_CASE_DIR)
+	mkdir -p $(SCAN_CASE_DIR)
+	python3 tests/cases/make_scan_netlist.py $(SCAN_CASE_DIR)/good.v
+	$(SCAN_SHIFT) --work $(SCAN_CASE_DIR)/good $(SCAN_CASE_DIR)/good.v | tee $(SCAN_CASE_DIR)/good.log
+	grep -q '^SCAN 2 spare flops on no chain$$' $(SCAN_CASE_DIR)/good.log
+	for mode in enable cut skip rename; do \
+	  python3 tests/cases/break_scan_chain.py $(SCAN_CASE_DIR)/good.v $(SCAN_CASE_DIR)/$$mode.v $$mode 150; \
+	  if $(SCAN_SHIFT) --work $(SCAN_CASE_DIR)/$$mode $(SCAN_CASE_DIR)/$$mode.v > $(SCAN_CASE_DIR)/$$mode.log 2>&1; then \
 	    echo "check-scan passed a broken chain ($$mode)"; exit 1; \
 	  fi; \
-	  grep '^SCAN FAIL' $(OWN_DIR)/scan_case/$$mode.log; \
+	  grep '^SCAN FAIL' $(SCAN_CASE_DIR)/$$mode.log; \
 	done
-	grep -q '^SCAN FAIL chain 7: .* shifted bits wrong' $(OWN_DIR)/scan_case/enable.log
-	grep -q '^SCAN FAIL chain 7 after chain7_flop6 .* reaches nothing' $(OWN_DIR)/scan_case/cut.log
-	@echo "check-scan rejects both broken chains"
+	grep -q '^SCAN FAIL chain 7: .* shifted bits wrong' $(SCAN_CASE_DIR)/enable.log
+	grep -q '^SCAN FAIL chain 7 after chain7_flop6 .* reaches nothing' $(SCAN_CASE_DIR)/cut.log
+	grep -q '^SCAN FAIL 1 scan flops on no chain, first chain7_flop7$$' $(SCAN_CASE_DIR)/skip.log
+	grep -q '^SCAN FAIL 1 scan flops on no chain, first extra_00_dff_0$$' $(SCAN_CASE_DIR)/rename.log
+	grep -q '^SCAN 1 spare flops on no chain$$' $(SCAN_CASE_DIR)/rename.log
+	$(call scan_netlist,$(SCAN_PLACED_DEF),$(SCAN_CASE_DIR)/placed)
+	python3 tests/cases/break_scan_chain.py $(SCAN_CASE_DIR)/placed/netlist.v $(SCAN_CASE_DIR)/placed/skip.v skip 1000 \
+	  | tee $(SCAN_CASE_DIR)/placed/skip.case
+	if $(SCAN_SHIFT) $(addprefix --macro ,$(SRAM_MODELS)) --work $(SCAN_CASE_DIR)/placed $(SCAN_CASE_DIR)/placed/skip.v \
+	  > $(SCAN_CASE_DIR)/placed/skip.log 2>&1; then \
+	  echo "check-scan passed the placed design with a flop off its chain"; exit 1; \
+	fi
+	grep '^SCAN [0-9]* spare\|^SCAN FAIL' $(SCAN_CASE_DIR)/placed/skip.log
+	grep -qF "SCAN FAIL 1 scan flops on no chain, first $$(sed -n 's/^skip: flop //p' $(SCAN_CASE_DIR)/placed/skip.case)" \
+	  $(SCAN_CASE_DIR)/placed/skip.log
+	@echo "check-scan rejects every broken chain and each flop off its chain"
 
 # ------------------------------------------------------------- TopMetal2
 KIT_LAYERS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

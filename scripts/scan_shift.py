@@ -170,6 +170,19 @@ def is_scan_flop(pins_of_master):
     return "SCD" in pins_of_master[0]
 
 
+def spare_flop_cells(setting):
+    """Kind and cell of each spare flop, from the setting's triples."""
+    words = setting.split()
+    if len(words) % 3:
+        fail(f"spare flops '{setting}' are not kind, cell and count triples")
+    return dict(zip(words[0::3], words[1::3]))
+
+
+def is_spare_flop(name, master, spare_cells):
+    match = re.fullmatch(r"spare_\d+_([a-z0-9]+)_\d+", name)
+    return match is not None and spare_cells.get(match.group(1)) == master
+
+
 def is_latch(pins_of_master):
     inputs, outputs = pins_of_master
     return "D" in inputs and "Q" in outputs and ({"GATE", "GATE_N"} & inputs) and "CLK" not in inputs
@@ -201,7 +214,7 @@ def scan_steps(netlist, cell_pins, start, out_nets):
     return hits
 
 
-def trace_chains(netlist, cell_pins, chains):
+def trace_chains(netlist, cell_pins, chains, spare_cells):
     out_nets = {netlist.find(f"scan_out[{k}]"): k for k in range(chains)}
     traced = []
     used = set()
@@ -238,9 +251,12 @@ def trace_chains(netlist, cell_pins, chains):
             where = name
         traced.append({"flops": flops, "latches": latches, "parity": parity})
 
-    all_flops = [name for name, (master, _) in netlist.cells.items() if is_scan_flop(cell_pins[master])]
-    left_out = sorted(set(all_flops) - used)
-    return traced, left_out
+    # Spare flops are inserted after stitching, so they stay off the chains
+    left_out, spares = [], []
+    for name, (master, _) in sorted(netlist.cells.items()):
+        if is_scan_flop(cell_pins[master]) and name not in used:
+            (spares if is_spare_flop(name, master, spare_cells) else left_out).append(name)
+    return traced, left_out, spares
 
 
 # ============================================================================
@@ -331,6 +347,7 @@ def main():
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--balance", type=float, default=0.10)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--spare-flops", default="", help="spare flops as kind, cell and count triples")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -346,7 +363,7 @@ def main():
         for port in ("scan_in", "scan_out"):
             if port not in netlist.ports:
                 fail(f"netlist has no port {port}")
-    traced, left_out = trace_chains(netlist, cell_pins, args.chains)
+    traced, left_out, spares = trace_chains(netlist, cell_pins, args.chains, spare_flop_cells(args.spare_flops))
 
     lengths = [len(chain["flops"]) for chain in traced]
     mean = sum(lengths) / len(lengths)
@@ -356,6 +373,7 @@ def main():
         print(f"{k:>5} {lengths[k]:>6} {len(chain['latches']):>7} {chain['parity']:>8}")
     print(f"SCAN chains {args.chains}, flops {sum(lengths)}, mean {mean:.1f}, "
           f"shortest {min(lengths)}, longest {max(lengths)}, largest deviation {100 * spread:.1f}%")
+    print(f"SCAN {len(spares)} spare flops on no chain")
 
     errors = []
     if left_out:

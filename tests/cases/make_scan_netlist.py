@@ -5,6 +5,7 @@
 # Eight chains of 20 or 21 flops. Chain 1 passes a buffer and two
 # inverters, chain 2 one inverter, chain 6 runs on a gated clock and
 # chain 7 changes from clk_sample to clk_ctrl through a lockup latch.
+# Two spare flops and a spare inverter, tied low, are on no chain.
 
 import sys
 from pathlib import Path
@@ -52,5 +53,13 @@ for k in range(CHAINS):
         source = f"{name}_q"
     lines.append(f" sg13g2_buf_1 chain{k}_out (.A({source}), .X(scan_out[{k}]));")
 
-lines.append("endmodule")
+lines += [
+    " sg13g2_tielo spare_00_tie_0 (.L_LO(spare_00_low_0));",
+    " sg13g2_inv_2 spare_00_inv_0 (.A(spare_00_low_0));",
+    " sg13g2_sdfrbp_1 spare_00_dff_0 (.CLK(gated_clk), .RESET_B(spare_00_low_0), .D(spare_00_low_0), "
+    ".SCD(spare_00_low_0), .SCE(spare_00_low_0));",
+    " sg13g2_sdfrbp_1 spare_00_dff_1 (.CLK(clk_ctrl), .RESET_B(spare_00_low_0), .D(spare_00_low_0), "
+    ".SCD(spare_00_low_0), .SCE(spare_00_low_0));",
+    "endmodule",
+]
 Path(sys.argv[1]).write_text("\n".join(lines) + "\n")
