@@ -457,8 +457,9 @@ judge [expr {$enabled == $stitched && $widest <= $::env(SCAN_EN_FANOUT)}] "scan 
 
 # ------------------------------------------------------------- spare cells
 # Every cluster holds the logic mix and each control cluster the spare
-# flops as well. The logic's inputs and the flops' are held low by tie
-# cells of their own, so the ties follow from the pins of each mix.
+# flops as well. A tie holds at most SPARE_TIE_PINS inputs low, so each
+# cluster has the ties that its logic needs, and a control cluster as
+# many more as its flops need.
 set logic_kinds [spare_kinds SPARE_LOGIC]
 set tie_pins $::env(SPARE_TIE_PINS)
 
