@@ -141,7 +141,7 @@ upper         = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
 VIEW_SDC_SOURCES = $(foreach m,$(VIEW_MODES) common,$(VIEW_DIR)/constraints/$(DESIGN_NAME)_$(m).sdc)
 VIEW_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v $(DESIGN_NAME).pg.v \
              $(foreach c,$(VIEW_CORNERS),$(DESIGN_NAME)_$(c).lib $(DESIGN_NAME)_$(c).spef) \
-             $(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc)
+             $(foreach m,$(VIEW_MODES),$(DESIGN_NAME)_$(m).sdc) $(DESIGN_NAME)_spares.csv
 
 $(VIEW_DIR)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
@@ -177,12 +177,19 @@ $(VIEW_DIR)/$(DESIGN_NAME).pg.v: $(PNR_DIR)/6_final.odb
 	mkdir -p $(@D)
 	cp $(PNR_DIR)/final.pg.v $@
 
+# Spare cells with kind, place and clock, for metal-only changes
+$(VIEW_DIR)/$(DESIGN_NAME)_spares.csv: $(PNR_DIR)/6_final.odb scripts/spare_list.tcl flow/spare_cells.tcl
+	mkdir -p $(@D)
+	SPARE_DEF=$(PNR_DIR)/final.def SPARE_LIST=$@ taskset -c $(PNR_CPUS) $(CHECK) scripts/spare_list.tcl 2>&1 \
+	  | tee $(PNR_DIR)/logs/spare_list.log
+
 views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
 	cd $(VIEW_DIR) && ls -l $(VIEW_FILES)
 
 # --------------------------------------------------------- views as read
 # LEF and Liberty in a one-instance top, each mode's SDC on the netlist and
-# SPEF, the GDS against the LEF. $(1) views, $(2) reports, $(3) work folder.
+# SPEF, the GDS against the LEF, the spare list against the netlist and the
+# settings. $(1) views, $(2) reports, $(3) work folder.
 .PHONY: check-views test-views-check
 
 VIEW_CHECK_DIR = $(BUILD)/own/views
@@ -202,7 +209,9 @@ define read_views
 	done; \
 	$(PYTHON_KL) scripts/check_gds_view.py $(1)/$(DESIGN_NAME).gds $(1)/$(DESIGN_NAME).lef $(addprefix --macro ,$(SRAMS)) \
 	  > $(3)/gds.log 2>&1 || failed=1; \
-	grep -h '^VIEWS' $(3)/abstract.log $(foreach m,$(VIEW_MODES),$(3)/sdc_$(m).log) $(3)/gds.log; \
+	$(PYTHON_KL) scripts/check_spare_list.py $(1)/$(DESIGN_NAME)_spares.csv $(1)/$(DESIGN_NAME).v $(1)/$(DESIGN_NAME).lef \
+	  $(1)/$(DESIGN_NAME).gds --cells $(SC_LEF) $(addprefix --macro ,$(SRAMS)) > $(3)/spares.log 2>&1 || failed=1; \
+	grep -h '^VIEWS' $(3)/abstract.log $(foreach m,$(VIEW_MODES),$(3)/sdc_$(m).log) $(3)/gds.log $(3)/spares.log; \
 	test $$failed = 0
 endef
 
@@ -210,12 +219,15 @@ check-views: views
 	$(call read_views,$(VIEW_DIR),$(PNR_DIR)/reports,$(VIEW_CHECK_DIR))
 
 # Views with a taller outline, a pin on the north edge, TopMetal2 in a
-# supply pin and an obstruction, the slow model as the fast one and no
-# shift SDC must fail, and so must a report without a clock's arrival.
+# supply pin and an obstruction, the slow model as the fast one, no shift
+# SDC and a spare list with four faults must fail, and so must a report
+# without a clock's arrival. The spare list is not written from a layout
+# with a spare flop off the clock.
 VIEW_CASE_DIR = $(BUILD)/own/views_case
+SPARE_FLOP_COUNT = $(shell echo $$(( $(word 3,$(SPARE_FLOPS)) * $(SPARE_CONTROL) )))
 
 test-views-check: views
-	python3 tests/cases/make_bad_views.py $(VIEW_DIR) $(PNR_DIR)/reports $(VIEW_CASE_DIR)
+	$(PYTHON_KL) tests/cases/make_bad_views.py $(VIEW_DIR) $(PNR_DIR)/reports $(VIEW_CASE_DIR)
 	if ( $(call read_views,$(VIEW_CASE_DIR)/views,$(PNR_DIR)/reports,$(VIEW_CASE_DIR)/bad) ); then \
 	  echo "check-views passed the bad views"; exit 1; \
 	fi
@@ -226,42 +238,44 @@ test-views-check: views
 	grep -q '^VIEWS FAIL clock to output of tx_out not ordered' $(VIEW_CASE_DIR)/bad/abstract.log
 	grep -q '^VIEWS FAIL cannot read .*/iqcal_shift.sdc' $(VIEW_CASE_DIR)/bad/sdc_shift.log
 	grep -q '^VIEWS FAIL GDS extent 2949.60 x 608.58 um' $(VIEW_CASE_DIR)/bad/gds.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_dff_[0-9]* (sg13g2_sdfrbp_1) is in the netlist but not in the spare list' $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_nand2_[0-9]* is sg13g2_nand2_2 in the spare list and sg13g2_nand2_1 in the netlist' \
+	  $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_nand2_[0-9]* of kind nand2 is sg13g2_nand2_2, the settings give sg13g2_nand2_1' \
+	  $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q "^VIEWS FAIL spare list has $$(( $(SPARE_FLOP_COUNT) - 1 )) dff cells, the settings give $(SPARE_FLOP_COUNT)" \
+	  $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q '^VIEWS FAIL spare_[0-9]*_inv_[0-9]* at (.*) um overlaps RM_IHPSG13_1P_256x32_c2_bm_bist' $(VIEW_CASE_DIR)/bad/spares.log
+	grep -q "^VIEWS FAIL spare_[0-9]*_dff_[0-9]* has clock 'clk_fast', which is not a clock port of the design" $(VIEW_CASE_DIR)/bad/spares.log
+	sed '0,/ ( spare_[0-9]*_dff_[0-9]* CLK )/s///' $(PNR_DIR)/final.def > $(VIEW_CASE_DIR)/unclocked.def
+	if SPARE_DEF=$(VIEW_CASE_DIR)/unclocked.def SPARE_LIST=$(VIEW_CASE_DIR)/unclocked.csv \
+	   taskset -c $(PNR_CPUS) $(CHECK) scripts/spare_list.tcl > $(VIEW_CASE_DIR)/unclocked.log 2>&1; then \
+	  echo "the spare list was written with a spare flop off the clock"; exit 1; \
+	fi
+	grep -q '^SPARES FAIL no clock port behind spare_[0-9]*_dff_[0-9]*/CLK' $(VIEW_CASE_DIR)/unclocked.log
+	test ! -e $(VIEW_CASE_DIR)/unclocked.csv
 	if ( $(call read_views,$(VIEW_DIR),$(VIEW_CASE_DIR)/reports,$(VIEW_CASE_DIR)/report) ); then \
 	  echo "check-views passed a report without the control clock's arrival"; exit 1; \
 	fi
 	grep -q '^VIEWS FAIL .*views_fast.rpt has no mean arrival of clk_ctrl' $(VIEW_CASE_DIR)/report/abstract.log
-	@echo "check-views rejects the bad views and the incomplete report"
+	@echo "check-views rejects the bad views and the incomplete report, the spare list an unclocked flop"
 
 # ----------------------------------------------- the 122.88 MHz product
 # Every port budget is given in ns, so a layout closed at 6.510 ns must
 # also meet the functional constraints at release 1.2's 8.138 ns. They are
 # timed on this layout at both corners, with the period as the only change.
-# $(1) sample period, $(2) name of the reports and figures
-define grade_timing
-	mkdir -p $(PNR_DIR)/grade; \
-	sed 's/^set sample_period .*/set sample_period $(1)/' constraints/iqcal_func.sdc > $(PNR_DIR)/grade/iqcal_func.sdc; \
-	grep -q '^set sample_period $(1)$$' $(PNR_DIR)/grade/iqcal_func.sdc; \
-	cp constraints/iqcal_common.sdc $(PNR_DIR)/grade/; \
-	for corner in slow fast; do \
-	  libs="$(SLOW_LIB_FILES)"; if [ $$corner = fast ]; then libs="$(FAST_LIB_FILES)"; fi; \
-	  TIMING_NAME=$(2) TIMING_MODE=func TIMING_CORNER=$$corner TIMING_SDC=$(PNR_DIR)/grade/iqcal_func.sdc \
-	    TIMING_LIBS="$$libs" taskset -c $(PNR_CPUS) $(PNR) flow/final_timing.tcl > $(PNR_DIR)/logs/$(2)_$$corner.log 2>&1 \
-	    || { tail -5 $(PNR_DIR)/logs/$(2)_$$corner.log; exit 1; }; \
-	done; \
-	grep -h '^FIGURE $(2)_' $(PNR_DIR)/logs/$(2)_slow.log $(PNR_DIR)/logs/$(2)_fast.log | tee $(PNR_DIR)/reports/$(2).figures; \
-	test $$(grep -c '^FIGURE $(2)_func_\(slow\|fast\)_\(setup\|hold\)_ns ' $(PNR_DIR)/reports/$(2).figures) = 4; \
-	awk '$$3 < 0 { print "GRADE FAIL " $$2 " " $$3 " ns"; bad = 1 } END { exit bad }' $(PNR_DIR)/reports/$(2).figures
-endef
+GRADE_TIMING = PNR_DIR=$(PNR_DIR) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+               scripts/grade_timing.sh
 
 .PHONY: check-grade-8138 test-grade-check slack-groups
 
-check-grade-8138: $(PNR_DIR)/6_final.odb
-	set -e; $(call grade_timing,8.138,grade_8138)
+check-grade-8138: $(PNR_DIR)/6_final.odb scripts/grade_timing.sh
+	$(GRADE_TIMING) 8.138
 	@echo "GRADE PASS the layout meets the functional constraints at 8.138 ns"
 
 # At 5.0 ns the same layout must fail setup
-test-grade-check: $(PNR_DIR)/6_final.odb
-	if ( set -e; $(call grade_timing,5.0,grade_5000) ) > $(PNR_DIR)/logs/grade_5000.out 2>&1; then \
+test-grade-check: $(PNR_DIR)/6_final.odb scripts/grade_timing.sh
+	if $(GRADE_TIMING) 5.0 > $(PNR_DIR)/logs/grade_5000.out 2>&1; then \
 	  echo "the grade check passed a 5.0 ns sample clock"; exit 1; \
 	fi
 	grep -q '^GRADE FAIL grade_5000_func_slow_setup_ns -' $(PNR_DIR)/logs/grade_5000.out
