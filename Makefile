@@ -361,7 +361,7 @@ test-floorplan-check: $(PNR_DIR)/3_place.odb
 	done
 	grep -q '^check_floorplan: 1 failures' $(SCAN_DEF_CASES)/skip.log
 	grep -q '^FAIL spare cells' $(SCAN_DEF_CASES)/rename.log
-	grep -q "^  spare spare_[0-9]*_dff_[0-9]* is sg13g2_sdfrbp_2, wanted $(word 2,$(SPARE_FLOPS))" $(SCAN_DEF_CASES)/master.log
+	grep -q "^  spare spare_[0-9]*_dff_[0-9]* is sg13g2_[a-z]*_[0-9], wanted $(word 2,$(SPARE_FLOPS))" $(SCAN_DEF_CASES)/master.log
 	@echo "check_floorplan rejects each scan flop off its chain"
 
 ci-flow: check-floorplan test-floorplan-check

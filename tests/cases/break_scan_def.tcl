@@ -100,7 +100,7 @@ proc swap_flop {} {
     return ""
   }
   set master [[$inst getMaster] getName]
-  set other  [[ord::get_db] findMaster [regsub {_1$} $master _2]]
+  set other  [[ord::get_db] findMaster [regsub {_\d+$} $master [expr {[string match *_1 $master] ? "_2" : "_1"}]]]
   if {$other eq "NULL" || ![$inst swapMaster $other]} {
     return ""
   }
