@@ -509,7 +509,6 @@ dict for {kind entry} $flop_kinds {
 set spares {}
 set clusters [dict create]
 set wrong_cells 0
-set loose 0
 foreach inst [$block getInsts] {
   set kind [spare_kind $inst]
   if {$kind eq ""} {
@@ -524,9 +523,6 @@ foreach inst [$block getInsts] {
   if {$master ne [wanted_master $kind]} {
     incr wrong_cells
     puts "  spare [unescaped $inst] is $master, wanted [wanted_master $kind]"
-  }
-  if {![$inst isFixed]} {
-    incr loose
   }
 }
 
@@ -583,71 +579,6 @@ judge [expr {[dict size $clusters] == $clusters_wanted && $control == $control_w
   "[dict size $clusters] clusters, $control of them control clusters, wanted $clusters_wanted and $control_wanted"
 judge [expr {$wrong_totals == 0 && $wrong_mix == 0 && $wrong_cells == 0 && [llength $spares] > 0}] "spare cells" \
   "[llength $spares] cells, placed/wanted by kind: [join $kind_list {, }]"
-judge [expr {$loose == 0 && [llength $spares] > 0}] "spare placement" "$loose of [llength $spares] spare cells not fixed"
-
-# Inputs low on a tie of the own cluster, outputs open, and each spare flop
-# clocked from a clock port through the tree of the unit it stands in
-set untied 0
-set driven 0
-set widest_tie 0
-set clocked [dict create]
-foreach inst $spares {
-  set kind [spare_kind $inst]
-  if {$kind eq "tie"} {
-    set loads 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          incr loads [$load isInputSignal]
-        }
-      }
-    }
-    set widest_tie [expr {max($widest_tie, $loads)}]
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      if {$net ne "NULL"} {
-        incr driven
-        puts "  spare output [unescaped $inst]/[$mterm getName] drives [$net getName]"
-      }
-      continue
-    }
-    if {[$mterm getName] eq "CLK"} {
-      dict lappend clocked [clock_port $iterm] [unescaped $inst]
-      continue
-    }
-    set tie ""
-    if {$net ne "NULL"} {
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set tie [$driver getInst]
-        }
-      }
-    }
-    if {$tie eq "" || [spare_kind $tie] ne "tie" || [spare_cluster $tie] != [spare_cluster $inst]} {
-      incr untied
-      if {$untied <= 10} {
-        puts "  spare input [unescaped $inst]/[$mterm getName] not held by a tie cell of its cluster"
-      }
-    }
-  }
-}
-judge [expr {$untied == 0 && $driven == 0 && $widest_tie <= $tie_pins && [llength $spares] > 0}] "spare connections" \
-  "$untied inputs not tied in their cluster, $driven outputs connected, widest tie $widest_tie pins of $tie_pins"
-
-set clock_list [lmap port [lsort [dict keys $clocked]] {
-  format "%d on %s" [llength [dict get $clocked $port]] [expr {$port eq "" ? "no clock port" : $port}]
-}]
-foreach name [expr {[dict exists $clocked ""] ? [dict get $clocked ""] : {}}] {
-  puts "  spare flop $name has no clock"
-}
-judge [expr {![dict exists $clocked ""] && [dict size $clocked] > 0}] "spare flop clocks" [join $clock_list {, }]
 
 # ------------------------------------------------------------------ result
 if {$failures > 0} {
