@@ -12,8 +12,9 @@ D4 were found while the specification, the reference model and the RTL were
 written. Rows C1 to C6 came from a reading of the first sign-off's record
 and the flow's reports against the sign-off command's documentation, and
 from the traces of the rule testbenches. Section 2 holds the review of the
-release 1.2 power plan and section 3 the review of the release 1.3 speed
-grade, whose rows S1 to S4 are cited with their section (3.S1).
+release 1.2 power plan, section 3 the review of the release 1.3 speed
+grade, whose rows S1 to S4 are cited with their section (3.S1), and
+section 4 the review of the release 1.4 spare cell plan, rows T1 to T4.
 
 1. Findings
 ===========
@@ -598,3 +599,80 @@ took place. The rows below give the review's findings.
        behaviour stay cycle-identical to release 1.2.
      - ``make bench-cal-timing``, with a deliberate fault that lengthens
        the solver by one clock (``make test-bench-bist-cal``).
+
+4. Release 1.4 spare cells
+==========================
+
+The plan for release 1.4, release 1.3 with spare cells in the base layers
+so that later fixes can be made in the metal and via layers alone, was
+reviewed once against the requirements, the release 1.3 design and the
+sign-off command's notes. It keeps release 1.3's outline, pins, period
+and power goal. The rows below give the review's findings, each now part
+of the plan. Figures in the last column come from the release run of
+release 1.4 (run record *Release 1.4 run*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 30
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - T1
+     - high
+     - The plan made every spare fixed and dont_touch and hung the spare
+       flops on the clock trees. Their clock pins are sinks of the tree
+       builder, and a dont_touch flop stops it (ODB-0370), so the tree
+       stage writes no database.
+     - The logic spares, the tie cells and the tie nets are dont_touch.
+       The spare flops are placed and fixed but left free, so the tree
+       builder connects their clock pins.
+     - The clock tree stage of every layout with spares; sign-off's clocks
+       check; the clock report by group, in which the register file, the
+       register port and the solver count their spare flops.
+   * - T2
+     - high
+     - 96 spare flops on free-running clocks at about 6.6 uW each at
+       153.6 MHz (5.3 uW at 122.88 MHz, scaled), plus about 40 new leaf
+       buffers at 3.2 uW, add 0.72 to 0.76 mW to release 1.3's 12.657 mW,
+       which gives 13.38 to 13.42 mW against the goal of at most 13.3 mW.
+     - Spare flops stand only in the control clusters, 12 of them, over the
+       register file, the register port and the solver's sequencer. Each
+       hangs on the clock of the unit that it stands in, behind that
+       unit's clock gate where it has one. The other clusters hold logic
+       only. The spares' power is reported apart, at most about 0.2 mW.
+     - Sign-off's power goal; power by group with a line for the spares
+       (``make power-groups``).
+   * - T3
+     - high
+     - The stitcher chains every instance with a scan input. Spares of the
+       scan flop type placed before stitching make chains of 470 to 471
+       that shift wrong bits (scan enable tied low), and spares kept out
+       make the floorplan check's scan coverage (3,668 of 3,764) and the
+       shift check (96 flops on no chain) fail in CI either way.
+     - Spares are inserted after global placement and stitching, before
+       repair. The floorplan, scan and shift checks count spare flops apart
+       by name and cell, and still fail on any other flop left off a chain.
+     - The floorplan and scan check in CI, the scan shift simulation, and
+       deliberate cases with a functional flop cut out of its chain and a
+       spare flop renamed or of another cell (``make test-floorplan-check``,
+       ``make test-scan-check``).
+   * - T4
+     - medium
+     - With 48 clusters at a pitch of 150 um in two rows, a register midway
+       between the rows in the 389.5 um strip under the 512x32 SRAMs is
+       157 to 172 um from a cluster, beyond the plan's bound of 150 um, so
+       the plan's own reach check would fail on the first layout. The
+       cluster area was also low (276 um2 with flops and four tie cells,
+       not 200).
+     - The count is derived from the bound: three staggered rows in each
+       region under the SRAMs and three upright rows in the west region,
+       spaced so that a register midway between rows is as far from a
+       cluster as one at the region's edge. The built plan has 69 clusters,
+       1,002 cells and 10,756 um2.
+     - The spares' own check on the final DEF (``make check-spares``), seen
+       to fail with the clusters under the 256x32 SRAMs removed
+       (``make test-spares-check``).
+

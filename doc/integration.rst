@@ -19,8 +19,9 @@ listed in the layout run records. Figures marked *views reading* in
 sections 2 to 8 come from ``make check-views`` in the release run of
 release 1.0, ``make signoff`` from a clean checkout of commit f245208 (run
 record *Release 1.0 run*). Section 9 gives what release 1.1 changes for
-the chip, section 10 what release 1.2 changes and section 11 what release
-1.3 changes, each with the figures of its own release run.
+the chip, section 10 what release 1.2 changes, section 11 what release
+1.3 changes and section 12 what release 1.4 changes, each with the figures
+of its own release run.
 
 2. Placement
 ============
@@ -665,3 +666,144 @@ the budgets are unchanged and the period is shorter. ``make check-views``
 holds each of them to the budgets of section 7.1 at 6.510 ns. The tightest
 is the BIST read data output, with +0.79 ns of setup at the slow corner in
 the model.
+
+12. Release 1.4
+===============
+
+12.1 Products
+-------------
+
+Release 1.4 is release 1.3 with spare cells in the base layers, so that a
+later functional fix can be made in the metal and via layers alone. Its
+figures come from the release run, ``make signoff`` from a clean checkout
+of commit RELEASE_COMMIT (run record *Release 1.4 run*). Release 1.4
+replaces release 1.3 for 153.6 MHz. The releases serve the products below.
+
+=========== ===================== ================ =========================
+Release     Product               clk_sample       Build
+=========== ===================== ================ =========================
+1.2         122.88 MHz            8.138 ns         ``make release-1.2``
+1.3         153.6 MHz, replaced   6.510 ns         ``make release-1.3``
+1.4         153.6 MHz             6.510 ns         the tree, ``make views``
+=========== ===================== ================ =========================
+
+Like release 1.3, release 1.4 meets every 122.88 MHz constraint. Timed at
+8.138 ns, its layout has +1.823 ns of setup slack at the slow corner and
+the same hold slack (``make check-grade-8138``). A chip at 122.88 MHz
+that may later need a metal-only fix should take release 1.4.
+
+12.2 Spare cells
+----------------
+
+The block holds 69 clusters of spare cells, 1,002 cells in all, in three
+staggered rows in each of the west region and the strips under each size
+of SRAM (specification, section 18). Every functional register is within
+150 um of a spare of each logic kind, and every register of the register
+file, the register port and the solver's sequencer within 300 um of a
+spare flop on its own clock. The mix of a cluster is listed below.
+
+=============== ========================================= ===================
+Kind            Cell                                      Per cluster
+=============== ========================================= ===================
+``inv``         ``sg13g2_inv_2``                          2
+``nand2``       ``sg13g2_nand2_1``                        2
+``nor2``        ``sg13g2_nor2_1``                         2
+``xor2``        ``sg13g2_xor2_1``                         1
+``mux2``        ``sg13g2_mux2_1``                         1
+``a21oi``       ``sg13g2_a21oi_1``                        1
+``o21ai``       ``sg13g2_o21ai_1``                        1
+``buf``         ``sg13g2_buf_4``                          1
+``dff``         ``sg13g2_sdfrbp_1``                       2, control clusters
+``tie``         ``sg13g2_tielo``                          3, or 4 with flops
+=============== ========================================= ===================
+
+Cells are named ``spare_<cluster>_<kind>_<n>``, with the cluster number in
+two digits, and the tie nets ``spare_<cluster>_low_<n>``. Every input is
+tied low by a tie cell of the same cluster, every output is open, and
+every spare is fixed. ``make views`` writes the list of spare cells with
+kind, cell, cluster, place, orientation and clock (``iqcal_spares.csv``),
+and ``make check-views`` reads it against the netlist and the settings.
+
+The 24 spare flops stand in 12 control clusters. Their D, scan input,
+scan enable and reset are tied low, so each holds 0, and none is on a
+scan chain. Each is clocked on the tree of the unit that it stands in, as
+listed below, so that a spare flop put to use is timed at once and needs
+no new clock wire.
+
+======== ==================== ======================================= =======
+Cluster  Place (um)           Clock                                   Flops
+======== ==================== ======================================= =======
+16       880.32, 60.48        ``clk_sample`` behind ``u_solver_cg``    2
+18       1,180.32, 60.48      ``clk_ctrl``                             2
+21       655.20, 241.92       ``clk_sample`` behind ``u_regs/u_cg``    2
+22       805.44, 241.92       ``clk_sample`` behind ``u_solver_cg``    2
+23       955.20, 241.92       ``clk_sample`` behind ``u_regs/u_cg``    2
+24       1,105.44, 241.92     ``clk_sample`` behind ``u_solver_cg``    2
+30       1,030.08, 419.58     ``clk_sample`` behind ``u_solver_cg``    2
+32       1,258.08, 49.14      ``clk_sample`` behind ``u_regs/u_cg``    2
+33       1,407.84, 49.14      ``clk_ctrl``                             2
+44       1,244.16, 204.12     ``clk_sample`` behind ``u_regs/u_cg``    2
+47       1,632.96, 204.12     ``clk_sample`` behind ``u_solver_cg``    2
+49       1,932.96, 204.12     ``clk_sample`` behind ``u_solver_cg``    2
+======== ==================== ======================================= =======
+
+Places are those of the flops' lower left corners. A flop's clock pin
+stays on its tree while it is spare, so the gated clocks' power includes
+the spare flops' clock pins.
+
+12.3 Metal-only changes
+-----------------------
+
+A later release may change Metal1 to Metal5 and Via1 to Via4 only.
+TopVia1 and TopMetal1, which carry the supply grid and the supply pins,
+TopMetal2, and every layer below Metal1 stay exactly as in release 1.4, so
+that the base layers and the chip's supply and pin connections are reused.
+Such a release follows the procedure below.
+
+1. The RTL change is a patch that make applies to a copy of release
+   1.4's RTL. It is synthesized, and the changed registers' fan-in cones
+   are compared with release 1.4's netlist to list the gates to add.
+2. release 1.4's routed database is rebuilt from its commit, and a
+   scripted ECO stage maps each new gate onto a spare of its kind near
+   its loads, within the reach given in section 12.2. It takes the used
+   inputs off their tie nets, connects the spares' pins to the functional
+   nets, and lifts dont_touch from the used spares only. No cell is
+   added, removed, moved or resized, and the fill stays as it is.
+3. A spare flop put to use keeps its clock. If it must be on a scan
+   chain, it is stitched by metal into the chain beside it, and the chain
+   lengths stay within 10% of their mean.
+4. Only the changed nets are rerouted, on Metal2 to Metal5, and the
+   layout is extracted again.
+5. Sign-off runs with the same locked limits and a ``[frozen]`` table
+   that starts from release 1.4's final DEF and keeps ports, pins, pin
+   order, outline and the base layers, with TopVia1 and TopMetal1 as kept
+   layers. Equivalence is proved against the patched RTL, and every
+   target of release 1.4 must hold again.
+
+12.4 Pins, outline, abstract and timing
+---------------------------------------
+
+Release 1.4 is placed and routed anew within release 1.3's outline, pins
+and floorplan, with release 1.3's RTL and netlist. The sign-off frozen
+check against release 1.3's final DEF found no change of ports, pin
+shapes, pin order or outline, and the LEF equals release 1.3's line for
+line but for the antenna areas of 153 pins (``make check-lef``). The
+chip's floorplan, supply and pin connections stand as they are, and it
+takes the new GDS, LEF, netlist, SPEF, timing models and SDC from ``make
+views``. Test patterns must be generated from the release 1.4 netlist,
+since the flops are placed anew.
+
+The mean clock arrivals, from which the port budgets count, are listed
+below (views reading of the release run).
+
+=========== ====================== ====================== ======================
+Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========== ====================== ====================== ======================
+clk_sample  1.976 ns               1.235 ns               0.822 ns
+clk_ctrl    1.961 ns               1.218 ns               0.817 ns
+=========== ====================== ====================== ======================
+
+The clocks arrive about 0.12 ns earlier than in release 1.3 at the slow
+corner, so the neighbours' registers must be clocked at these figures, not
+at release 1.3's.
+

@@ -495,6 +495,9 @@ reached with 35,842 cells including the clock trees and repair buffers
 At 153.6 MHz (release 1.3) synthesis gives 33,204 cells and the routed
 layout 37,409, 4% over that size, because synthesis and repair aim at the
 shorter period (run record *Release 1.3 run*).
+Release 1.4 adds 1,002 spare cells (section 18). They are counted apart
+from the design's own cells in every size figure, and the planned size of
+the design does not change with them.
 
 12. Floorplan
 =============
@@ -806,3 +809,73 @@ of release 1.2. Power on the workload at the typical corner is
 frequency, and the faster grade adds 0.54 mW of repair buffers, larger
 cells and tree buffers over release 1.2 scaled. The run record *Release
 1.3 run* gives the figures by group.
+
+18. Spare cells
+===============
+
+18.1 Plan
+---------
+
+Release 1.4 is release 1.3 with spare cells in the base layers, so that a
+later functional change can be made in the metal and via layers alone.
+RTL, function, ports, pins, outline, period, port budgets, the SRAM row,
+the compensator's slices, the clock gates and the scan chains are those
+of release 1.3. The spares stand in clusters of two kinds, listed below
+with their Liberty areas.
+
+=================== ========================================================= ======= ==========
+Cluster             Cells                                                     Cells   Area (um2)
+=================== ========================================================= ======= ==========
+Logic               2 ``inv_2``, 2 ``nand2_1``, 2 ``nor2_1``, ``xor2_1``,     14      130.6
+                    ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_4``, 3 ``tielo``
+Control             a logic cluster, 2 ``sdfrbp_1`` and a fourth ``tielo``   17      275.7
+=================== ========================================================= ======= ==========
+
+Every spare input is tied low by a tie cell of its own cluster, and each
+tie cell drives at most 8 pins, the Liberty fanout limit. Outputs are left
+open. A spare flop's D, scan input, scan enable and reset are tied low, so
+it holds 0. Its clock pin hangs on the clock of the unit that its cluster
+stands in, behind that unit's clock gate where it has one, so that a used
+spare flop is timed and needs no new clock wire. The spare flops stay off
+the scan chains, since they are placed after stitching.
+
+The clusters stand in three regions, the west region at full height and
+the strips under each size of SRAM, up to the halo. Each region holds
+three rows of clusters, upright in the west region, with a pitch of
+150 um along the row and every other row offset by half a pitch. For a
+region of depth H across the rows, the rows are spaced (H + 75 um) / 3
+apart and the outer rows stand half a spacing less 37.5 um from the
+region's edge. A register midway between two rows is then as far from a
+cluster as a register at the edge, at most half a spacing plus 37.5 um.
+The offset rows gain a cluster at each end, pulled 12 um inside the
+region. The regions give the counts below.
+
+====================== =================== ========= ========== ============
+Region                 Size (um)           Spacing   Clusters   Bound (um)
+====================== =================== ========= ========== ============
+West, upright rows     374.16 x 585.90     149.7     13         112
+Under the 256x32 SRAMs 853.44 x 462.08     179.0     19         127
+Under the 512x32 SRAMs 1,701.84 x 389.52   154.8     37         115
+Total                                                 69
+====================== =================== ========= ========== ============
+
+Twelve of the clusters are control clusters: two over the register port,
+on ``clk_ctrl``, four over the register file, behind its clock gate, and
+six over the solver's sequencer, behind the solver's clock gate. The
+solver's registers served are its own with an asynchronous reset, outside
+the divider and the multiplier (section 8.6). Each unit's share is spread
+from the unit's centre to its farthest register after global placement and
+then improved by swapping targets, which leaves every such register within
+238 um of a spare flop on its own clock. The flops' bound is 300 um, and
+the logic kinds' bound is 150 um from every functional register.
+
+The 69 clusters hold 1,002 cells and 10,756 um2, 0.63% of the core, and
+take utilization from 55.9% to about 56.6%. Logic spares draw leakage
+only. The 24 spare flops load gated or slow clocks, so the spares' share
+of power on the streaming workload is estimated at no more than 0.2 mW,
+within the 0.64 mW left below the goal of 13.3 mW.
+
+The logic spares, their tie cells and tie nets are kept from repair
+(dont_touch). The spare flops are not, because the tree builder must
+connect their clock pins. Every spare is fixed in place before repair.
+
