@@ -2,17 +2,17 @@ name,figure,value
 iqcal,bench_latency_cycles,8
 iqcal,bench_stream_cycles,8583
 iqcal,bench_stream_samples,8583
-iqcal,cell_area_um2,541996
+iqcal,cell_area_um2,558598
 iqcal,core_area_um2,1.71636e+06
 iqcal,die_area_um2,1.79507e+06
 iqcal,excepted_endpoints,660
 iqcal,exceptions,12
-iqcal,hold_slack_ns,0.052894
+iqcal,hold_slack_ns,0.040072
 iqcal,max_delays_ns,6.51
 iqcal,period_ns,6.51
-iqcal,power_mw,12.6565
-iqcal,setup_slack_ns,0.109771
+iqcal,power_mw,12.5333
+iqcal,setup_slack_ns,0.194837
 iqcal,stream_throughput,1
 iqcal,synth_cells,33204
 iqcal,timed_endpoints,18630
-iqcal,wire_length_um,2.09137e+06
+iqcal,wire_length_um,2.08359e+06
