@@ -56,6 +56,15 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.3, margin 0.5     4    final        37,246   +0.106  0.000   +0.081   0         0     n/a    release_1_3
 1.3, margin 0.5     4    sign-off     37,246   +0.107  0.000   +0.044   n/a       n/a   n/a    release_1_3
 1.3, e451a84        4    sign-off     37,409   +0.110  0.000   +0.053   0         0     55.9%  release_1_3
+1.4, 13 control     4    placement    36,195   -0.790  -101.70 n/a      n/a       n/a   n/a    release_1_4
+1.4, 13 control     4    clock tree   37,507   +0.023  0.000   +0.100   n/a       n/a   n/a    release_1_4
+1.4, 13 control     4    global route 37,523   +0.065  0.000   +0.100   n/a       n/a   n/a    release_1_4
+1.4, 13 control     4    final        37,525   +0.024  0.000   +0.085   n/a       0     n/a    release_1_4
+1.4, spares         4    placement    36,195   -0.790  -101.70 n/a      n/a       n/a   n/a    release_1_4
+1.4, spares         4    clock tree   37,437   +0.139  0.000   +0.100   n/a       n/a   n/a    release_1_4
+1.4, spares         4    global route 37,866   +0.185  0.000   +0.100   0         n/a   n/a    release_1_4
+1.4, spares         4    final        37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
+1.4, spares         4    sign-off     37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -84,3 +93,8 @@ to 1.2 ns. Their sign-off row is the full run, followed by the run with
 was not kept, and their sign-off row ran the power and slack checks
 alone. The row of e451a84 is the release run from a clean checkout of
 that commit.
+
+The release 1.4 rows count the design's own cells, with the 1,005 and
+1,002 spare cells apart. The 13 control rows are the first layout with
+spares, whose control clusters were later redrawn, and the spares rows
+the built plan. Their sign-off row is the full run before the record.
