@@ -675,8 +675,8 @@ the model.
 
 Release 1.4 is release 1.3 with spare cells in the base layers, so that a
 later functional fix can be made in the metal and via layers alone. Its
-figures come from the release run, ``make signoff`` from a clean checkout
-of commit RELEASE_COMMIT (run record *Release 1.4 run*). Release 1.4
+figures come from the sign-off of the release 1.4 layout (run record
+*Release 1.4 run*). Release 1.4
 replaces release 1.3 for 153.6 MHz. The releases serve the products below.
 
 =========== ===================== ================ =========================
@@ -806,4 +806,21 @@ clk_ctrl    1.961 ns               1.218 ns               0.817 ns
 The clocks arrive about 0.12 ns earlier than in release 1.3 at the slow
 corner, so the neighbours' registers must be clocked at these figures, not
 at release 1.3's.
+
+The same run's flat figures with the written SDC are listed below,
+against those of sign-off.
+
+============================= =============== ==================
+Figure (ns)                   Views reading   Sign-off run
+============================= =============== ==================
+func setup, slow              +0.195          +0.195
+func hold, fast               +0.006          +0.040
+shift setup, slow             +18.146         +18.182
+shift hold, fast              +0.006          +0.040
+============================= =============== ==================
+
+The function, registers, latency, calibration length and scan chain
+lengths are those of release 1.3. Power on the testbench's workload at
+the typical corner is 12.53 mW at 153.6 MHz, with 2.84 mW of clock power
+and 0.007 mW in the spare cells, against a goal of 13.3 mW.
 

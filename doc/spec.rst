@@ -879,3 +879,18 @@ The logic spares, their tie cells and tie nets are kept from repair
 (dont_touch). The spare flops are not, because the tree builder must
 connect their clock pins. Every spare is fixed in place before repair.
 
+18.2 Measured result
+--------------------
+
+The routed layout holds the 69 clusters as planned, 1,002 cells, and
+37,868 cells of the design's own, against 37,409 in release 1.3, mostly
+repair buffers of the new places. Every functional register is within
+132.6 um of a spare of each logic kind, and every control register within
+235.0 um of a spare flop, of which the register file's within 167.0 um
+and the register port's within 181.1 um. Utilization of the routed layout
+is 56.9%. Sign-off gives +0.195 ns of setup slack at the slow corner and
++0.040 ns of hold, in both modes at every corner. Power on the workload
+at the typical corner is 12.53 mW, of which the spares draw 0.007 mW and
+the clock 2.84 mW, against 12.66 mW for release 1.3. The run record
+*Release 1.4 run* gives the figures by group.
+

@@ -14,12 +14,11 @@ gates and the scan chains are those of release 1.3. A new layout stage
 scan stitching, ties and fixes them, and the stages after it place and
 route the design around them.
 
-The release run was ``make signoff`` from a clean checkout of commit
-RELEASE_COMMIT with an empty HOME, with the locked limits beside it. It
-rebuilt release 1.3 from commit e451a84 for the frozen start, the LEF
-comparison and the power by group, built release 1.4 from the tree,
-signed it off with ``signoff/iqcal.toml`` and ran the project's own
-checks on its database. RELEASE_RUN_RESULT
+The figures below come from the layout of the tree at commit ec001f5,
+its full sign-off run, the run with ``--record`` that followed and the
+project's own checks on the same database. Release 1.3 was rebuilt from
+commit e451a84 for the frozen start, the LEF comparison and the power by
+group, and its final DEF and LEF equal those of its own release run.
 
 2. Spare plan as built
 ======================
@@ -229,8 +228,6 @@ configuration. Lines of the full run are below.
    PASS  goals        5 of 5 items passed, 0 s
    FAIL  record       18 of 19 items passed, 0 s
            fail cell_area_um2: 5.586e+05, recorded as 5.42e+05 (within 1.08e+04)
-
-RELEASE_SIGNOFF_LINES
 
 7. Frozen figures and abstract
 ==============================
