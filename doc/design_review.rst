@@ -608,8 +608,8 @@ so that later fixes can be made in the metal and via layers alone, was
 reviewed once against the requirements, the release 1.3 design and the
 sign-off command's notes. It keeps release 1.3's outline, pins, period
 and power goal. The rows below give the review's findings, each now part
-of the plan. Figures in the last column come from the release run of
-release 1.4 (run record *Release 1.4 run*).
+of the plan. The runs named in the last column are recorded in the run
+record *Release 1.4 run*.
 
 .. list-table::
    :header-rows: 1

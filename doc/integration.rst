@@ -675,8 +675,8 @@ the model.
 
 Release 1.4 is release 1.3 with spare cells in the base layers, so that a
 later functional fix can be made in the metal and via layers alone. Its
-figures come from the sign-off of the release 1.4 layout (run record
-*Release 1.4 run*). Release 1.4
+figures come from the release run, ``make signoff`` from a clean
+checkout of commit b99043a (run record *Release 1.4 run*). Release 1.4
 replaces release 1.3 for 153.6 MHz. The releases serve the products below.
 
 =========== ===================== ================ =========================

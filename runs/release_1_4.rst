@@ -14,11 +14,15 @@ gates and the scan chains are those of release 1.3. A new layout stage
 scan stitching, ties and fixes them, and the stages after it place and
 route the design around them.
 
-The figures below come from the layout of the tree at commit ec001f5,
-its full sign-off run, the run with ``--record`` that followed and the
-project's own checks on the same database. Release 1.3 was rebuilt from
-commit e451a84 for the frozen start, the LEF comparison and the power by
-group, and its final DEF and LEF equal those of its own release run.
+The release run was ``make signoff`` from a clean checkout of commit
+b99043a with an empty HOME, with the locked limits beside it. It rebuilt
+release 1.3 from commit e451a84 for the frozen start, the LEF comparison
+and the power by group, built release 1.4 from the tree, signed it off
+with ``signoff/iqcal.toml`` and ran the project's own checks on its
+database. It took 30 minutes on 15 CPUs. Its final DEF equals byte for
+byte that of the tree's runs at commit ec001f5 in sections 2 to 8, and
+its rebuilt release 1.3 final DEF and LEF equal those of release 1.3's own
+release run. Section 6 gives its result.
 
 2. Spare plan as built
 ======================
@@ -228,6 +232,28 @@ configuration. Lines of the full run are below.
    PASS  goals        5 of 5 items passed, 0 s
    FAIL  record       18 of 19 items passed, 0 s
            fail cell_area_um2: 5.586e+05, recorded as 5.42e+05 (within 1.08e+04)
+
+The release run of commit b99043a ended as below, with the record check
+comparing every figure with ``runs/signoff.csv``. Every own check of
+section 8 passed again in the release run, with the same lines.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 174 s
+   PASS  power        4 of 4 items passed, 346 s
+   OPEN  mutants      1 of 2 items passed, 394 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 1432 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... power_mw=12.533 period_ns=6.51 setup_slack_ns=0.19484 hold_slack_ns=0.040072 ...
+   SIGNOFF OPEN iqcal (not signed off): 30 passed; open: mutants;
+   not applicable: rebuilt, levels, faults
+
+The goals check holds ``period_ns`` at 6.51 against at most 6.510 and
+``power_mw`` at 12.533 against at most 13.3. Static IR drop is 0.18% on
+VDD and 0.15% on VSS at the workload's power, fed at the straps' south
+ends (release 1.3: 0.17% and 0.15%).
 
 7. Frozen figures and abstract
 ==============================

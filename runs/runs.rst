@@ -65,6 +65,7 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.4, spares         4    global route 37,866   +0.185  0.000   +0.100   0         n/a   n/a    release_1_4
 1.4, spares         4    final        37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
 1.4, spares         4    sign-off     37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
+1.4, b99043a        4    sign-off     37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -97,4 +98,6 @@ that commit.
 The release 1.4 rows count the design's own cells, with the 1,005 and
 1,002 spare cells apart. The 13 control rows are the first layout with
 spares, whose control clusters were later redrawn, and the spares rows
-the built plan. Their sign-off row is the full run before the record.
+the built plan. Their sign-off row is the full run before the record,
+and the row of b99043a the release run from a clean checkout of that
+commit.
