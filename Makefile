@@ -95,9 +95,28 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call run_stage,route)
 
+# Release 1.5 starts from the routed layout of release 1.4, ECO_START, and
+# its metal-only change on the spare cells stands in place of the route and
+# timing ECO stages, which would add cells.
+ifdef ECO_START
+INPUTS_clear_cmd = $(ECO_START) $(FLOW_COMMON) eco/clear_cmd.tcl flow/corners.tcl flow/extract.tcl \
+                   $(ECO_SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
+
+$(PNR_DIR)/clear_cmd.hash: $(ECO_START) $(ECO_SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
+
+$(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/clear_cmd.hash
+	SHIFT_SDC=$(ECO_SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR) eco/clear_cmd.tcl 2>&1 | tee $(PNR_DIR)/logs/clear_cmd.log
+
+# The slice registers keep their scripted places of release 1.4
+$(PNR_DIR)/slices.txt: $(dir $(ECO_START))slices.txt
+	mkdir -p $(@D)
+	cp $< $@
+check-final: $(PNR_DIR)/slices.txt
+else
 $(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/eco.hash
 	$(call run_extract,$(PNR_DIR)/5_route.def,$(PNR_DIR)/eco.spef)
 	SHIFT_SDC=$(ECO_SHIFT_SDC) $(call run_stage,eco)
+endif
 
 # The final stage changes no cell or wire, so 5_1_eco.def is its layout
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.hash
@@ -429,6 +448,41 @@ test-lef-check: views release-1.3
 	fi
 	grep -q "^LEF FAIL line .*'SIZE 2949.6 BY 608.58 ;' became 'SIZE 2949.6 BY 620 ;'" $(LEF_CASE)/taller.log
 	@echo "compare_lef rejects the taller outline"
+
+# ------------------------------------------------------------ release 1.5
+# The RTL and testbench changes of release 1.5 are patches on a copy of
+# this tree, and its layout a metal-only change on the spare cells of
+# release 1.4's routed layout (eco/clear_cmd.tcl). The copy is refreshed by
+# content, so that an unchanged file keeps its date and synthesis is not
+# redone for nothing.
+ECO_DIR     = $(BUILD)/eco
+ECO_SRC     = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/release_1_5_*.patch))
+ECO_TREE    = Makefile design.json constraints doc eco flow model rtl scripts signoff tb tests tools
+ECO_CFG     = signoff/iqcal_eco.toml
+ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR)) \
+                NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v ECO_START=$(abspath $(PNR_DIR))/6_final.odb
+
+.PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco check-eco-lef test-eco-lef-check
+
+eco-src:
+	rm -rf $(ECO_DIR)/src.new
+	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	cp -r $(ECO_TREE) $(ECO_DIR)/src.new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/src.new < $$patch; done
+	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_DIR)/src.new
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json.new
+	cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json || mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json
+	rm -f $(ECO_DIR)/design.json.new
+
+# Synthesis of the patched RTL, the reference of the equivalence checks
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# Release 1.5's layout, final timing, drop and views
+eco-layout: eco-src $(PNR_DIR)/6_final.odb
+	$(ECO_MAKE) views final-timing final-ir
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at
