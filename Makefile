@@ -461,7 +461,8 @@ ECO_PATCHES = $(sort $(wildcard eco/release_1_5_*.patch))
 ECO_TREE    = Makefile design.json constraints doc eco flow model rtl scripts signoff tb tests tools
 ECO_CFG     = signoff/iqcal_eco.toml
 ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR)) \
-                NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v ECO_START=$(abspath $(PNR_DIR))/6_final.odb
+                NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
+                ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
 .PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco check-eco-lef test-eco-lef-check
 
