@@ -275,6 +275,86 @@ if {$cluster_count == 0} {
     [expr {[llength $wrong] == 0 ? "$cluster_count clusters of the set mix" : "[llength $wrong] faults, [listed $wrong]"}]
 }
 
+# ---------------------------------------------------------- used and free
+# Input pins and ports that a net drives
+proc net_loads {net} {
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      incr loads
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# A spare is used when one of its outputs drives a load. A spare with an
+# open output counts as free, whatever its inputs are on.
+set used_spares {}
+set free_spares {}
+foreach inst $spares {
+  if {[spare_kind $inst] eq "tie"} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [net_loads [$iterm getNet]] > 0} {
+      set used 1
+    }
+  }
+  if {$used} {
+    lappend used_spares $inst
+  } else {
+    lappend free_spares $inst
+  }
+}
+
+set kind_order [dict keys [dict merge $logic_kinds $flop_kinds]]
+set used_clusters [dict create]
+set used_counts   [dict create]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used_spares] {
+  dict lappend used_clusters [spare_cluster $inst] $inst
+  dict incr used_counts [spare_kind $inst]
+}
+
+puts ""
+puts "Used spares by cluster"
+puts [format "  %-7s %5s  %-30s %s" cluster used kinds cells]
+if {[dict size $used_clusters] == 0} {
+  puts "  none"
+}
+foreach number [lsort -integer [dict keys $used_clusters]] {
+  set members [dict get $used_clusters $number]
+  set counts [dict create]
+  foreach inst $members {
+    dict incr counts [spare_kind $inst]
+  }
+  set kinds {}
+  foreach kind $kind_order {
+    if {[dict exists $counts $kind]} {
+      lappend kinds "$kind [dict get $counts $kind]"
+    }
+  }
+  puts [format "  %-7s %5d  %-30s %s" [format %02d $number] [llength $members] [join $kinds ", "] \
+    [join [lmap inst $members {$inst getName}] " "]]
+}
+
+puts ""
+puts "Used and free spares by kind"
+puts [format "  %-6s %7s %5s %5s" kind placed used free]
+foreach kind $kind_order {
+  set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+  set taken [expr {[dict exists $used_counts $kind] ? [dict get $used_counts $kind] : 0}]
+  puts [format "  %-6s %7d %5d %5d" $kind $have $taken [expr {$have - $taken}]]
+}
+set logic_spares [expr {[llength $used_spares] + [llength $free_spares]}]
+puts [format "  %-6s %7d %5d %5d" total $logic_spares [llength $used_spares] [llength $free_spares]]
+puts "SPARES used [llength $used_spares] in [dict size $used_clusters] clusters, free [llength $free_spares] of $logic_spares"
+
 # ------------------------------------------------------------ logic reach
 set places [dict create]
 foreach inst $spares {
@@ -300,6 +380,25 @@ dict for {kind entry} $logic_kinds {
 }
 foreach {ok what detail} $reach_lines {
   judge $ok $what $detail
+}
+
+# Reach to the free spares, which bounds the next change and is not judged
+set free_places [dict create]
+foreach inst $free_spares {
+  dict lappend free_places [spare_kind $inst] [$inst getName] [inst_centre $inst]
+}
+puts ""
+puts "Reach of the same registers to the nearest free spare, beyond $::env(SPARE_REACH) um counted, not judged"
+puts [format "  %-6s %5s %9s %7s  %-48s %s" kind free worst_um beyond register spare]
+dict for {kind entry} $logic_kinds {
+  if {![dict exists $free_places $kind] || [llength $registers] == 0} {
+    puts [format "  %-6s %5d %9s %7s  %-48s %s" $kind 0 - - - -]
+    continue
+  }
+  set kind_places [dict get $free_places $kind]
+  lassign [worst_reach $registers $kind_places $reach] worst worst_register worst_spare beyond
+  puts [format "  %-6s %5d %9.1f %7d  %-48s %s" $kind [expr {[llength $kind_places] / 2}] [um $worst] $beyond \
+    [unescaped $worst_register] $worst_spare]
 }
 
 # ------------------------------------------------------------- flop reach
@@ -359,6 +458,26 @@ dict for {unit members} $unit_registers {
 }
 foreach {ok what detail} $unit_lines {
   judge $ok $what $detail
+}
+
+set free_flop_places {}
+dict for {kind entry} $flop_kinds {
+  if {[dict exists $free_places $kind]} {
+    lappend free_flop_places {*}[dict get $free_places $kind]
+  }
+}
+puts ""
+puts "Control registers to the nearest free spare flop, beyond $::env(SPARE_FLOP_REACH) um counted, not judged"
+puts [format "  %-19s %9s %5s %9s %7s  %s" unit registers free worst_um beyond register]
+dict for {unit members} $unit_registers {
+  set label [expr {$unit eq "u_solver" ? "u_solver sequencer" : $unit}]
+  lassign [worst_reach $members $free_flop_places $flop_reach] worst worst_register worst_spare beyond
+  if {$worst_register eq ""} {
+    puts [format "  %-19s %9d %5d %9s %7s  %s" $label [llength $members] [expr {[llength $free_flop_places] / 2}] - - -]
+    continue
+  }
+  puts [format "  %-19s %9d %5d %9.1f %7d  %s to %s" $label [llength $members] [expr {[llength $free_flop_places] / 2}] \
+    [um $worst] $beyond [unescaped $worst_register] $worst_spare]
 }
 
 # ---------------------------------------------------------------- regions
@@ -432,9 +551,60 @@ proc tie_driver {net} {
   return ""
 }
 
+proc drivers {net} {
+  set count 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Fault of a spare input that must be on its cluster's tie, or ""
+proc tie_fault {inst iterm} {
+  set net [$iterm getNet]
+  set driver [tie_driver $net]
+  if {$driver eq "" || [spare_kind $driver] ne "tie" || [spare_cluster $driver] != [spare_cluster $inst]} {
+    return "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [unescaped $net]}]"
+  }
+  return ""
+}
+
+# Fault of a used spare's input, which must be on a driven functional net.
+# A reset pin may be held high by a tie cell, as on the design's own
+# registers without reset.
+proc use_fault {inst iterm} {
+  set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "$pin unconnected"
+  }
+  set driver [tie_driver $net]
+  if {$driver ne "" && !([[$iterm getMTerm] getName] eq "RESET_B" && [string match *tiehi [[$driver getMaster] getName]])} {
+    return "$pin on tie net [unescaped $net]"
+  }
+  if {[drivers $net] == 0} {
+    return "$pin on undriven net [unescaped $net]"
+  }
+  return ""
+}
+
+set used [dict create]
+foreach inst $used_spares {
+  dict set used $inst 1
+}
+
 set inputs 0
 set untied {}
 set open_faults {}
+set used_inputs 0
+set used_faults {}
 set loose {}
 set tie_nets 0
 set most_loads 0
@@ -452,14 +622,14 @@ foreach inst $spares {
       }
       incr tie_nets
       set net [$iterm getNet]
-      set loads [expr {[llength [$net getBTerms]] + [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]}]
+      set loads [net_loads $net]
       set most_loads [expr {max($most_loads, $loads)}]
       if {$loads > $tie_pins} {
         lappend open_faults "[$net getName] has $loads loads"
       }
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [spare_cluster [$load getInst]] != [spare_cluster $inst]} {
-          lappend open_faults "[$net getName] drives [[$load getInst] getName]"
+          lappend open_faults "[$net getName] drives [unescaped [$load getInst]]"
         }
       }
       if {[llength [$net getBTerms]] > 0} {
@@ -468,6 +638,14 @@ foreach inst $spares {
     }
     continue
   }
+
+  # A used scan flop may stay off the chains with its scan input and
+  # scan enable both on their tie, or join a chain with both.
+  set off_chain 0
+  if {[dict exists $used $inst] && [$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+    set off_chain [expr {[tie_driver [[$inst findITerm SCD] getNet]] ne "" && [tie_driver [[$inst findITerm SCE] getNet]] ne ""}]
+  }
+
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
@@ -478,21 +656,23 @@ foreach inst $spares {
       if {$net eq "NULL" || $driver ne ""} {
         lappend clock_faults "[$inst getName] CLK on $name"
       }
+    } elseif {[$iterm isInputSignal] && [dict exists $used $inst]} {
+      incr used_inputs
+      set fault [expr {$off_chain && $pin in {SCD SCE} ? [tie_fault $inst $iterm] : [use_fault $inst $iterm]}]
+      if {$fault ne ""} {
+        lappend used_faults $fault
+      }
     } elseif {[$iterm isInputSignal]} {
       incr inputs
-      set driver [tie_driver $net]
-      if {$driver eq "" || [spare_kind $driver] ne "tie" || [spare_cluster $driver] != [spare_cluster $inst]} {
-        lappend untied "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [unescaped $net]}]"
+      set fault [tie_fault $inst $iterm]
+      if {$fault ne ""} {
+        lappend untied $fault
       }
     } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-      set loads [llength [$net getBTerms]]
-      foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-          incr loads
-        }
-      }
-      if {$loads > 0} {
-        lappend open_faults "[$inst getName]/$pin drives [unescaped $net]"
+      if {![dict exists $used $inst]} {
+        lappend open_faults "[$inst getName]/$pin on [unescaped $net]"
+      } elseif {[drivers $net] > 1} {
+        lappend used_faults "[$inst getName]/$pin shares [unescaped $net] with another driver"
       }
     }
   }
@@ -505,19 +685,26 @@ foreach {flop net} $flop_clocks {
   puts [format "  %-20s %s" $flop $net]
 }
 
-if {$inputs == 0} {
-  judge 0 "tied inputs" "no spare input found"
+if {[llength $free_spares] == 0} {
+  judge 0 "free spare inputs" "no free spare found"
 } else {
-  judge [expr {[llength $untied] == 0}] "tied inputs" \
+  judge [expr {[llength $untied] == 0}] "free spare inputs" \
     [expr {[llength $untied] ? "[llength $untied] of $inputs inputs not on a tie of their cluster, [listed $untied]" \
-                             : "$inputs inputs, each on a tie cell of its own cluster"}]
+                             : "$inputs inputs of [llength $free_spares] free spares, each on a tie cell of its own cluster"}]
+}
+if {[llength $used_spares] == 0} {
+  judge 1 "used spares" "none used"
+} else {
+  judge [expr {[llength $used_faults] == 0}] "used spares" \
+    [expr {[llength $used_faults] ? "[llength $used_faults] faults, [listed $used_faults]" \
+                                  : "[llength $used_spares] used, $used_inputs inputs on functional nets or a flop's scan pair on its tie"}]
 }
 if {$tie_nets == 0} {
   judge 0 "tie nets and outputs" "no tie net found"
 } else {
   judge [expr {[llength $open_faults] == 0}] "tie nets and outputs" \
     [expr {[llength $open_faults] ? "[llength $open_faults] faults, [listed $open_faults]" \
-                                  : "$tie_nets tie nets of at most $most_loads loads (limit $tie_pins), no spare output loaded"}]
+                                  : "$tie_nets tie nets of at most $most_loads loads (limit $tie_pins), no free spare output connected"}]
 }
 if {[llength $spares] == 0} {
   judge 0 "placement status" "no spare cell found"
