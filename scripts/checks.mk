@@ -38,12 +38,12 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
         bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.3-power power-groups test-power-groups \
-        check-spares test-spares-check
+        check-spares test-spares-check test-spares-use-check
 
 own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing \
                  check-spares
 own-check-tests: test-xreset-check test-rules-check test-scan-check test-topmetal2-check test-clock-check \
-                 test-bench-bist-cal test-power-groups test-spares-check
+                 test-bench-bist-cal test-power-groups test-spares-check test-spares-use-check
 
 require_sim = $(if $(strip $(SIM)),,$(error SIM is not set: tools/tools.mk must define the simulator command))
 
@@ -372,3 +372,38 @@ test-spares-check:
 	grep -q '^SPARES FAIL clusters: [0-9]*, setting $(SPARE_CLUSTERS)$$' $(OWN_DIR)/spares_case/check.log
 	grep -q '^SPARES FAIL [0-9]* of [0-9]* items$$' $(OWN_DIR)/spares_case/check.log
 	@echo "check-spares rejects the layout without the spares under the 256x32 SRAMs"
+
+# Spares put to use on a copy of the layout: a register's D through a spare
+# nand2 and inverter, and a spare flop that copies a register, must pass.
+# With a nand2 input left on its tie, a free nand2 input on a functional
+# net, or the flop's reset left on its tie, exactly that item must fail.
+SPARES_USE_DIR = $(OWN_DIR)/spares_use
+SPARES_CASE    = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" timeout $(CHECK_TIME) $(LIMIT_CPUS) \
+                 $(OPENROAD) -no_init -no_splash -exit tests/cases/use_spares.tcl
+
+test-spares-use-check:
+	rm -rf $(SPARES_USE_DIR)
+	mkdir -p $(SPARES_USE_DIR)
+	for mode in used tied free reset; do \
+	  CASE_DEF=$(SPARES_TEST_DEF) CASE_OUT=$(SPARES_USE_DIR)/$$mode.def CASE_MODE=$$mode $(SPARES_CASE) \
+	    > $(SPARES_USE_DIR)/$$mode.case.log 2>&1 || { grep '^CASE\|^Error' $(SPARES_USE_DIR)/$$mode.case.log; exit 1; }; \
+	  CHECK_DEF=$(SPARES_USE_DIR)/$$mode.def $(SPARES_CHECK) > $(SPARES_USE_DIR)/$$mode.log 2>&1 \
+	    && status=0 || status=$$?; echo "exit $$status" >> $(SPARES_USE_DIR)/$$mode.log; \
+	  grep -h '^CASE [a-z]* \|^SPARES FAIL\|^SPARES PASS used\|^SPARES PASS all\|^exit' \
+	    $(SPARES_USE_DIR)/$$mode.case.log $(SPARES_USE_DIR)/$$mode.log; \
+	done
+	grep -q '^exit 0$$' $(SPARES_USE_DIR)/used.log
+	grep -q '^SPARES PASS used spares: 3 used, ' $(SPARES_USE_DIR)/used.log
+	grep -q '^SPARES used 3 in 1 clusters, ' $(SPARES_USE_DIR)/used.log
+	for mode in tied free reset; do \
+	  ! grep -q '^exit 0$$' $(SPARES_USE_DIR)/$$mode.log || { echo "check-spares passed the $$mode case"; exit 1; }; \
+	  grep -q '^SPARES FAIL 1 of [0-9]* items$$' $(SPARES_USE_DIR)/$$mode.log || { echo "$$mode: not exactly one item failed"; exit 1; }; \
+	done
+	pin=$$(sed -n 's/^CASE pin //p' $(SPARES_USE_DIR)/tied.case.log); test -n "$$pin"; \
+	  grep -q "^SPARES FAIL used spares: 1 faults, $$pin on tie net spare_[0-9]*_low_[0-9]*$$" $(SPARES_USE_DIR)/tied.log
+	pin=$$(sed -n 's/^CASE pin //p' $(SPARES_USE_DIR)/free.case.log); test -n "$$pin"; \
+	  grep -q "^SPARES FAIL free spare inputs: 1 of [0-9]* inputs not on a tie of their cluster, $$pin on [^ ]*$$" \
+	    $(SPARES_USE_DIR)/free.log
+	pin=$$(sed -n 's/^CASE pin //p' $(SPARES_USE_DIR)/reset.case.log); test -n "$$pin"; \
+	  grep -q "^SPARES FAIL used spares: 1 faults, $$pin on tie net spare_[0-9]*_low_[0-9]*$$" $(SPARES_USE_DIR)/reset.log
+	@echo "check-spares passes the spares in use and rejects a tied used input, an untied free input and a tied flop reset"
