@@ -894,3 +894,33 @@ at the typical corner is 12.53 mW, of which the spares draw 0.007 mW and
 the clock 2.84 mW, against 12.66 mW for release 1.3. The run record
 *Release 1.4 run* gives the figures by group.
 
+18.3 Used and free spares
+-------------------------
+
+A metal-only change puts spares to use by connecting their pins to
+functional nets. A spare counts as used when one of its outputs drives a
+pin or a port, and as free otherwise. The spares' own check holds each
+spare to the rules below.
+
+=============== ===========================================================
+Spare           Rule
+=============== ===========================================================
+Free            Every input but the clock on a tie cell of its own cluster,
+                and no output on a net.
+Used gate       Every input on a functional net with a driver, none on a
+                tie net or open, and each output the only driver of its net.
+Used flop       D on a functional net with a driver. Reset on a functional
+                net or held high by a tie cell. Scan input and scan enable
+                both on their tie, off the chains, or both on functional
+                nets. Clock on its unit's tree, as when free.
+=============== ===========================================================
+
+A gate that would keep one input at a constant, such as a ``mux2_1`` with
+a tied data input, is therefore not a valid use, and the change must take
+an inverter or ``nand2_1`` instead. The reach bounds of section 18.1 stay
+judged on every spare as placed. Beside them the check reports the used
+spares by cluster, the used and free spares of each kind, and the worst
+distance from a functional register to the nearest free spare of each
+kind, and from a control register to the nearest free spare flop. Those
+distances give what a later change can still count on, and are not
+judged.
