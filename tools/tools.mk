@@ -47,3 +47,22 @@ equiv-layout: $(LAYOUT_NETLIST) $(SYNTH_DIR)/iqcal.v
 	tools/equiv.sh $(LAYOUT_NETLIST) $(BUILD)/pnr/equiv layout > $(BUILD)/pnr/equiv.log 2>&1 \
 	  || { tail -20 $(BUILD)/pnr/equiv.log; exit 1; }
 	@grep 'Verdict' $(BUILD)/pnr/equiv.log
+
+# The layout netlist of a metal-only change against the synthesis of the
+# patched RTL, REF_NETLIST, and another netlist that must be found to differ
+REF_NETLIST ?= $(SYNTH_DIR)/iqcal.v
+
+.PHONY: equiv-netlist test-equiv-netlist
+
+equiv-netlist: $(LAYOUT_NETLIST) $(REF_NETLIST)
+	REF_NETLIST=$(abspath $(REF_NETLIST)) tools/equiv.sh $(LAYOUT_NETLIST) $(BUILD)/pnr/equiv_netlist netlist \
+	  > $(BUILD)/pnr/equiv_netlist.log 2>&1 || { tail -20 $(BUILD)/pnr/equiv_netlist.log; exit 1; }
+	@grep 'Verdict' $(BUILD)/pnr/equiv_netlist.log
+
+# OTHER_NETLIST must be found different, at the port that OTHER_DIFFERS names
+test-equiv-netlist: $(REF_NETLIST)
+	test -f "$(OTHER_NETLIST)"
+	if REF_NETLIST=$(abspath $(REF_NETLIST)) tools/equiv.sh $(OTHER_NETLIST) $(BUILD)/pnr/equiv_other netlist \
+	  > $(BUILD)/pnr/equiv_other.log 2>&1; then echo "equivalence passed $(OTHER_NETLIST)"; exit 1; fi
+	grep -q 'Found difference for $(OTHER_DIFFERS)' $(BUILD)/pnr/equiv_other.log
+	@echo "equivalence finds $(notdir $(OTHER_NETLIST)) different at $(OTHER_DIFFERS)"
