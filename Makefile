@@ -136,6 +136,22 @@ $(PNR_DIR)/reports/final_%.timing.rpt: $(PNR_DIR)/6_final.odb flow/final_timing.
 	  TIMING_SDC=$(call mode_sdc,$(call timing_mode,$*)) TIMING_LIBS="$($(call upper,$(call timing_corner,$*))_LIB_FILES)" \
 	  taskset -c $(PNR_CPUS) $(PNR) flow/final_timing.tcl 2>&1 | tee $(PNR_DIR)/logs/final_timing_$*.log
 
+# Slack through the used spares of a metal-only change, at each mode and
+# corner in a session of its own
+CLEAR_TIMING = $(foreach m,func shift,$(foreach c,slow typ fast,$(PNR_DIR)/reports/clear_paths_$(m)_$(c).rpt))
+
+$(PNR_DIR)/reports/clear_paths_%.rpt: $(PNR_DIR)/6_final.odb eco/clear_timing.tcl flow/corners.tcl \
+                                      $(FLOW_SDC) $(SHIFT_SDC) constraints/iqcal_common.sdc
+	TIMING_MODE=$(call timing_mode,$*) TIMING_CORNER=$(call timing_corner,$*) \
+	  TIMING_SDC=$(call mode_sdc,$(call timing_mode,$*)) TIMING_LIBS="$($(call upper,$(call timing_corner,$*))_LIB_FILES)" \
+	  taskset -c $(PNR_CPUS) $(PNR) eco/clear_timing.tcl 2>&1 | tee $(PNR_DIR)/logs/clear_paths_$*.log
+
+.PHONY: clear-timing
+clear-timing: $(CLEAR_TIMING)
+	grep -h '^FIGURE clear_paths' $(foreach f,$(CLEAR_TIMING),$(PNR_DIR)/logs/$(patsubst %.rpt,%.log,$(notdir $(f))))
+	awk '$$3 < 0 && $$2 ~ /_ns$$/ { print "CLEAR FAIL " $$2 " " $$3 " ns"; bad = 1 } END { exit bad }' \
+	  $(foreach f,$(CLEAR_TIMING),$(PNR_DIR)/logs/$(patsubst %.rpt,%.log,$(notdir $(f))))
+
 $(PNR_DIR)/reports/final_ir.rpt: $(PNR_DIR)/6_final.odb flow/final_ir.tcl flow/corners.tcl $(FLOW_SDC)
 	taskset -c $(PNR_CPUS) $(PNR) flow/final_ir.tcl 2>&1 | tee $(PNR_DIR)/logs/final_ir.log
 
@@ -464,7 +480,8 @@ ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_D
                 NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
                 ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
-.PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco check-eco-lef test-eco-lef-check
+.PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco check-eco-lef test-eco-lef-check \
+        check-eco-routes check-eco-arrivals test-eco-arrivals-check
 
 eco-src:
 	rm -rf $(ECO_DIR)/src.new
@@ -484,6 +501,71 @@ eco-synth: eco-src
 # Release 1.5's layout, final timing, drop and views
 eco-layout: eco-src $(PNR_DIR)/6_final.odb
 	$(ECO_MAKE) views final-timing final-ir
+
+# The project's own checks on release 1.5's database in the copy, and its
+# equivalence with the patched RTL and with the synthesis of it. Release
+# 1.4's netlist must be found different from that synthesis.
+eco-checks: eco-layout eco-synth
+	$(ECO_MAKE) check-final own-checks check-views test-views-check check-grade-8138 clear-timing \
+	  equiv-layout equiv-netlist test-equiv-netlist OTHER_NETLIST=$(abspath $(PNR_DIR))/final.v \
+	  OTHER_DIFFERS='$(ECO_OTHER_DIFFERS)'
+	$(MAKE) --no-print-directory check-eco-routes check-eco-arrivals test-eco-arrivals-check check-eco-lef test-eco-lef-check
+
+ECO_OTHER_DIFFERS = PO: reg_rdata
+
+signoff-eco: eco-layout eco-synth
+	$(SIGNOFF) run $(ECO_CFG)
+	$(MAKE) --no-print-directory eco-checks
+
+# Nets whose wiring differs from release 1.4, clock nets among them
+check-eco-routes: eco-layout
+	python3 scripts/compare_routes.py $(PNR_DIR)/final.def $(ECO_DIR)/pnr/final.def
+
+# Mean clock arrivals of release 1.5 against release 1.4 by corner. A
+# report without a clock's arrival must fail.
+ECO_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+check-eco-arrivals: eco-layout
+	python3 scripts/compare_arrivals.py $(PNR_DIR)/reports $(ECO_DIR)/pnr/reports $(ECO_CLOCKS)
+
+test-eco-arrivals-check: eco-layout
+	rm -rf $(ECO_DIR)/arrivals_case
+	mkdir -p $(ECO_DIR)/arrivals_case
+	cp $(ECO_DIR)/pnr/reports/views_*.rpt $(ECO_DIR)/arrivals_case/
+	sed -i '/^mean_arrival clk_ctrl /d' $(ECO_DIR)/arrivals_case/views_typ.rpt
+	if python3 scripts/compare_arrivals.py $(PNR_DIR)/reports $(ECO_DIR)/arrivals_case $(ECO_CLOCKS) \
+	   > $(ECO_DIR)/arrivals_case/compare.log; then \
+	  echo "compare_arrivals passed a report without clk_ctrl at typ"; exit 1; \
+	fi
+	grep -q '^ARRIVALS FAIL no mean arrival of clk_ctrl at typ in the final reports' $(ECO_DIR)/arrivals_case/compare.log
+	@echo "compare_arrivals rejects the report without clk_ctrl at typ"
+
+# Release 1.5's abstract must equal release 1.4's but for the antenna areas
+# of pins whose wires the change rerouted, and a taller outline must fail.
+ECO_LEFS = $(VIEW_DIR)/$(DESIGN_NAME).lef $(ECO_DIR)/pnr/views/$(DESIGN_NAME).lef
+
+check-eco-lef: views eco-layout
+	python3 scripts/compare_lef.py $(ECO_LEFS)
+
+test-eco-lef-check: views eco-layout
+	mkdir -p $(ECO_DIR)/lef_case
+	sed 's/SIZE 2949.6 BY 608.58/SIZE 2949.6 BY 620/' $(lastword $(ECO_LEFS)) > $(ECO_DIR)/lef_case/taller.lef
+	if python3 scripts/compare_lef.py $(firstword $(ECO_LEFS)) $(ECO_DIR)/lef_case/taller.lef > $(ECO_DIR)/lef_case/taller.log; then \
+	  echo "compare_lef passed a taller outline"; exit 1; \
+	fi
+	grep -q "^LEF FAIL line .*'SIZE 2949.6 BY 608.58 ;' became 'SIZE 2949.6 BY 620 ;'" $(ECO_DIR)/lef_case/taller.log
+	@echo "compare_lef rejects the taller outline"
+
+# The patched benches on the patched RTL, for CI
+signoff-eco-ci: eco-src
+	$(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
+
+# The used spares in yellow on release 1.5, the whole die and the part
+# that holds them
+picture-eco: eco-layout
+	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_detail.png PICTURE_WIDTH=1200 PICTURE_ROUTES=1 \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" QT_QPA_PLATFORM=offscreen \
+	  $(CHECK) -gui scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at

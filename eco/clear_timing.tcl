@@ -30,10 +30,10 @@ read_mode_constraints $::env(TIMING_SDC)
 read_spef $spef
 
 # ----------------------------------------------------------- used spares
-# A spare is used when its output drives a net
+# A spare is used when its output drives a net. Tie cells always do.
 set outputs {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^spare_\d+_[a-z0-9]+_\d+$} [$inst getName]]} {
+  if {[regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] && $kind ne "tie"} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend outputs "[$inst getName]/[[$iterm getMTerm] getName]"
