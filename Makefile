@@ -440,13 +440,14 @@ mutant-equiv:
 SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
 
-# The whole sign-off of the block against the frozen layout of release
-# 1.3, then the project's own checks. The release build runs on its own
-# CPUs beside this tree's layout when make is given -j.
-signoff: release-1.3 views final-timing final-ir
+# Release 1.4's sign-off against the frozen layout of release 1.3 and its
+# own checks, then release 1.5's against release 1.4. The build of release
+# 1.3 runs on its own CPUs beside this tree's layouts when make is given -j.
+signoff: release-1.3 views final-timing final-ir eco-layout eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
 	  check-lef test-lef-check test-sat-mutants power-groups check-grade-8138 test-grade-check
+	$(MAKE) --no-print-directory signoff-eco
 
 # The abstract must equal release 1.3's but for the antenna areas of pins,
 # which follow the wires behind them, and a taller outline must fail.
@@ -560,12 +561,14 @@ test-eco-lef-check: views eco-layout
 signoff-eco-ci: eco-src
 	$(SIGNOFF) run $(ECO_CFG) --only lock,design,bench --out $(BUILD)/signoff/eco_ci
 
-# The used spares in yellow on release 1.5, the whole die and the part
-# that holds them
+# The used spares and their new nets on the part of release 1.5 that
+# holds them
 picture-eco: eco-layout
-	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_detail.png PICTURE_WIDTH=1200 PICTURE_ROUTES=1 \
-	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="$(ECO_PICTURE_CELLS)" QT_QPA_PLATFORM=offscreen \
-	  $(CHECK) -gui scripts/layout_picture.tcl
+	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/eco_detail.png PICTURE_WIDTH=1400 \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_HIGHLIGHT="$$(sed -n 's/^FIGURE eco_gate [^ ]* [^ ]* \([^ ]*\) .*/\1/p' \
+	  $(ECO_DIR)/pnr/logs/clear_cmd.log)" PICTURE_NETS="eco_*" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
+
+ECO_PICTURE_AREA = 760.0 0.0 1700.0 300.0
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at
@@ -619,7 +622,7 @@ equiv-place: $(PNR_DIR)/3_place.odb
 
 ci:
 	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
-	  test-sat-mutants
+	  test-sat-mutants signoff-eco-ci
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

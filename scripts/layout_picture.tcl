@@ -21,10 +21,15 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-# Cells of a change, picked out by name
+# Cells of a change, picked out by name, and its nets in another colour
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   foreach pattern $::env(PICTURE_HIGHLIGHT) {
     select -type Inst -name $pattern -highlight 1
+  }
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+  foreach pattern $::env(PICTURE_NETS) {
+    select -type Net -name $pattern -highlight 2
   }
 }
 
