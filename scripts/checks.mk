@@ -38,7 +38,7 @@ FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 .PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
         bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.3-power power-groups test-power-groups \
-        check-spares test-spares-check
+        check-spares test-spares-check test-clear-faults
 
 own-checks:      check-xreset check-rules check-scan check-topmetal2 check-clocks bench-bist-cal bench-cal-timing \
                  check-spares
@@ -372,3 +372,11 @@ test-spares-check:
 	grep -q '^SPARES FAIL clusters: [0-9]*, setting $(SPARE_CLUSTERS)$$' $(OWN_DIR)/spares_case/check.log
 	grep -q '^SPARES FAIL [0-9]* of [0-9]* items$$' $(OWN_DIR)/spares_case/check.log
 	@echo "check-spares rejects the layout without the spares under the 256x32 SRAMs"
+
+# ------------------------------------------------------- release 1.5 CLEAR
+# Faults on the patched copy that its testbench must catch, each in one run
+CLEAR_COPY ?= $(BUILD)/eco/src
+
+test-clear-faults: eco-src
+	$(require_sim)
+	$(LIMIT_CPUS) tests/cases/run_clear_faults.sh $(CLEAR_COPY) $(OWN_DIR)/clear_faults
