@@ -482,7 +482,7 @@ ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_D
                 ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
 .PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco check-eco-lef test-eco-lef-check \
-        check-eco-routes check-eco-arrivals test-eco-arrivals-check
+        check-eco-routes check-eco-arrivals test-eco-arrivals-check test-eco-faults
 
 eco-src:
 	rm -rf $(ECO_DIR)/src.new
@@ -510,9 +510,19 @@ eco-checks: eco-layout eco-synth
 	$(ECO_MAKE) check-final own-checks check-views test-views-check check-grade-8138 clear-timing \
 	  equiv-layout equiv-netlist test-equiv-netlist OTHER_NETLIST=$(abspath $(PNR_DIR))/final.v \
 	  OTHER_DIFFERS='$(ECO_OTHER_DIFFERS)'
-	$(MAKE) --no-print-directory check-eco-routes check-eco-arrivals test-eco-arrivals-check check-eco-lef test-eco-lef-check
+	$(MAKE) --no-print-directory check-eco-routes check-eco-arrivals test-eco-arrivals-check check-eco-lef test-eco-lef-check \
+	  test-clear-faults test-eco-faults
 
-ECO_OTHER_DIFFERS = PO: reg_rdata
+ECO_OTHER_DIFFERS = PO: reg_rdata[8]
+
+# The patched testbench on release 1.5's layout netlist must pass the runs
+# named below, and fail them on a copy without the clear term in the
+# solver's clock gate enable and on one with CLEAR acting while busy.
+ECO_FAULT_RUNS = gate_enable="+test=regport" while_busy="+test=calibrate"
+
+test-eco-faults: eco-layout
+	SIM="$(SIM)" taskset -c $(CHECK_CPUS) tests/cases/run_eco_faults.sh $(ECO_SRC) $(ECO_DIR)/pnr/final.v \
+	  $(ECO_DIR)/netlist_faults $(ECO_FAULT_RUNS)
 
 signoff-eco: eco-layout eco-synth
 	$(SIGNOFF) run $(ECO_CFG)
@@ -622,7 +632,7 @@ equiv-place: $(PNR_DIR)/3_place.odb
 
 ci:
 	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
-	  test-sat-mutants signoff-eco-ci
+	  test-sat-mutants signoff-eco-ci test-clear-faults
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

@@ -407,3 +407,11 @@ test-spares-use-check:
 	pin=$$(sed -n 's/^CASE pin //p' $(SPARES_USE_DIR)/reset.case.log); test -n "$$pin"; \
 	  grep -q "^SPARES FAIL used spares: 1 faults, $$pin on tie net spare_[0-9]*_low_[0-9]*$$" $(SPARES_USE_DIR)/reset.log
 	@echo "check-spares passes the spares in use and rejects a tied used input, an untied free input and a tied flop reset"
+
+# ------------------------------------------------------- release 1.5 CLEAR
+# Faults on the patched copy that its testbench must catch, each in one run
+CLEAR_COPY ?= $(BUILD)/eco/src
+
+test-clear-faults: eco-src
+	$(require_sim)
+	$(LIMIT_CPUS) tests/cases/run_clear_faults.sh $(CLEAR_COPY) $(OWN_DIR)/clear_faults
