@@ -65,10 +65,12 @@ writes. Taps read sign-extended to 32 bits, and a tap write takes bits
 ======= ============ ==== ============ ==============================================
 Address Name         Type Reset        Content
 ======= ============ ==== ============ ==============================================
-0x00    ID           RO   0x1AC001xx   [7:0] TAPS
+0x00    ID           RO   0x1AC002xx   [31:16] 0x1AC0, [15:8] revision (release 1.5),
+                                       [7:0] TAPS
 0x01    CTRL         RW   0x00000008   [0] START, [1] ABORT, [2] SWAP (write 1, read 0);
                                        [3] AUTO_SWAP; [4] SAT_CLEAR (write 1, read 0,
-                                       release 1.1)
+                                       release 1.1); [5] CLEAR (write 1, read 0,
+                                       release 1.5)
 0x02    STATUS       RO   0x00000000   [0] BUSY, [1] DONE, [2] ERROR, [3] SAT (release
                                        1.1), [7:4] error code, [12:8] point being
                                        measured
@@ -86,10 +88,10 @@ Address Name         Type Reset        Content
 0x28+m  SHADOW_QI    RW   0            shadow Q-over-I tap m, m < TAPS
 ======= ============ ==== ============ ==============================================
 
-The identity set is 0x400 at Q-over-Q tap 2 and 0 elsewhere. DONE and ERROR
-are cleared by every START written while the solver is idle. A START that
-is then refused for its point count or for ``bist_en`` sets ERROR with its
-code.
+The identity set is 0x400 at Q-over-Q tap 2 and 0 elsewhere. DONE, ERROR
+and the error code are cleared by every START written while the solver is
+idle, and by CLEAR (release 1.5). A START that is then refused for its
+point count or for ``bist_en`` sets ERROR with its code.
 
 SAT (release 1.1) is a sticky saturation flag. It is set in the clock after
 the compensator writes a Q result that its saturation limited, at either
@@ -101,6 +103,35 @@ whether or not the solver is busy, and a write to CTRL clears nothing while
 its bit 4 is 0. Results written while the sample reset is asserted do not set
 SAT. The sample reset clears SAT; a control reset alone does not. In release
 1.0, STATUS[3] reads 0 and CTRL[4] has no effect.
+
+CLEAR (release 1.5) acknowledges the outcome of a calibration, or of a
+refused START, without starting another. A write of 1 to CTRL[5] that the
+register file takes while the solver is idle, that is with BUSY low in the
+sample clock before the edge at which it takes the write, clears DONE,
+ERROR and the error code at that edge. The register file takes a write at
+the second edge after the first edge that captures the front end's
+request, one edge before the solver would take a START of the same write
+(section 2.4), so the next access reads the three fields cleared. A CLEAR
+written while BUSY is high is ignored, like the configuration writes. This
+includes a CLEAR taken at the edge at which a calibration ends, because
+BUSY is still high in the clock before it. CTRL[5] reads 0, and a write to
+CTRL clears nothing while its bit 5 is 0.
+
+CLEAR changes no other field. BUSY, SAT, the point field STATUS[12:8],
+both tap sets and the other registers keep their values, except that a
+CLEAR write also writes AUTO_SWAP from bit 3, as every CTRL write taken
+while the solver is idle does (SAT_CLEAR's included). A write of 0x20
+therefore clears AUTO_SWAP, and software that keeps the automatic swap
+writes 0x28. The other bits of a CTRL write act as they do without
+CLEAR. The resets are unchanged: the sample reset clears DONE, ERROR and
+the error code, a control reset alone does not, and no request is taken
+while the logic behind the port is in reset.
+
+ID[15:8] is the revision, 0x01 in releases 1.0 to 1.4 and 0x02 in release
+1.5, so at ``TAPS`` = 4 ID reads 0x1AC00104 before release 1.5 and
+0x1AC00204 from it. In releases 1.0 to 1.4, CTRL[5] has no effect, and
+software that must clear DONE and ERROR without a START reads the
+revision first.
 
 2.3 Requests that meet
 ----------------------
@@ -132,6 +163,14 @@ solver tap write and port tap write in one clock    the solver's write stands
 SAT_CLEAR in the clock in which a clipped result    SAT stays set, since the clip wins over the
 sets SAT (release 1.1)                              clear
 SAT_CLEAR while BUSY (release 1.1)                  SAT is cleared; the calibration goes on
+CLEAR while BUSY (release 1.5)                      ignored, like the configuration writes
+CLEAR in the clock in which a calibration ends      ignored, because BUSY is still high, so the
+(release 1.5)                                       DONE or ERROR of that calibration stands
+CLEAR and START in one write (release 1.5)          CLEAR acts at the write's edge and START one
+                                                    edge later, as a START alone, so a refused
+                                                    START's ERROR and code stand and an accepted
+                                                    START runs as before
+CLEAR and SAT_CLEAR in one write (release 1.5)      both act
 =================================================== ===============================================
 
 2.4 Calibration time
