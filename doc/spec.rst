@@ -22,13 +22,17 @@ The number of taps per filter is the package constant ``TAPS`` (4). Every
 format in this document is bit-exact against the reference model
 (``model/iqc_model.py``).
 
-This text specifies release 1.2. Release 1.1 added one function to
+This text specifies release 1.5. Release 1.1 added one function to
 release 1.0, the sticky saturation flag SAT in STATUS[3] with its clear
 SAT_CLEAR in CTRL[4], and each behaviour that it adds is marked as of
 release 1.1. Release 1.2 changes no function. It gates the clocks of the
 registers that hold while the block streams (section 16). Release 1.3 is
 the 153.6 MHz speed grade of release 1.2 and changes neither function nor
-any register, port or latency in clocks (section 17).
+any register, port or latency in clocks (section 17). Release 1.4 adds
+spare cells in the base layers and changes no function (section 18).
+Release 1.5 adds the command CLEAR in CTRL[5] and the revision field
+ID[15:8], made in the metal and via layers of release 1.4 alone
+(section 19), and each behaviour that it adds is marked as of release 1.5.
 
 The block is divided into the units below.
 
@@ -340,7 +344,9 @@ A calibration is refused at once with error POINTS when NPOINTS is below
 TAPS or above 32, because each point gives two equations for 2 TAPS unknowns.
 On any error, on an abort and on a BIST enable, the solver sets ERROR and the
 error code, leaves the shadow and active sets unchanged, and requests no
-swap. The generator is deselected when the calibration ends.
+swap. The generator is deselected when the calibration ends. DONE, ERROR
+and the error code then hold until the next START, a CLEAR (release 1.5,
+section 19) or the sample reset.
 
 =========== ===== ===================================================
 Error       Code  Cause
@@ -924,3 +930,207 @@ distance from a functional register to the nearest free spare of each
 kind, and from a control register to the nearest free spare flop. Those
 distances give what a later change can still count on, and are not
 judged.
+
+19. Release 1.5
+===============
+
+19.1 Change
+-----------
+
+Release 1.5 is release 1.4 with the command CLEAR in CTRL[5] and the
+revision 0x02 in ID[15:8]. CLEAR clears DONE, ERROR and the error code
+while the solver is idle, so that software can acknowledge the outcome of
+an ABORT, a refused START or a solver error without starting a new
+calibration, and the revision tells software whether the command exists.
+The interface document, sections 2.2 and 2.3, gives the rules at the
+register port. Release 1.5 replaces release 1.4 at 153.6 MHz.
+
+The release is made on release 1.4's routed layout in Metal1 to Metal5
+and Via1 to Via4 alone, so a chip on release 1.4's base wafers takes it
+with new masks of those layers only. It uses 23 of release 1.4's spare
+cells. No cell is added, removed, resized or moved, and the fill stays as
+it is. TopVia1 and TopMetal1 with the supply grid and pins, TopMetal2 and
+every layer below Metal1 are those of release 1.4. The RTL changes are
+listed below.
+
+=================== ========================================================
+Module              Change
+=================== ========================================================
+``iqc_regs``        New output ``status_clear`` = ``ctrl_write`` and
+                    ``port_wdata[5]`` and not ``solver_busy``
+``iqcal``           ``solver_clk_en`` = ``solver_busy`` | ``cal_start`` |
+                    ``status_clear``, the enable of ``u_solver_cg``
+``iqc_solver``      New input ``clear``, which clears ``done``, ``error``
+                    and ``errcode`` last in the sequencer's clocked block,
+                    so it wins over every other write of them at its edge
+``iqc_pkg``         ``ID_VALUE`` with the revision 0x02
+=================== ========================================================
+
+19.2 Decode in the access clock
+-------------------------------
+
+START and ABORT reach the solver as pulses registered on the free-running
+sample clock (``cal_start`` and ``cal_abort``, section 16.2), because each
+must fall in the clock after the access. A registered CLEAR would need a
+spare flop on that clock, and release 1.4 has none. Its spare flops hang
+behind the register file's gate, behind the solver's gate or on
+``clk_ctrl`` (section 18.1), and a flop behind a gate is clocked only
+while the gate is open. A flop behind the register file's gate would load
+the pulse at the access edge and keep it, because the gate closes after
+the access. A flop behind the solver's gate cannot open the gate that
+clocks it, and ``clk_ctrl`` is asynchronous to the sample clock.
+
+CLEAR is therefore decoded in the access clock from the CTRL write
+strobe, write data bit 5 and BUSY, and reaches the solver in that clock.
+It opens the solver's clock gate for the edge at which the register file
+takes the write, and holds the D inputs of the status registers at 0 for
+that edge. A START of the same write is taken one edge later, as without
+CLEAR.
+
+19.3 Gates on spare cells
+-------------------------
+
+A fresh synthesis of the patched RTL builds the changed cones anew, with
+other gates and names: read data bits 8 and 9 over the whole read
+multiplexer, the solver's fail-priority logic with the 32-bit PIVOT_MIN
+compare, and the gate enable. Its difference from release 1.4's netlist
+is hundreds of gates, many of kinds that no cluster holds (design review,
+row 5.U1). The change is therefore written against release 1.4's netlist.
+Each changed endpoint keeps its old driver net, called D or GATE below,
+and gains only the new term, built from spare kinds and named by release
+1.4's nets.
+
+.. code-block:: text
+
+   clear        = ctrl_write and wdata[5] and not busy
+   GATE'        = GATE or clear                         u_solver_cg
+   D'           = D and not clear                       done, error, errcode[0] to errcode[3]
+   rdata[8] D'  = D and not (access and ID select)
+   rdata[9] D'  = D or (access and ID select)
+
+Synthesis kept ``errcode[3]`` in release 1.4 although no code sets it, so
+six status registers change. The read data register ``port_rdata`` loads
+``read_value`` in an access, so its D in release 1.4 is
+``access ? read_value : Q``. The read terms therefore act only in an
+access to address 0x00, where bits 9 and 8 turn from 01 to 10. The gates
+take five functional nets of release 1.4: the inverted CTRL write strobe
+``u_regs/_1111_`` (an input of the START pulse's ``nor3``), ``busy``,
+``port_wdata[5]``, the access strobe ``u_regs/_0003_`` and the ID select
+``u_regs/_0328_`` of the read multiplexer. A spare with a tied input is
+not a valid use (section 18.3), so each changed register takes an
+inverter and a two-input gate in place of a ``mux2_1``. The 23 gates are
+listed below. They take 11 ``inv_2``, 4 ``nand2_1`` and 8 ``nor2_1``
+spares.
+
+=============== ===== ================================== ===============================
+Gate            Kind  Output                             Drives
+=============== ===== ================================== ===============================
+idle_write      nor2  ctrl_write and not busy            clear_n
+clear_n         nand2 not clear                          clear, gate_enable
+clear           inv   ctrl_write and wdata[5] and not    the six status gates
+                      busy
+gate_old_n      inv   not GATE                           gate_enable
+gate_enable     nand2 GATE or clear                      GATE of ``u_solver_cg``
+done_old_n      inv   not D                              done_next
+done_next       nor2  D and not clear                    D of ``done``
+error_old_n     inv   not D                              error_next
+error_next      nor2  D and not clear                    D of ``error``
+errcode0_old_n  inv   not D                              errcode0_next
+errcode0_next   nor2  D and not clear                    D of ``errcode[0]``
+errcode1_old_n  inv   not D                              errcode1_next
+errcode1_next   nor2  D and not clear                    D of ``errcode[1]``
+errcode2_old_n  inv   not D                              errcode2_next
+errcode2_next   nor2  D and not clear                    D of ``errcode[2]``
+errcode3_old_n  inv   not D                              errcode3_next
+errcode3_next   nor2  D and not clear                    D of ``errcode[3]``
+id_read_n       nand2 not (access and ID select)         id_read, rdata9_next
+id_read         inv   access and ID select               rdata8_next
+rdata8_old_n    inv   not D                              rdata8_next
+rdata8_next     nor2  D and not id_read                  D of ``port_rdata[8]``
+rdata9_old_n    inv   not D                              rdata9_next
+rdata9_next     nand2 D or id_read                       D of ``port_rdata[9]``
+=============== ===== ================================== ===============================
+
+Each gate is mapped onto the free spare of its kind nearest to its loads
+in sum, from the registers back to their sources. The layout netlist is
+proved equal to the synthesis of the patched RTL and to the patched RTL,
+and release 1.4's netlist must be found different from that synthesis at
+``reg_rdata``.
+
+19.4 Solver clock edges while idle
+----------------------------------
+
+A CLEAR gives the solver one clock edge while it is idle. At that edge
+the sequencer issues no step, the step tags are clear, and its strobes and
+SRAM enables stay low, so the sequencer, the accumulator, the operand
+registers, the working value, the divisor and the solved taps hold. The
+registers below load all the same. None of them reaches an output.
+
+========================== ==================================== ====================================
+Register                   At a CLEAR edge                      Reason it is harmless
+========================== ==================================== ====================================
+``u_solver.rdata_q``       Reloads the output of the            Every use of ``rdata_q`` belongs to
+                           normal-matrix SRAM ``u_sram_norm``,  a step whose own read word it took
+                           which the clear tags select.         at the edge before, so no
+                                                                calibration uses a value loaded
+                                                                before it.
+``u_solver.u_mac.product`` Reloads the product of the held      The accumulator takes the product
+                           operands.                            only for an add or subtract step,
+                                                                and by then it has been formed
+                                                                again from that step's operands.
+``u_solver.u_divider``     After a calibration has ended        The idle state ignores the
+                           inside a division (an ABORT in a     divider's done. Every division of a
+                           division wait), the divider stops    calibration begins with a start,
+                           in the middle of it. Each CLEAR      which restarts the divider from any
+                           steps it once, up to its finish      state (section 8.6), and without
+                           state, which loads the quotient and  CLEAR the first edges after the
+                           sets done. Done then stays high      next START make the same steps.
+                           while the clock is stopped.
+========================== ==================================== ====================================
+
+The divider's registers that change are ``state``, ``count``,
+``remainder``, ``shift``, ``quotient``, ``done`` and ``overflow``.
+
+The solver's gate keeps ``scan_en`` as its test enable, so scan shift
+clocks the solver as before.
+
+19.5 Layout and timing
+----------------------
+
+The change stage works on release 1.4's routed database, which make
+builds from the tree. It takes the used inputs off their tie nets, connects the spares'
+pins to the functional nets, and lifts dont_touch from the used spares
+only. It then destroys the wires of the touched nets alone and routes
+them again on Metal2 to Metal5 with the incremental global route and the
+detailed route. The change touches the 47 nets below.
+
+===== =================================================================
+Count Nets
+===== =================================================================
+23    Outputs of the new gates
+9     Register D nets and the solver gate's GATE net, which lose their pin
+5     Functional nets that gain a load: ``u_regs/_1111_``, ``busy``,
+      ``port_wdata[5]``, ``u_regs/_0003_`` and ``u_regs/_0328_``
+10    Tie nets that lose spare inputs
+47    Total
+===== =================================================================
+
+The new paths start at the request synchronizer and ``port_ack``, at the
+register port's address and data registers and at BUSY, and pass the
+access logic and the CTRL write strobe into the spare gates. They end at
+the six status registers, the two read data registers and the GATE pin of
+the solver's clock gate. The gate path is the tightest. The gate hangs on
+the always-on tree near its root, early enough for its own subtree
+(section 13), so its clock edge comes well before that of ``port_ack``
+and the path loses the difference from its period. The paths from the
+register port's registers on ``clk_ctrl`` are bounded at one sample
+period, like every path of a request into the sample domain.
+
+19.6 Measured result
+--------------------
+
+The run record *Release 1.5 run* gives the spare cell, cluster and
+distance to its loads of each gate, the nets rerouted against the 47 that
+the change touches, the setup and hold of the new paths by corner and
+mode, the frozen figures, and the mean clock arrivals and the LEF against
+release 1.4.
