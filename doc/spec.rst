@@ -829,13 +829,13 @@ the compensator's slices, the clock gates and the scan chains are those
 of release 1.3. The spares stand in clusters of two kinds, listed below
 with their Liberty areas.
 
-=================== ========================================================= ======= ==========
-Cluster             Cells                                                     Cells   Area (um2)
-=================== ========================================================= ======= ==========
-Logic               2 ``inv_2``, 2 ``nand2_1``, 2 ``nor2_1``, ``xor2_1``,     14      130.6
+=================== ============================================================ ======= ==========
+Cluster             Cells                                                        Cells   Area (um2)
+=================== ============================================================ ======= ==========
+Logic               2 ``inv_2``, 2 ``nand2_1``, 2 ``nor2_1``, ``xor2_1``,        14      130.6
                     ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``buf_4``, 3 ``tielo``
-Control             a logic cluster, 2 ``sdfrbp_1`` and a fourth ``tielo``   17      275.7
-=================== ========================================================= ======= ==========
+Control             a logic cluster, 2 ``sdfrbp_1`` and a fourth ``tielo``       17      275.7
+=================== ============================================================ ======= ==========
 
 Every spare input is tied low by a tie cell of its own cluster, and each
 tie cell drives at most 8 pins, the Liberty fanout limit. Outputs are left
