@@ -13,8 +13,10 @@ written. Rows C1 to C6 came from a reading of the first sign-off's record
 and the flow's reports against the sign-off command's documentation, and
 from the traces of the rule testbenches. Section 2 holds the review of the
 release 1.2 power plan, section 3 the review of the release 1.3 speed
-grade, whose rows S1 to S4 are cited with their section (3.S1), and
-section 4 the review of the release 1.4 spare cell plan, rows T1 to T4.
+grade, whose rows S1 to S4 are cited with their section (3.S1),
+section 4 the review of the release 1.4 spare cell plan, rows T1 to T4,
+and section 5 the review of the release 1.5 metal-only change, rows U1
+to U7.
 
 1. Findings
 ===========
@@ -676,3 +678,127 @@ record *Release 1.4 run*.
        to fail with the clusters under the 256x32 SRAMs removed
        (``make test-spares-check``).
 
+5. Release 1.5 metal-only ECO
+=============================
+
+The plan for release 1.5, the command CLEAR in CTRL[5] and the revision
+0x02 in ID[15:8] made on release 1.4's routed layout in the metal and via
+layers alone with its spare cells, was reviewed once against the
+requirements, the release 1.4 design and the sign-off command's notes.
+The functional cases held: CLEAR with START, CLEAR in the clock in which
+a calibration ends, CLEAR while BUSY, a refused START, ABORT, the error
+endings, ``bist_en``, each reset and the first access after it, and scan
+shift with the changed gate enable. The rows below give the review's
+faults, each now part of the plan. The runs named in the last column are
+recorded in the run record *Release 1.5 run*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 32 30
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix or reason
+     - Covered by
+   * - U1
+     - high
+     - The plan synthesized the patched RTL and mapped the difference of
+       the changed registers' cones onto spares. The changed endpoints are
+       ``port_rdata[8]`` and ``[9]``, whose cones hold the whole read
+       multiplexer over ID, STATUS, seven configuration registers and 16
+       taps, the status registers ``done``, ``error`` and ``errcode``,
+       whose cones hold the fail-priority logic with the 32-bit PIVOT_MIN
+       compare, and the GATE pin of the solver's clock gate. A fresh
+       synthesis builds and names these cones anew, so the difference is
+       hundreds of gates, many of kinds that no cluster holds (``a22oi``,
+       ``nand4``, ``mux4``), and mapping it breaks cells_added = 0.
+     - The change is written against release 1.4's netlist. Each changed
+       endpoint keeps its old driver net and gains only the new term,
+       built from spare kinds and named by release 1.4's nets
+       (specification, section 19.3). Equivalence is proved against the
+       synthesis of the patched RTL and against the patched RTL.
+     - Sign-off's equiv and rtl checks of the release 1.5 configuration.
+       ``make eco-checks``, which proves the layout netlist equal to the
+       synthesis of the patched RTL and to the patched RTL and finds
+       release 1.4's netlist different. The frozen goals of 0 cells
+       added, removed, resized and moved.
+   * - U2
+     - high
+     - The BIST and calibration testbench is locked and expects ID to be
+       ``{16'h1AC0, 8'h01, TAPS}``. Its start-up, in every run, reads ID after
+       reset and expects 0x1AC00104, while release 1.5 returns 0x1AC00204,
+       so all four of its runs fail, in the bench check and in gate-level
+       simulation. Dropping the testbench would lose the only one that
+       mixes ``bist_en``, a reset during a capture wait and calibrations,
+       which the changed solver enable touches.
+     - The release 1.5 patch changes copies of both testbenches: the
+       revision in each, and the CLEAR cases in the top-level one. The
+       release 1.5 configuration lists the copied BIST and calibration
+       testbench as its extra bench, with all four runs. The testbenches
+       of the tree stay those of release 1.4.
+     - Bench and gate-level simulation checks of the release 1.5
+       configuration, with the patched copies of both testbenches.
+   * - U3
+     - high
+     - The plan bounded nets_rerouted by its estimate. The router also
+       moves neighbouring wires and clock trunks, whatever their wire type
+       or dont_touch. Release 1.1's change touched 165 nets and measured
+       195 rerouted. A bound equal to the estimate fails, and a moved clock
+       trunk changes the mean clock arrivals from which the chip's port
+       budgets count.
+     - The bound is set with margin for the router's moves (200 against
+       the 47 nets that the change touches). The wiring is compared with
+       release 1.4's net by net, and the mean clock arrivals with release
+       1.4's per corner. The integration notes give the arrivals where
+       they differ.
+     - Frozen figure nets_rerouted against its bound. ``make
+       check-eco-routes`` and ``make check-eco-arrivals``.
+   * - U4
+     - low
+     - The top-level testbench already has 12 runs, the sign-off command's
+       limit, so a new run for the CLEAR cases makes the design check
+       fail.
+     - The CLEAR and revision cases go into existing runs: the error
+       cases, the register port and the reset runs.
+     - Design and bench checks of the release 1.5 configuration.
+   * - U5
+     - low
+     - The plan said that the extra solver clock edge in idle changes no
+       other solver register. Three do. The solver's read register
+       reloads the output of the normal-matrix SRAM, the multiplier's
+       product reloads, and after an ABORT in a division wait the
+       divider, stopped in its step state, steps once per CLEAR and can
+       reach its finish state, which loads the quotient and holds its
+       done flag. None reaches an output, since the idle state ignores
+       the divider's done and START restarts every unit.
+     - The specification, section 19.4, names these registers and says
+       why they are harmless. A testbench case runs an ABORT in a division
+       wait, then enough CLEARs to finish the division, then a calibration
+       whose taps must equal those of a calibration without them.
+     - The division-wait case in the patched top-level testbench, run
+       ``test=calibrate``, on RTL and on the layout netlist.
+   * - U6
+     - low
+     - The plan said that CLEAR leaves the configuration unchanged. Every
+       CTRL write taken while idle loads AUTO_SWAP from bit 3, so a write
+       of 0x20 clears AUTO_SWAP, and CTRL then reads 0.
+     - The interface document, section 2.2, states that a CLEAR write
+       also writes AUTO_SWAP from bit 3, as every idle CTRL write does.
+     - The CTRL read-back case after CLEAR writes with bit 3 at 0 and at
+       1, run ``test=regport``.
+   * - U7
+     - low
+     - The plan estimated about 15 spares. Each status register needs an
+       inverter and a two-input gate, since a spare with a tied input is
+       not a valid use, and the revision about seven gates more where
+       release 1.4's read multiplexer has no single select of address 0,
+       so about 20 to 25 spares are needed.
+     - The gates are counted from release 1.4's netlist before routing.
+       Synthesis kept ``errcode[3]`` in release 1.4 although it is never
+       1, so six status registers change, not the five that the review
+       counted, and the change takes 23 gates (specification, section
+       19.3). The run record gives each gate's spare cell, cluster
+       and distance to its loads.
+     - The run record's spare usage table. ``make check-spares`` on
+       release 1.5, which reports the used and free spares.
