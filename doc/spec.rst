@@ -1071,7 +1071,7 @@ Register                   At a CLEAR edge                      Reason it is har
 ========================== ==================================== ====================================
 ``u_solver.rdata_q``       Reloads the output of the            Every use of ``rdata_q`` belongs to
                            normal-matrix SRAM ``u_sram_norm``,  a step whose own read word it took
-                           which the clear tags select.         at the edge before, so no
+                           which the empty step tags select.    at the edge before, so no
                                                                 calibration uses a value loaded
                                                                 before it.
 ``u_solver.u_mac.product`` Reloads the product of the held      The accumulator takes the product
