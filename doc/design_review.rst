@@ -747,7 +747,7 @@ recorded in the run record *Release 1.5 run*.
        195 rerouted. A bound equal to the estimate fails, and a moved clock
        trunk changes the mean clock arrivals from which the chip's port
        budgets count.
-     - The bound is set with margin for the router's moves (200 against
+     - The bound is set with margin for the router's moves (60 against
        the 47 nets that the change touches). The wiring is compared with
        release 1.4's net by net, and the mean clock arrivals with release
        1.4's per corner. The integration notes give the arrivals where

@@ -17,8 +17,12 @@ layers = ["TopMetal1", "TopVia1"]
 reason = "Release 1.5 is made on release 1.4's base wafers with new Metal1 to Metal5 and Via1 to Via4 masks only. Every cell, fill included, keeps its master and place, and the supply grid on TopVia1 and TopMetal1 stays as it is. The netlist is not kept, because the change connects spare cells of release 1.4 to its nets."
 
 # ----------------------------------------------------------------- goals
-# No cell is added, removed, resized or moved. The estimate of rerouted
-# nets is written in the integration notes, section 13.
+# No cell is added, removed, resized or moved. The change touches 47 nets:
+# 23 new nets, 8 register D nets and the solver gate's enable net that
+# lose their pin, 5 nets that gain a load and 10 tie nets that lose spare
+# inputs. The bound leaves a quarter more for neighbours that the router
+# may move, as it moved 30 nets beside release 1.1's 165 (integration
+# notes, section 13).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -37,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 60
 
 [[goal]]
 figure = "period_ns"
