@@ -42,9 +42,23 @@ repinned = sorted(n for n in set(before) & set(after) if before[n][0] != after[n
 moved = sorted(n for n in set(before) & set(after) if before[n][0] == after[n][0] and before[n][1] != after[n][1])
 clocks = [n for n in moved + repinned if n.startswith("clk") or "clknet" in n]
 
+# Layers and vias of the wiring that changed, before and after
+def layers(wires):
+    found = set(re.findall(r"(?:ROUTED|NEW) (\w+)", wires))
+    found |= set(re.findall(r"\) (\w*[Vv]ia\w*)", wires))
+    return found
+
+
+changed = set()
+for name in new + repinned + moved:
+    for side in (before, after):
+        if name in side:
+            changed |= layers(side[name][1])
+
 print(f"ROUTES nets {len(before)} before, {len(after)} after")
 print(f"ROUTES new {len(new)}, removed {len(gone)}, pins changed {len(repinned)}, wiring moved only {len(moved)}")
 print(f"ROUTES rerouted {len(new) + len(repinned) + len(moved)}, clock nets among them {len(clocks)}")
+print(f"ROUTES layers and vias of the changed wiring: {' '.join(sorted(changed))}")
 if args.list:
     for label, names in (("new", new), ("removed", gone), ("pins", repinned), ("moved", moved)):
         for name in names:
