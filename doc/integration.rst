@@ -824,3 +824,120 @@ lengths are those of release 1.3. Power on the testbench's workload at
 the typical corner is 12.53 mW at 153.6 MHz, with 2.84 mW of clock power
 and 0.007 mW in the spare cells, against a goal of 13.3 mW.
 
+
+13. Release 1.5
+===============
+
+13.1 Products
+-------------
+
+Release 1.5 is release 1.4 with the CLEAR command (CTRL[5]) and the
+revision 0x02 in ID[15:8] (interface, sections 2.2 and 2.3). It is made
+on release 1.4's routed layout in the metal and via layers alone, so a
+chip built on release 1.4's base wafers takes it with new Metal1 to
+Metal5 and Via1 to Via4 masks. Its figures come from the release run
+(run record *Release 1.5 run*). Release 1.5 replaces release 1.4 for
+153.6 MHz and, like it, meets every 122.88 MHz constraint. The releases
+serve the products below.
+
+=========== ===================== ================ ==============================
+Release     Product               clk_sample       Build
+=========== ===================== ================ ==============================
+1.2         122.88 MHz            8.138 ns         ``make release-1.2``
+1.3         153.6 MHz, replaced   6.510 ns         ``make release-1.3``
+1.4         153.6 MHz, replaced   6.510 ns         the tree, ``make views``
+1.5         153.6 MHz             6.510 ns         the tree, ``make eco-layout``
+=========== ===================== ================ ==============================
+
+13.2 The change as carried out
+------------------------------
+
+The procedure of section 12.3 was followed with one difference in its
+first step. A fresh synthesis of the patched RTL builds the changed cones
+(the read data bits, the solver's error priority logic and the clock gate
+enable) anew, with gates and names that no cluster holds. The change was
+therefore written against release 1.4's netlist: each changed register
+input keeps its old driver net and gains only the new term, built from
+inverters, nand2 and nor2 gates and named by release 1.4's nets
+(specification, section 19.3). The patched RTL is synthesized only as
+the reference of the equivalence checks.
+
+1. ``make eco-src`` applies ``eco/release_1_5_rtl.patch`` and
+   ``eco/release_1_5_tb.patch`` to a copy of the tree in
+   ``build/eco/src``.
+2. ``make eco-layout`` runs ``eco/clear_cmd.tcl`` on release 1.4's
+   ``6_final.odb`` of the tree. It maps the 23 gates onto the free spares
+   of their kinds nearest to their loads, takes the used inputs off their
+   tie nets, connects the spares to the functional nets and lifts
+   dont_touch from the 23 used spares. It destroys the wires of the 47
+   touched nets and routes them again with the incremental global route
+   and the detailed route on Metal2 to Metal5. The stage fails on any
+   router or antenna violation and on any cell added, removed, resized or
+   moved. It then extracts, times, streams the GDS and writes the views.
+3. ``make signoff`` signs off release 1.5 with ``signoff/iqcal_eco.toml``
+   and runs the project's own checks on its database.
+
+The router moved no wire beyond the 47 touched nets, and no clock net. The
+changed wiring lies on Metal1 to Metal5 and Via1 to Via4 (``make
+check-eco-routes``). The frozen check found every cell, fill included, and
+every shape on TopVia1 and TopMetal1 unchanged. The bound of rerouted nets
+is 60, the 47 touched nets with a quarter more for neighbours that the
+router may move.
+
+13.3 Spares used and left
+-------------------------
+
+The change uses 23 spares in 7 clusters, listed below. Every other spare
+stays as in release 1.4, with its inputs tied and its output open.
+
+======== ====================================== ===========================
+Cluster  Used                                   Function
+======== ====================================== ===========================
+18       ``inv_0``, ``nand2_0``                 ID select in an access
+22       ``inv_0``, ``inv_1``, ``nor2_0``,      error code bits 3 and 0
+         ``nor2_1``
+24       ``inv_0``, ``inv_1``, ``nor2_0``,      error code bits 2 and 1
+         ``nor2_1``
+25       ``inv_0``, ``nor2_0``                  CLEAR decode
+32       ``inv_0``, ``inv_1``, ``nand2_1``,     read data bits 8 and 9
+         ``nor2_0``
+44       ``inv_0``, ``inv_1``, ``nand2_0``,     CLEAR decode, DONE, ERROR
+         ``nor2_0``, ``nor2_1``
+47       ``inv_0``, ``nand2_0``                 solver clock gate enable
+======== ====================================== ===========================
+
+Left free are 127 inverters, 134 nand2, 130 nor2 and every xor2, mux2,
+a21oi, o21ai, buffer and spare flop, 760 of 783 spares. Every functional
+register is still within 132.6 um of a nand2, xor2, mux2, a21oi, o21ai
+and buffer that is free. For inverters and nor2 gates the worst distance
+to a free one is now 190.0 um and 186.1 um, beyond 150 um for 55 and 53
+registers around the used clusters. A later change there takes its
+inverters and nor2 gates from the next clusters or builds them from nand2
+gates (``make check-spares`` lists the reach of the free spares).
+
+13.4 Pins, outline, abstract and timing
+---------------------------------------
+
+Ports, pin shapes, pin order and outline are unchanged (frozen check),
+and the LEF equals release 1.4's line for line, antenna areas included
+(``make check-eco-lef``). The chip takes the new GDS, netlist, SPEF,
+timing models and SDC from the views in ``build/eco/pnr/views``. The scan
+chains are unchanged. Test patterns must be generated from the release
+1.5 netlist, since the logic cones of nine registers changed.
+
+The mean clock arrivals differ from release 1.4's by 1 ps at most and
+are listed below (views reading).
+
+=========== ====================== ====================== ======================
+Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========== ====================== ====================== ======================
+clk_sample  1.976 ns               1.235 ns               0.823 ns
+clk_ctrl    1.962 ns               1.218 ns               0.817 ns
+=========== ====================== ====================== ======================
+
+The new paths are the block's slowest at the slow corner. The CLEAR term
+reaches the GATE pin of the solver's clock gate, which hangs near the
+root of the sample clock tree, so its edge comes about 1.4 ns earlier
+than that of the register that launches the path. Setup slack there is
++0.140 ns at the slow corner, against +0.195 ns for release 1.4's worst
+path, and hold slack through every used spare is at least +0.278 ns.
