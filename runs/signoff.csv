@@ -16,3 +16,20 @@ iqcal,stream_throughput,1
 iqcal,synth_cells,33204
 iqcal,timed_endpoints,18630
 iqcal,wire_length_um,2.08359e+06
+iqcal_eco,bench_latency_cycles,8
+iqcal_eco,bench_stream_cycles,8583
+iqcal_eco,bench_stream_samples,8583
+iqcal_eco,cell_area_um2,558598
+iqcal_eco,core_area_um2,1.71636e+06
+iqcal_eco,die_area_um2,1.79507e+06
+iqcal_eco,excepted_endpoints,674
+iqcal_eco,exceptions,12
+iqcal_eco,hold_slack_ns,0.040124
+iqcal_eco,max_delays_ns,6.51
+iqcal_eco,period_ns,6.51
+iqcal_eco,power_mw,12.5341
+iqcal_eco,setup_slack_ns,0.140032
+iqcal_eco,stream_throughput,1
+iqcal_eco,synth_cells,32570
+iqcal_eco,timed_endpoints,18630
+iqcal_eco,wire_length_um,2.08721e+06
