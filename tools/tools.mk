@@ -64,5 +64,5 @@ test-equiv-netlist: $(REF_NETLIST)
 	test -f "$(OTHER_NETLIST)"
 	if REF_NETLIST=$(abspath $(REF_NETLIST)) tools/equiv.sh $(OTHER_NETLIST) $(BUILD)/pnr/equiv_other netlist \
 	  > $(BUILD)/pnr/equiv_other.log 2>&1; then echo "equivalence passed $(OTHER_NETLIST)"; exit 1; fi
-	grep -q 'Found difference for $(OTHER_DIFFERS)' $(BUILD)/pnr/equiv_other.log
+	grep -qF 'Found difference for $(OTHER_DIFFERS)' $(BUILD)/pnr/equiv_other.log
 	@echo "equivalence finds $(notdir $(OTHER_NETLIST)) different at $(OTHER_DIFFERS)"
