@@ -66,6 +66,9 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.4, spares         4    final        37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
 1.4, spares         4    sign-off     37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
 1.4, b99043a        4    sign-off     37,868   +0.195  0.000   +0.040   0         0     56.9%  release_1_4
+1.5, CLEAR          4    change       37,868   n/a     n/a     n/a      n/a       0     56.9%  release_1_5
+1.5, CLEAR          4    final        37,868   +0.140  0.000   +0.039   n/a       0     56.9%  release_1_5
+1.5, CLEAR          4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_5
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -101,3 +104,9 @@ spares, whose control clusters were later redrawn, and the spares rows
 the built plan. Their sign-off row is the full run before the record,
 and the row of b99043a the release run from a clean checkout of that
 commit.
+
+The release 1.5 rows start from the routed database of release 1.4. The
+change row is the stage that connects 23 of its 1,002 spare cells, which
+stay counted apart, and reroutes 47 nets, the final row the flow's timing
+on the extracted layout, and the sign-off row the full run before the
+record.

@@ -1,0 +1,239 @@
+===============
+Release 1.5 run
+===============
+
+1. Change
+=========
+
+Release 1.5 is release 1.4 with the CLEAR command (CTRL[5]) and the
+revision 0x02 in ID[15:8], made on release 1.4's routed layout in the
+metal and via layers alone. The RTL and testbench changes are the
+patches ``eco/release_1_5_rtl.patch`` and ``eco/release_1_5_tb.patch``
+on a copy of the tree. The layout change is the stage
+``eco/clear_cmd.tcl``, which maps 23 gates onto release 1.4's spare
+cells, connects them by query to release 1.4's nets and reroutes the
+touched nets alone. It is written against release 1.4's netlist, since a
+fresh synthesis of the patched RTL builds the changed cones anew
+(specification, section 19.3).
+
+The release run was ``make signoff`` from a clean checkout of the release
+commit with an empty HOME, with the locked limits beside it. It rebuilt
+release 1.3 from commit e451a84, built and signed off release 1.4 with
+its own checks, then built release 1.5 from release 1.4's routed database
+and signed it off with ``signoff/iqcal_eco.toml`` and its own checks.
+Section 7 gives its result.
+
+2. Gates and spares
+===================
+
+The gates were counted from release 1.4's netlist before any routing:
+three for the CLEAR decode, two for the clock gate enable, two for each
+of the six status registers that synthesis kept (DONE, ERROR and the
+four error code bits, since ``errcode[3]``, never 1, was not removed in
+release 1.4), and six for the read data bits 8 and 9. The design review
+had estimated 20 to 25. Each gate went to the free spare of its kind
+nearest to its loads in sum, mapped from the registers back to the
+sources. The stage's table is listed below.
+
+================ ====== ============================== ================== ======= ===========
+Gate             Kind   Function                       Spare              Cluster To loads
+                                                                                  (um)
+================ ====== ============================== ================== ======= ===========
+idle_write       nor2   CTRL write and not BUSY        spare_25_nor2_0    25      51.0
+clear_n          nand2  not CLEAR                      spare_44_nand2_0   44      442.9 (2)
+clear            inv    CLEAR                          spare_25_inv_0     25      1,197.7 (6)
+gate_old_n       inv    not old GATE                   spare_47_inv_0     47      2.6
+gate_enable      nand2  GATE or CLEAR                  spare_47_nand2_0   47      77.5
+done_old_n       inv    not old D                      spare_44_inv_1     44      3.6
+done_next        nor2   D and not CLEAR                spare_44_nor2_1    44      137.9
+error_old_n      inv    not old D                      spare_44_inv_0     44      3.6
+error_next       nor2   D and not CLEAR                spare_44_nor2_0    44      152.3
+errcode0_old_n   inv    not old D                      spare_22_inv_1     22      3.6
+errcode0_next    nor2   D and not CLEAR                spare_22_nor2_1    22      54.4
+errcode1_old_n   inv    not old D                      spare_24_inv_1     24      3.6
+errcode1_next    nor2   D and not CLEAR                spare_24_nor2_1    24      61.1
+errcode2_old_n   inv    not old D                      spare_24_inv_0     24      3.6
+errcode2_next    nor2   D and not CLEAR                spare_24_nor2_0    24      40.5
+errcode3_old_n   inv    not old D                      spare_22_inv_0     22      3.6
+errcode3_next    nor2   D and not CLEAR                spare_22_nor2_0    22      38.1
+id_read_n        nand2  not (access and ID select)     spare_18_nand2_0   18      87.7 (2)
+id_read          inv    access and ID select           spare_18_inv_0     18      93.2
+rdata8_old_n     inv    not old D                      spare_32_inv_0     32      3.6
+rdata8_next      nor2   D and not ID read              spare_32_nor2_0    32      16.4
+rdata9_old_n     inv    not old D                      spare_32_inv_1     32      2.6
+rdata9_next      nand2  D or ID read                   spare_32_nand2_1   32      36.2
+================ ====== ============================== ================== ======= ===========
+
+Distances are Manhattan, from the spare's centre to each load pin,
+summed over the loads given in parentheses. The CLEAR inverter serves six
+status registers between x = 783 and 1,092 um, about 200 um each. The
+23 spares lie in 7 clusters (integration notes, section 13.3), and 760 of
+783 spares stay free.
+
+3. Routing change
+=================
+
+The stage destroyed the wires of the nets whose pins changed and routed
+them again with the incremental global route and the detailed route on
+Metal2 to Metal5. The detailed route took 0.9 s of wall time. The touched
+nets are listed below.
+
+===== ================================================================
+Nets  Kind
+===== ================================================================
+23    Outputs of the new gates
+9     D nets of the eight registers and the solver gate's GATE net,
+      which lose their pin to the new gates
+5     Nets that gain a load: the inverted CTRL write strobe, BUSY,
+      ``port_wdata[5]``, the access strobe and the ID select
+10    Tie nets that lose spare inputs
+47    Total
+===== ================================================================
+
+The comparison of release 1.5's final DEF with release 1.4's (``make
+check-eco-routes``) found 23 new nets, 24 with changed pins and no net
+whose wiring moved alone, so the router moved no neighbour and no clock
+net. The changed wiring lies on Metal1 to Metal5 and Via1 to Via4::
+
+   ROUTES new 23, removed 0, pins changed 24, wiring moved only 0
+   ROUTES rerouted 47, clock nets among them 0
+   ROUTES layers and vias of the changed wiring: Metal1 Metal2 Metal3 Metal4 Metal5 Via1_XY Via1_YY Via2_YX Via3_XY Via4_YX
+
+The router's check and the antenna check were clean after the stage, so
+no violation had to be mended with spares or another layer.
+
+4. Timing of the new paths
+==========================
+
+The slack through the outputs of the 23 used spares is listed below by
+mode and corner (``make clear-timing`` in the copy, each in a session of
+its own on the extracted layout, with 5% OCV).
+
+======= ======== ============ ===========
+Mode    Corner   Setup (ns)   Hold (ns)
+======= ======== ============ ===========
+func    slow     +0.140       +0.827
+func    typical  +2.715       +0.465
+func    fast     +4.090       +0.278
+shift   slow     +32.762      +0.827
+shift   typical  +35.455      +0.465
+shift   fast     +36.854      +0.278
+======= ======== ============ ===========
+
+The worst new path, and now the block's worst, runs from ``port_ack``
+through the access logic and the CTRL write strobe of release 1.4, then
+``spare_25_nor2_0``, ``spare_44_nand2_0`` and ``spare_47_nand2_0``, to the
+GATE pin of the solver's clock gate. The gate is clocked at 0.75 ns on
+the tree, against 2.15 ns at ``port_ack``, so the path has 1.4 ns less
+than the period. The nand2 of cluster 44 drives the long net to the gate
+with a slew of 0.93 ns at the slow corner. Release 1.4's worst path
+(+0.195 ns, a 512x32 read) is unchanged.
+
+5. Frozen figures and comparisons with release 1.4
+==================================================
+
+Sign-off's frozen check against release 1.4's final DEF passed with the
+figures below, against the goals of the configuration.
+
+=================== ======== =======
+Figure              Goal     Run
+=================== ======== =======
+cells_added         0        0
+cells_removed       0        0
+cells_resized       0        0
+cells_moved         0        0
+nets_rerouted       60       47
+=================== ======== =======
+
+Ports, pins, pin order, outline and base layers were kept, with TopVia1
+and TopMetal1 as held layers. The LEF equals release 1.4's line for line,
+antenna areas included::
+
+   LEF PASS 2423 lines equal besides the antenna areas of 0 pins
+
+The mean clock arrivals of the views reading against release 1.4's are
+listed below (``make check-eco-arrivals``). No clock net was rerouted,
+and the arrivals differ by 1 ps at most.
+
+=========== ======== =========== ===========
+Clock       Corner   1.4 (ns)    1.5 (ns)
+=========== ======== =========== ===========
+clk_sample  slow     1.976       1.976
+clk_sample  typical  1.235       1.235
+clk_sample  fast     0.822       0.823
+clk_ctrl    slow     1.961       1.962
+clk_ctrl    typical  1.218       1.218
+clk_ctrl    fast     0.817       0.817
+=========== ======== =========== ===========
+
+6. Layout
+=========
+
+The picture below shows the used spares in yellow and the new nets
+between x = 760 and 1,700 um and y = 0 and 300 um (``make picture-eco``).
+
+.. image:: eco_detail.png
+   :width: 100%
+
+7. Sign-off
+===========
+
+Both sign-offs ended SIGNOFF OPEN, each with 30 checks passed and the
+mutant draw open and listed in ``signoff/pending``. The lines of release
+1.5's are listed below::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  record       19 of 19 items passed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+
+The figures of release 1.5 against release 1.4 are listed below.
+
+=========================== ============ ============
+Figure                      1.4          1.5
+=========================== ============ ============
+Setup, slow (ns)            +0.195       +0.140
+Hold, fast (ns)             +0.040       +0.040
+Power (mW)                  12.533       12.534
+Clock power (mW)            2.843        2.843
+Synthesized cells           33,204       32,570
+Placed cells                38,870       38,870
+Coverage, lines / branches  99.1 / 98.8  99.1 / 98.9
+Mutants, all / control      22/30, 20/20 22/30, 20/20
+=========================== ============ ============
+
+The synthesized cells of release 1.5 are those of the patched RTL, the
+reference of the equivalence check, not of its layout, whose netlist is
+release 1.4's with the 23 spares connected.
+
+The project's own checks passed on release 1.5's database: the floorplan
+and scan targets, the slice registers and compensator timing, the scan
+shift through every chain, the four-state reset check, the internal rule
+testbenches, the BIST and calibration testbench with its random power-up
+run, the calibration length and ABORT window, TopMetal2, the clock
+report, the reading of the hand-off views and its failing cases, the
+timing at 8.138 ns, the slack through the used spares, the spares' check
+(23 used in 7 clusters, each input functional, every free spare tied),
+the equivalence of the layout netlist with the patched RTL and with its
+synthesis, and release 1.4's netlist found different at
+``reg_rdata[8]``. The patched testbench passed on the layout netlist and
+failed on both faulty copies, the one without the clear term in the
+clock gate's enable (run ``regport``) and the one with CLEAR acting while
+busy (run ``calibrate``).
+
+8. Not run
+==========
+
+No scan patterns were generated for the changed cones. The kit's density
+rules were not run, and DRC and LVS take the SRAMs as the kit's black
+boxes. SPEF at the slow and fast corners is scaled from the kit's one RC
+rule set. No spare flop was used, so a metal-only change that stitches a
+spare flop into a scan chain is still untried.
