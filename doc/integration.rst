@@ -835,8 +835,9 @@ Release 1.5 is release 1.4 with the CLEAR command (CTRL[5]) and the
 revision 0x02 in ID[15:8] (interface, sections 2.2 and 2.3). It is made
 on release 1.4's routed layout in the metal and via layers alone, so a
 chip built on release 1.4's base wafers takes it with new Metal1 to
-Metal5 and Via1 to Via4 masks. Its figures come from the release run
-(run record *Release 1.5 run*). Release 1.5 replaces release 1.4 for
+Metal5 and Via1 to Via4 masks. Its figures come from the release run,
+``make signoff`` from a clean checkout of commit baa2975 (run record
+*Release 1.5 run*). Release 1.5 replaces release 1.4 for
 153.6 MHz and, like it, meets every 122.88 MHz constraint. The releases
 serve the products below.
 

@@ -16,11 +16,13 @@ touched nets alone. It is written against release 1.4's netlist, since a
 fresh synthesis of the patched RTL builds the changed cones anew
 (specification, section 19.3).
 
-The release run was ``make signoff`` from a clean checkout of the release
-commit with an empty HOME, with the locked limits beside it. It rebuilt
+The release run was ``make -j2 signoff`` from a clean checkout of commit
+baa2975 with an empty HOME, with the locked limits beside it. It rebuilt
 release 1.3 from commit e451a84, built and signed off release 1.4 with
 its own checks, then built release 1.5 from release 1.4's routed database
-and signed it off with ``signoff/iqcal_eco.toml`` and its own checks.
+and signed it off with ``signoff/iqcal_eco.toml`` and its own checks. It
+took 59 minutes on 15 CPUs. The final DEFs of both releases equal byte for
+byte those of the tree's runs from which sections 2 to 6 are taken.
 Section 7 gives its result.
 
 2. Gates and spares
@@ -205,6 +207,8 @@ Hold, fast (ns)             +0.040       +0.040
 Power (mW)                  12.533       12.534
 Clock power (mW)            2.843        2.843
 Synthesized cells           33,204       32,570
+Setup at 8.138 ns, slow     +1.823       +1.768
+Compensator setup, slow     +0.642       +0.641
 Placed cells                38,870       38,870
 Coverage, lines / branches  99.1 / 98.8  99.1 / 98.9
 Mutants, all / control      22/30, 20/20 22/30, 20/20
