@@ -481,7 +481,7 @@ ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_D
                 NETLIST=$(abspath $(ECO_DIR))/synth/iqcal.v STAGES=$(abspath $(ECO_DIR))/synth/stages \
                 ECO_START=$(abspath $(PNR_DIR))/6_final.odb
 
-.PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco check-eco-lef test-eco-lef-check \
+.PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco picture-release check-eco-lef test-eco-lef-check \
         check-eco-routes check-eco-arrivals test-eco-arrivals-check test-eco-faults
 
 eco-src:
@@ -579,6 +579,17 @@ picture-eco: eco-layout
 	  $(ECO_DIR)/pnr/logs/clear_cmd.log)" PICTURE_NETS="eco_*" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
 ECO_PICTURE_AREA = 760.0 0.0 1700.0 300.0
+
+# README's picture: release 1.5's final layout with the free spares in
+# yellow, the 23 used spares in cyan and the 168 compensator slice
+# registers in red beside the SRAM row
+SLICE_CELLS = u_comp?/in_?_q* u_comp?/delay_?_q* u_comp?/result_?_q* u_comp?/out_?_q*
+
+picture-release: eco-layout
+	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/release_layout.png PICTURE_WIDTH=1200 \
+	  PICTURE_HIGHLIGHT="spare_*" PICTURE_GROUPS="$(foreach p,$(SLICE_CELLS),3 $(p)) $$(sed -n \
+	  's/^FIGURE eco_gate [^ ]* [^ ]* \([^ ]*\) .*/2 \1/p' $(ECO_DIR)/pnr/logs/clear_cmd.log)" \
+	  QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at

@@ -27,6 +27,18 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     select -type Inst -name $pattern -highlight 1
   }
 }
+# Further groups of cells, each in a colour of its own, as pairs of a
+# highlight group (0 to 7) and a name pattern
+if {[info exists ::env(PICTURE_GROUPS)]} {
+  if {[llength $::env(PICTURE_GROUPS)] % 2} {
+    error "PICTURE_GROUPS must hold pairs of a group and a pattern"
+  }
+  foreach {group pattern} $::env(PICTURE_GROUPS) {
+    if {[select -type Inst -name $pattern -highlight $group] == 0} {
+      error "no cell matches $pattern"
+    }
+  }
+}
 if {[info exists ::env(PICTURE_NETS)]} {
   foreach pattern $::env(PICTURE_NETS) {
     select -type Net -name $pattern -highlight 2
