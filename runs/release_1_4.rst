@@ -309,7 +309,7 @@ are below.
 =========================
 
 No spare was put to use, so no metal-only change has yet been routed on
-this layout. The procedure in the integration notes (section 12.3) is a
+this layout. The procedure in the integration notes (section 9.4) is a
 plan until the next release carries it out. The kit's density rules were
 not run. DRC and LVS treat the SRAMs as the kit's black boxes. The slow
 and fast SPEF files are scaled from the kit's one RC rule set. Power

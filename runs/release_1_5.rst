@@ -69,7 +69,7 @@ rdata9_next      nand2  D or ID read                   spare_32_nand2_1   32    
 Distances are Manhattan, from the spare's centre to each load pin,
 summed over the loads given in parentheses. The CLEAR inverter serves six
 status registers between x = 783 and 1,092 um, about 200 um each. The
-23 spares lie in 7 clusters (integration notes, section 13.3), and 760 of
+23 spares lie in 7 clusters (integration notes, section 9.3), and 760 of
 783 spares stay free.
 
 3. Routing change
@@ -241,3 +241,76 @@ rules were not run, and DRC and LVS take the SRAMs as the kit's black
 boxes. SPEF at the slow and fast corners is scaled from the kit's one RC
 rule set. No spare flop was used, so a metal-only change that stitches a
 spare flop into a scan chain is still untried.
+
+9. Hand-off reading
+===================
+
+The integration notes and README of release 1.5 take their figures from
+the release run and from a second run made for them, the hand-off
+reading: ``make -j2 signoff-eco picture-release`` from a clean checkout
+of commit 3565680 with an empty HOME and the locked limits beside it.
+That commit adds only the picture target to baa2975's design, flow and
+checks. The run built release 1.4 and release 1.5 from the committed
+files, signed release 1.5 off, ran ``make eco-checks`` and drew the
+picture. It took 35 minutes on 15 CPUs and ended with exit 0. Its final
+DEF of release 1.5 equals byte for byte that of the tree's run, and so
+that of the release run, and the picture equals the committed one. Beside
+it, in the same checkout, ``make release-1.2`` rebuilt release 1.2 from
+commit 8e0eea6, and ``make check-views`` and ``make check-clocks`` ran in
+release 1.2's checkout with its own make.
+
+Sign-off ended as below, with the record check comparing every figure
+with ``runs/signoff.csv``::
+
+   PASS  slack        42 of 42 items passed, 164 s
+   PASS  frozen       7 of 7 items passed, 175 s
+   PASS  clocks       16 of 16 items passed, 268 s
+   PASS  power        4 of 4 items passed, 400 s
+   PASS  ir           2 of 2 items passed, 460 s
+   OPEN  mutants      1 of 2 items passed, 463 s
+   PASS  lvs          11 of 11 items passed, 590 s
+   PASS  drc          3 of 3 items passed, 1617 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN iqcal_eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+
+Its figures that the integration notes use beyond the release run's are
+the worst slack of each mode and corner and the drop of each rail. Setup
+is +0.140, +1.430 and +1.674 ns in the functional mode and +18.181,
++18.568 and +18.798 ns in the shift mode at the slow, typical and fast
+corners, and hold +0.168, +0.092 and +0.040 ns in both modes, the last on
+``det_data[10]``. The drop lines are::
+
+   drop/VDD: 0.1845 % (at most 2), 2.21 mV at input4653 (11.01, 536.592)
+   drop/VSS: 0.15483 % (at most 2), 1.86 mV at rebuffer5626 (54.35, 464.692)
+
+Every own check of ``make eco-checks`` listed in section 7 passed
+again. The views check of release 1.5 read the lines below, among others::
+
+   VIEWS lef_size_um 2949.60 608.58 class BLOCK
+   VIEWS mean_arrival slow clk_sample 1.976
+   VIEWS mean_arrival typ clk_sample 1.235
+   VIEWS mean_arrival fast clk_sample 0.823
+   VIEWS sdc func setup slow 0.140 typ 1.312 fast 1.639
+   VIEWS sdc func hold slow 0.073 typ 0.036 fast 0.006
+   VIEWS sdc shift setup slow 18.147 typ 18.563 fast 18.796
+   VIEWS PASS abstract
+   VIEWS PASS sdc
+   VIEWS PASS gds
+   VIEWS PASS spare list 1002 cells in 69 clusters, 12 control, 6 SRAMs clear
+
+The views check of release 1.2 in its checkout passed with the lines
+below, among others, the same figures as its release run gave::
+
+   VIEWS mean_arrival slow clk_sample 2.147
+   VIEWS mean_arrival slow clk_ctrl 2.097
+   VIEWS sdc func clock clk_sample 8.138 clk_ctrl 25.000
+   VIEWS sdc func setup slow 1.530 typ 2.901 fast 3.238
+   VIEWS sdc shift hold slow 0.126 typ 0.058 fast 0.008
+   VIEWS PASS abstract
+   VIEWS PASS sdc
+   VIEWS PASS gds
+
+The integration notes give the rest of both views checks' figures, the
+interface slacks of each model and the clock report of each release.
+The mutant draw was the one open check, as in the release run.

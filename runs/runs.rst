@@ -69,6 +69,7 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.5, CLEAR          4    change       37,868   n/a     n/a     n/a      n/a       0     56.9%  release_1_5
 1.5, CLEAR          4    final        37,868   +0.140  0.000   +0.039   n/a       0     56.9%  release_1_5
 1.5, CLEAR          4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_5
+1.5, 3565680        4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_5
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -109,4 +110,72 @@ The release 1.5 rows start from the routed database of release 1.4. The
 change row is the stage that connects 23 of its 1,002 spare cells, which
 stay counted apart, and reroutes 47 nets, the final row the flow's timing
 on the extracted layout, and the sign-off row the full run before the
-record.
+record. The row of 3565680 is the hand-off reading, a full sign-off of
+release 1.5 with its own checks from a clean checkout of that commit,
+whose figures the integration notes give.
+
+
+2. Rebuilding the releases
+==========================
+
+The tree holds releases 1.4 and 1.5. ``make gds views`` builds release
+1.4's layout and hand-off views in ``build/pnr``. Release 1.5's RTL and
+testbench changes are the patches ``eco/release_1_5_*.patch``, which
+``make eco-src`` applies to a copy of the tree in ``build/eco/src``.
+``make eco-layout`` runs the copy's make, whose change stage
+(``eco/clear_cmd.tcl``) starts from release 1.4's routed database and
+writes release 1.5's layout and views to ``build/eco/pnr``, and ``make
+eco-checks`` runs the project's own checks on that database.
+
+Releases 1.0 to 1.3 are rebuilt from their own commits. ``make
+release-1.0`` to ``make release-1.3`` check out the commit under
+``build/releases/<version>/src`` and run that commit's make there, with a
+``build`` folder of its own inside the checkout, on the goals listed
+below. Release 1.1's make builds release 1.0 in the same checkout and
+then applies the functional ECO of that commit to the routed layout. The
+final DEF and LEF are then copied to ``build/releases/<version>/final.def``
+and ``iqcal.lef``, the paths that a sign-off configuration names. A
+release whose copies exist and whose checkout is at the same commit is
+not built again.
+
+======= ======== ======================================= ===================
+Release Commit   Make goals                              Layout
+======= ======== ======================================= ===================
+1.0     f245208  ``gds views final-timing final-ir``     ``build/pnr``
+1.1     7ce10c8  ``eco-layout``                          ``build/eco/pnr``
+1.2     8e0eea6  ``views``                               ``build/pnr``
+1.3     e451a84  ``views``                               ``build/pnr``
+======= ======== ======================================= ===================
+
+The goals of the older releases run in their checkouts on the CPUs given
+by ``RELEASE_CPUS`` (3-8 by default) at the release's own thread count
+of 6, because the router repeats a layout byte for byte only at the
+thread count of the release run. None of this tree's settings reach the
+checkout's make. Release 1.3 took about five minutes on six CPUs, and its
+final DEF and LEF equal those of its release run. Release 1.4's sign-off
+takes release 1.3's final DEF as its frozen start, so ``make signoff``
+builds release 1.3 first, then signs off release 1.4 and runs the
+project's own checks on it, then signs off release 1.5 and runs ``make
+eco-checks``. ``make power-groups`` runs release 1.3's own power check in
+its checkout and sets its power by group beside the tree's.
+
+3. The test command
+===================
+
+``make ci``, which CI runs through ``.ci/run``, runs the reference
+model's tests, ``signoff run --only lock,design,bench,coverage,mutants``,
+the proof of the two equivalent mutants, the layout flow through
+placement with its spare cells and the floorplan and scan check, the
+equivalence of the placed netlist to the RTL, ``signoff run --early`` on
+the placed DEF and the tests of the project's own checks. Among them are
+the deliberate faults of the BIST and calibration testbench and of the
+calibration timing testbench, the spares' check on a placed layout
+without a region's spares and with spares used wrongly, and the scan
+checks on a flop cut out of its chain. It then requires each of the ten
+deliberate faults of the SAT flag to fail the testbench (``make
+test-sat-mutants``), runs ``signoff run --only lock,design,bench`` on
+release 1.5's patched copy and requires each of four deliberate faults of
+the CLEAR command to fail the patched testbench (``make
+test-clear-faults``). ``make slack-groups`` lists the setup slack of a
+routed layout by register group. A stage is redone only when the content
+of its inputs changes.
