@@ -5,6 +5,9 @@ iqcal: integration notes
 1. Block
 ========
 
+1.1 Scope
+---------
+
 ``iqcal`` is the frequency-dependent IQ imbalance calibrator, hardened as
 one macro on IHP SG13G2. It stands between the modem to the south and the
 analog transmit front end to the north, with the digital upconverter to
@@ -14,14 +17,36 @@ ports and registers in the interface document. These notes say what the
 chip must do to place, supply, clock and test the block, and what each
 hand-off view holds.
 
-Figures that depend on the layout name the run that gave them. Runs are
-listed in the layout run records. Figures marked *views reading* in
-sections 2 to 8 come from ``make check-views`` in the release run of
-release 1.0, ``make signoff`` from a clean checkout of commit f245208 (run
-record *Release 1.0 run*). Section 9 gives what release 1.1 changes for
-the chip, section 10 what release 1.2 changes, section 11 what release
-1.3 changes and section 12 what release 1.4 changes, each with the figures
-of its own release run.
+The notes state release 1.5, the 153.6 MHz product as shipped. Release
+1.2, the 122.88 MHz product, has the same outline, pins, supply pins,
+port budgets and scan chains, and where it differs a column or a
+sentence gives its figure. Section 9 lists the releases and what each
+changed for the chip.
+
+1.2 Sources of the figures
+--------------------------
+
+Every figure that depends on the layout names the run that gave it, by
+the names below.
+
+==================== ==============================================================================
+Name                 Run
+==================== ==============================================================================
+release run          ``make signoff`` from a clean checkout of commit baa2975 with an empty HOME,
+                     the release run of release 1.5 (run record *Release 1.5 run*)
+hand-off reading     ``make signoff-eco picture-release`` from a clean checkout of commit 3565680,
+                     whose design, flow and checks are those of baa2975, and beside it ``make
+                     release-1.2`` with the views check and the clock report of release 1.2 in its
+                     checkout (run record *Release 1.5 run*, section 9)
+release 1.2 run      ``make signoff`` from a clean checkout of commit 8e0eea6, the release run of
+                     release 1.2 (run record *Release 1.2 run*)
+==================== ==============================================================================
+
+The hand-off reading rebuilt release 1.5's layout from the committed
+files, signed it off, ran the project's own checks on it and read its
+views as the chip's tools would (``make check-views`` in the copy that
+builds release 1.5). Its final DEF equals that of the release run byte
+for byte, and its figures that the release run also gives are the same.
 
 2. Placement
 ============
@@ -36,15 +61,15 @@ neighbours, or onto the north edge, which faces the analog front end and
 must carry no signal pin. The LEF origin is the lower left corner of the
 outline.
 
-The outline as read from the views is listed below.
+The outline as read from the views is listed below (hand-off reading).
 
-================ ================================================== ===============
-Item             Value                                              Source
-================ ================================================== ===============
-LEF size         2,949.60 x 608.58 um                               views reading
-GDS extent       0, 0 to 2,949.60, 608.58 um, top cell ``iqcal``     views reading
-SRAMs in GDS     2 of 256x32 and 4 of 512x32, each with its layout  views reading
-================ ================================================== ===============
+================ ==================================================
+Item             Value
+================ ==================================================
+LEF size         2,949.60 x 608.58 um, class BLOCK
+GDS extent       0, 0 to 2,949.60, 608.58 um, top cell ``iqcal``
+SRAMs in GDS     2 of 256x32 and 4 of 512x32, each with its layout
+================ ==================================================
 
 2.2 Keep-out and halo
 ---------------------
@@ -54,15 +79,16 @@ routes around the block on those layers. No shape of the block is on
 TopMetal2, and the LEF has no TopMetal2 obstruction (section 3.2). The
 core stands 10.08 um inside the west and east edges and 11.34 um inside
 the south and north edges, and no cell of the block stands in that
-margin, so the block needs no placement halo for its own sake. Any halo is set by the chip's own channel and pin-access rules.
+margin, so the block needs no placement halo for its own sake. Any halo
+is set by the chip's own channel and pin-access rules.
 
 2.3 Pins
 --------
 
 Pin placement is governed by the specification, section 12 (Floorplan),
 and the pins themselves by the interface document, section 1 (Ports).
-The pins as read from the LEF are listed below. Positions are the pin
-centres in um from the block origin.
+The pins as read from the LEF are listed below (hand-off reading).
+Positions are the pin centres in um from the block origin.
 
 =========== ===== ========== ================================================
 Edge        Pins  Layer      Content
@@ -77,12 +103,15 @@ South       209   Metal2     register port x = 1,071.84 to 1,444.80, clocks
                              and resets x = 1,467.36 to 1,482.24,
                              ``scan_en`` and ``scan_mode`` x = 1,487.52 and
                              1,492.32, BIST x = 1,505.28 to 2,064.48, scan
-                             chain pins at the chain ends (section 6.3)
+                             chain pins at the chain ends (section 6.1)
 North       0
 =========== ===== ========== ================================================
 
 Every LEF pin is in each Liberty model with the same direction, and no
-model has a pin that the LEF lacks (views reading).
+model has a pin that the LEF lacks (hand-off reading). Release 1.2 has
+the same pins, since sign-off's frozen check found no change of ports, pin
+shapes, pin order or outline from release 1.2 to release 1.3, 1.4 and
+1.5, each against the one before.
 
 3. Supply
 =========
@@ -93,7 +122,8 @@ model has a pin that the LEF lacks (views reading).
 The power grid is described in the specification, section 14 (Power
 grid). The block's supply pins are its TopMetal1 straps, which run over
 the full height of the outline and reach the south edge, where the chip
-must feed them. The straps as read from the LEF are listed below.
+must feed them. The straps as read from the LEF are listed below
+(hand-off reading).
 
 ====== ======= ============ ============ ========================
 Net    Straps  Width (um)   Pitch (um)   First strap centre (um)
@@ -108,22 +138,22 @@ but the block was not analysed with a feed there. The TopMetal1
 obstruction covers the straps, so the chip joins them at the south edge
 and not from above.
 
-With every strap fed at its south end, the static drop in the release
-run of commit f245208 (run record *Release 1.0 run*) was 0.14% on VDD
-and 0.14% on VSS, against
-the block's limit of 2% per rail. The chip's own drop up to the south
-edge adds to it, so the chip must keep its share within what its own
-budget leaves above these figures.
+With every strap fed at its south end and the workload's power at the
+typical corner, sign-off's static drop is 0.18% on VDD and 0.15% on
+VSS (hand-off reading), against the block's limit of 2% per rail.
+The chip's own drop up to the south edge adds to it, so the chip must
+keep its share within what its own budget leaves above these figures.
+Release 1.2 passed the same check in its release run.
 
 3.2 TopMetal2
 -------------
 
 TopMetal2 over the block belongs to the chip's supply to the analog front
 end. The block draws nothing on it, which the project's TopMetal2 check
-measures on the GDS. The chip's TopMetal2 lines there must keep the kit's
-rule TM2.bR: where a line is wider than 5 um and runs beside another for
-more than 50 um, the two must be at least 5 um apart, in straps and rings
-too. The block cannot check this rule for the chip.
+measures on the GDS (hand-off reading). The chip's TopMetal2 lines there
+must keep the kit's rule TM2.bR: where a line is wider than 5 um and runs
+beside another for more than 50 um, the two must be at least 5 um apart,
+in straps and rings too. The block cannot check this rule for the chip.
 
 3.3 Metal fill
 --------------
@@ -141,35 +171,53 @@ Clocking is governed by the specification, section 9 (Clocks and
 resets) and section 13 (Clocking and timing budgets). The clocks of each
 mode are listed below.
 
-=========== ========== ============ ================== =================
-Mode        Clock      Period (ns)  Setup uncertainty  Hold uncertainty
-=========== ========== ============ ================== =================
-func        clk_sample 8.138        0.25 ns            0.05 ns
-func        clk_ctrl   25.0         0.80 ns            0.05 ns
-shift       clk_sample 40.0         0.80 ns            0.05 ns
-shift       clk_ctrl   40.0         0.80 ns            0.05 ns
-=========== ========== ============ ================== =================
+=========== ========== ================= ================= ================== =================
+Mode        Clock      Period, 1.5 (ns)  Period, 1.2 (ns)  Setup uncertainty  Hold uncertainty
+=========== ========== ================= ================= ================== =================
+func        clk_sample 6.510             8.138             0.25 ns            0.05 ns
+func        clk_ctrl   25.0              25.0              0.80 ns            0.05 ns
+shift       clk_sample 40.0              40.0              0.80 ns            0.05 ns
+shift       clk_ctrl   40.0              40.0              0.80 ns            0.05 ns
+=========== ========== ================= ================= ================== =================
 
 In the functional mode the two clocks are asynchronous. In the shift mode
 the tester drives both clock ports from one clock.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree must clock the neighbours' registers at
-that arrival. The mean arrivals at each corner are listed below (views
-reading). The control clock's tree is delayed at its root to meet the
-sample clock's mean arrival.
+that arrival. The mean arrivals at each corner are listed below, those of
+release 1.5 from the hand-off reading and those of release 1.2 from the
+release 1.2 run, which the views check of release 1.2 in the hand-off
+reading repeats. The control clock's tree is delayed at its root to meet
+the sample clock's mean arrival.
 
-=========== ====================== ====================== ======================
-Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
-=========== ====================== ====================== ======================
-clk_sample  2.237 ns               1.396 ns               0.931 ns
-clk_ctrl    2.170 ns               1.351 ns               0.911 ns
-=========== ====================== ====================== ======================
+=========== ======== ====================== ====================== ======================
+Clock       Release  Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
+=========== ======== ====================== ====================== ======================
+clk_sample  1.5      1.976 ns               1.235 ns               0.823 ns
+clk_ctrl    1.5      1.962 ns               1.218 ns               0.817 ns
+clk_sample  1.2      2.147 ns               1.339 ns               0.884 ns
+clk_ctrl    1.2      2.097 ns               1.301 ns               0.871 ns
+=========== ======== ====================== ====================== ======================
 
-The Liberty models give the spread of the trees as their clock tree
-paths. At the slow corner ``clk_sample`` reaches its sinks from 1.59 to
-2.36 ns, the early end being the SRAM clocks, which are advanced by about
-0.6 ns on purpose, and ``clk_ctrl`` from 2.16 to 2.18 ns.
+The SRAM clock pins are clocked ahead of the registers on purpose, by
+1.2 ns in the plan of release 1.5 (specification, section 13) and by
+1.0 ns in that of release 1.2 (run record *Release 1.2 run*). At the
+slow corner the project's clock report reads the arrivals below, in ns.
+
+======================================= ====================== ======================
+Sinks                                   Release 1.5            Release 1.2
+======================================= ====================== ======================
+``clk_sample``, always-on registers     2.131 to 2.379         2.274 to 2.575
+``clk_sample``, means of gated groups   2.077 to 2.369         2.343 to 2.481
+SRAM clock pins                         0.995 to 1.154         1.309 to 1.495
+``clk_ctrl`` registers                  2.074 to 2.145         2.216 to 2.289
+======================================= ====================== ======================
+
+Both columns are from the hand-off reading, release 1.2's from ``make
+check-clocks`` in its checkout, which repeats the figures of the release
+1.2 run record. The Liberty models carry the spread of the trees as
+their clock tree paths.
 
 4.2 Resets
 ----------
@@ -199,9 +247,15 @@ it adds on ``tx_in_*``, ``tx_out_*`` or ``det_data`` must be counted into
 
 The register port is a four-phase handshake on ``clk_ctrl``, specified
 with its register map and colliding requests in the interface document,
-section 2 (Register port). The chip's master must keep to that handshake, and a request may
-be raised at any time after reset, since the front end holds it until the
-sample domain is ready.
+section 2 (Register port). The chip's master must keep to that handshake,
+and a request may be raised at any time after reset, since the front end
+holds it until the sample domain is ready.
+
+Release 1.5 adds the CLEAR command in CTRL[5] and reads the revision 0x02
+in ID[15:8]. Release 1.2 reads the revision 0x01 and ignores CTRL[5], so
+software that serves both reads the revision before it uses CLEAR
+(interface, section 2.2). Both releases have the SAT flag in STATUS[3]
+and its clear in CTRL[4].
 
 The SRAM BIST port runs on ``clk_sample`` and is specified in the
 interface document, section 3 (SRAM BIST). The chip's BIST controller
@@ -215,27 +269,32 @@ latency that this section gives.
 ----------
 
 The scan structure is given in the specification, section 15 (Test).
-The chains as stitched in the layout of the release run are listed
-below, with their lengths from that layout's placement log and their pins
-from the views reading. Six lockup
-latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) stand where a chain passes
+The chains are stitched before placement and the spare cells are on no
+chain, so release 1.5's chains are those of release 1.4's layout, on
+which it was made. They are listed below, with their lengths and the
+span of their flops from the placement log of release 1.4 in the hand-off
+reading, and their pins from the views. Six lockup latches
+(``scan_lockup_*``, ``sg13g2_dllrq_1``) stand where a chain passes
 between the sample and control clock trees.
 
 ====== ======= ==================== ========================================
 Chain  Flops   Span of flops (x um) ``scan_in`` and ``scan_out`` pins (x um)
 ====== ======= ==================== ========================================
-0      458     21.36 to 483.27      21.60, 483.36
-1      458     483.75 to 829.31     500.64, 810.72
-2      458     829.65 to 1,065.17   865.44, 1,040.16
-3      459     1,065.21 to 1,329.36 1,082.88, 1,327.20
-4      458     1,332.24 to 1,618.14 1,341.12, 1,599.84
-5      458     1,618.39 to 1,907.57 1,632.48, 1,896.48
-6      458     1,907.84 to 2,190.16 1,938.24, 2,184.96
-7      459     2,190.36 to 2,931.12 2,224.32, 2,928.48
+0      458     21.36 to 500.48      21.60, 483.36
+1      459     502.69 to 826.54     500.64, 810.72
+2      458     826.79 to 1,065.25   865.44, 1,040.16
+3      459     1,066.00 to 1,303.93 1,082.88, 1,327.20
+4      458     1,304.56 to 1,656.64 1,341.12, 1,599.84
+5      459     1,658.24 to 1,975.95 1,632.48, 1,896.48
+6      458     1,976.14 to 2,258.59 1,938.24, 2,184.96
+7      459     2,258.75 to 2,931.12 2,224.32, 2,928.48
 ====== ======= ==================== ========================================
 
-The 3,666 flops shift through every chain in the project's gate-level
-shift simulation (release run of commit f245208).
+The 3,668 flops shift through every chain in the project's gate-level
+shift simulation of release 1.5's netlist (hand-off reading). Release
+1.2 has the same pins and chain lengths, but its flops are placed by its
+own layout, so the chip's test patterns must be generated from the
+netlist of the release that it takes.
 
 6.2 Shift mode
 --------------
@@ -259,10 +318,11 @@ netlist, the SPEF and ``iqcal_shift.sdc``.
 7.1 Port budgets
 ----------------
 
-Port budgets are given in the functional mode and count from the mean
-clock arrival at the port registers (section 4.1). The minimum input and
-output delays are 0 ns, so every port keeps its hold check. The budgets
-of each interface are listed below.
+Port budgets are given in the functional mode in ns, the same in both
+products, and count from the mean clock arrival at the port registers
+(section 4.1). The minimum input and output delays are 0 ns, so every
+port keeps its hold check. The budgets of each interface are listed
+below.
 
 ==================== ========================================================= =========== ========= ==========
 Interface            Ports                                                     Clock       Input     Output
@@ -304,23 +364,25 @@ counting the clock port's driver into every arc of the timing models.
 --------------
 
 Every exception of the functional mode is listed below with its reason.
-The shift mode has none besides its case analysis. No clock groups and no
-false path of both setup and hold are used, so every crossing keeps a
-bound.
+Each bound is one sample period, 6.510 ns in release 1.5 and 8.138 ns in
+release 1.2, which the functional SDC sets once. The shift mode has none
+besides its case analysis. No clock groups and no false path of both
+setup and hold are used, so every crossing keeps a bound.
 
 ================================================= ================================= ================================================
 Paths                                             Exception                         Reason
 ================================================= ================================= ================================================
-``u_regport/port_req``, ``port_write``,           max delay 8.138 ns without clock  request level into the two-flop synchronizer of
-``port_addr``, ``port_wdata`` to ``clk_sample``   latency, no hold check            the register file, and the data that it
-                                                                                    qualifies, held while the request is in flight
-``u_regs/port_ack``, ``port_rdata`` to            max delay 8.138 ns without clock  acknowledge level into the two-flop
-``clk_ctrl``                                      latency, no hold check            synchronizer of the front end, and the read
-                                                                                    data, held until the request falls
-``rst_sample_n``, ``rst_ctrl_n``                  max delay 8.138 ns, no hold check asserted asynchronously and released through
-                                                                                    reset synchronizers on each clock
-through the lockup latches ``scan_lockup_*``      max delay 8.138 ns without clock  shift data between the clocks, which reaches
-                                                  latency, no hold check            only scan inputs that ``scan_en`` deselects
+``u_regport/port_req``, ``port_write``,           max delay of one sample period    request level into the two-flop synchronizer of
+``port_addr``, ``port_wdata`` to ``clk_sample``   without clock latency, no hold    the register file, and the data that it
+                                                  check                             qualifies, held while the request is in flight
+``u_regs/port_ack``, ``port_rdata`` to            max delay of one sample period    acknowledge level into the two-flop
+``clk_ctrl``                                      without clock latency, no hold    synchronizer of the front end, and the read
+                                                  check                             data, held until the request falls
+``rst_sample_n``, ``rst_ctrl_n``                  max delay of one sample period,   asserted asynchronously and released through
+                                                  no hold check                     reset synchronizers on each clock
+through the lockup latches ``scan_lockup_*``      max delay of one sample period    shift data between the clocks, which reaches
+                                                  without clock latency, no hold    only scan inputs that ``scan_en`` deselects
+                                                  check
 ================================================= ================================= ================================================
 
 One period of ``clk_sample`` bounds each crossing. A qualified word then
@@ -337,7 +399,8 @@ The netlist is flat. Every cell name begins with the path of its unit
 (``u_comp/``, ``u_regs/u_req_sync/``), and the constraints name cells by
 these paths. The SRAMs are ``u_sram_meas/u_macro``,
 ``u_sram_norm/u_macro`` and ``u_sram_cap0a/u_macro`` to
-``u_sram_cap1b/u_macro``.
+``u_sram_cap1b/u_macro``. The spare cells are ``spare_<cluster>_<kind>_<n>``
+(section 9.3).
 
 8. Hand-off views
 =================
@@ -345,14 +408,16 @@ these paths. The SRAMs are ``u_sram_meas/u_macro``,
 8.1 Content
 -----------
 
-``make views`` writes every view from the one routed database into
-``build/pnr/views/``. Each timing model is written in a router session
-with only its own corner loaded, because with several corners loaded the
-fast model takes the slow corner's clock-to-output. The SDC of both modes
-is written in one session with all three corners and their parasitics
-loaded, so that the register that the port budgets refer to lies nearest
-the mean clock arrival at every corner. The views and the estimates that
-they rest on are listed below.
+``make eco-layout`` writes every view of release 1.5 from its one routed
+database into ``build/eco/pnr/views/``, and ``make release-1.2`` those of
+release 1.2 into ``build/releases/1.2/src/build/pnr/views/``. Each timing
+model is written in a router session with only its own corner loaded,
+because with several corners loaded the fast model takes the slow
+corner's clock-to-output. The SDC of both modes is written in one session
+with all three corners and their parasitics loaded, so that the register
+that the port budgets refer to lies nearest the mean clock arrival at
+every corner. The views and the estimates that they rest on are listed
+below.
 
 ====================================== ================================================ ==================================================
 File                                   Content                                          Rests on
@@ -370,11 +435,15 @@ File                                   Content                                  
                                                                                         resistance unchanged, as sign-off scales it
 ``iqcal_func.sdc``,                    constraints of each mode, flat, with the         no driving cells (section 7.2)
 ``iqcal_shift.sdc``                    reference registers of the budgets named
+``iqcal_spares.csv``                   in release 1.5 only, the spare cells with
+                                       kind, cell, cluster, place, orientation and
+                                       clock (section 9.3)
 ====================================== ================================================ ==================================================
 
 ``constraints/`` in the same folder holds the copies of the block's own
-constraints that the views were written from. They source the SDC procedures of
-the sign-off command, which the written SDC files do not need.
+constraints that the views were written from. They source the SDC
+procedures of the sign-off command, which the written SDC files do not
+need.
 
 8.2 Reading the views
 ---------------------
@@ -382,325 +451,175 @@ the sign-off command, which the written SDC files do not need.
 ``make check-views`` reads the views as the chip's tools would and fails
 on any fault. ``make test-views-check`` shows that it fails on views with
 a wrong outline, a pin on the north edge, a supply shape and an
-obstruction on TopMetal2, the slow model in place of the fast one and a
-missing shift SDC, and on a report without a clock's arrival. It reads:
+obstruction on TopMetal2, the slow model in place of the fast one, a
+missing shift SDC, a spare list with a missing, changed or misplaced
+cell, and a report without a clock's arrival. It reads:
 
 * the LEF with the technology LEF in a fresh router session, against the
-  outline, the pin edges and bit order and the grid's straps;
+  outline, the pin edges and bit order and the grid's straps,
 * each corner's model in a top with one instance of the block, propagated
   clocks reaching the block at 0 ns and the neighbours' registers clocked
-  at the block's mean arrival, against the budgets of section 7.1;
+  at the block's mean arrival, against the budgets of section 7.1,
 * each mode's written SDC on the final netlist with the three corners'
-  SPEF, against the constraints that it was written from;
-* the GDS in KLayout, against the LEF's outline.
+  SPEF, against the constraints that it was written from,
+* the GDS in KLayout, against the LEF's outline, and the spare list
+  against the netlist, the LEF and the GDS.
 
 Timed with ideal clocks, the model's clock tree path is taken off the
-clock pin (2.36 ns late and 1.59 ns early at the slow corner), which does
-not match budgets that count from the mean arrival. The models must
-therefore be timed with propagated clocks.
+clock pin, which does not match budgets that count from the mean
+arrival. The models must therefore be timed with propagated clocks.
 
 The models carry no derate inside their arcs. The check puts the block's
 5% derates on them at the top, which the delay arcs take and the setup
-and hold arcs of the inputs do not. The worst slack of each interface in
-the models is listed below, in ns, setup at the slow corner and hold at
-the slow and fast corners, beside the same ports timed flat with the
-written SDC (views reading).
+and hold arcs of the inputs do not. The worst slack of each interface of
+release 1.5 in the models is listed below, in ns, setup at the slow
+corner and hold at the slow and fast corners, beside the same ports
+timed flat with the written SDC (hand-off reading).
 
 =============== ============ =========== =========== ====================
 Interface       Setup, slow  Hold, slow  Hold, fast  Flat: setup, hold
                                                      slow, hold fast
 =============== ============ =========== =========== ====================
-``tx_in_*``     3.718        0.314       0.108       3.582, 0.230, 0.074
-``tx_out_*``    3.202        0.585       0.199       3.185, 0.475, 0.155
-``det_data``    2.810        0.357       0.122       2.678, 0.276, 0.087
-register in     10.698       0.336       0.105       10.596, 0.227, 0.059
-register out    12.151       0.492       0.168       12.246, 0.544, 0.193
-BIST in         2.699        0.312       0.098       2.568, 0.231, 0.064
-``bist_rdata``  2.122        0.841       0.278       2.102, 0.731, 0.235
-``scan_in``     2.686        0.321       0.098       2.551, 0.235, 0.062
-``scan_out``    2.619        0.505       0.179       2.582, 0.378, 0.135
+``tx_in_*``     2.094        0.305       0.114       1.946, 0.260, 0.091
+``tx_out_*``    1.534        0.574       0.183       1.522, 0.419, 0.125
+``det_data``    1.574        0.115       0.029       1.430, 0.073, 0.006
+register in     10.780       0.319       0.102       10.692, 0.218, 0.062
+register out    12.156       0.517       0.178       12.265, 0.585, 0.205
+BIST in         1.375        0.261       0.091       1.234, 0.220, 0.068
+``bist_rdata``  0.753        0.691       0.219       0.739, 0.535, 0.161
+``scan_in``     1.276        0.306       0.085       1.131, 0.264, 0.063
+``scan_out``    0.894        0.652       0.217       0.896, 0.498, 0.159
 =============== ============ =========== =========== ====================
 
-At the inputs the models read up to 0.14 ns more setup slack and up to
-0.11 ns more hold slack than flat timing, because their check arcs hold
-the block's internal paths without the derate. The chip must therefore
-either time the block flat with the netlist, SPEF and SDC, or keep that
-difference as margin on the input ports.
+At the inputs the models read up to 0.15 ns more setup slack and up to
+0.10 ns more hold slack than flat timing, because their check arcs hold
+the block's internal paths without the derate. At ``tx_out_*``,
+``bist_rdata`` and ``scan_out`` they read about 0.16 ns more hold slack
+at the slow corner and 0.06 ns at the fast one, and at the register
+port's outputs up to 0.11 ns less. The chip must therefore either time
+the block flat with the netlist, SPEF and SDC, or keep these differences
+as margin on the ports.
 
 The clock-to-output of every output interface falls from the slow to the
-typical to the fast model (``tx_out_*`` 3.223, 2.000 and 1.322 ns), so each
+typical to the fast model (``tx_out_*`` 3.002, 1.859 and 1.221 ns), so each
 model holds its own corner.
+
+Release 1.2's models are written at 8.138 ns from its own layout, so
+every slack differs. The same reading of its views (hand-off reading, in
+release 1.2's checkout) gives the figures below, in ns.
+
+=============== ============ =========== =========== ====================
+Interface       Setup, slow  Hold, slow  Hold, fast  Flat: setup, hold
+                                                     slow, hold fast
+=============== ============ =========== =========== ====================
+``tx_in_*``     3.726        0.317       0.115       3.570, 0.267, 0.089
+``tx_out_*``    3.351        0.440       0.136       3.352, 0.298, 0.085
+``det_data``    2.788        0.351       0.096       2.635, 0.301, 0.070
+register in     11.282       0.332       0.107       11.191, 0.228, 0.065
+register out    12.142       0.502       0.172       12.238, 0.562, 0.197
+BIST in         2.819        0.323       0.091       2.669, 0.273, 0.065
+``bist_rdata``  2.309        0.783       0.259       2.308, 0.642, 0.209
+``scan_in``     2.773        0.293       0.097       2.618, 0.239, 0.070
+``scan_out``    2.355        0.441       0.136       2.455, 0.299, 0.085
+=============== ============ =========== =========== ====================
 
 Each written SDC times the final netlist exactly as the constraints that
 it was written from, at every corner, with no unconstrained endpoint. Its
-reference registers lie within 2 ps of the mean arrival at each corner.
-Timed flat with the hand-off SPEF and the written SDC, the block reads
-the figures below (views reading), against those of sign-off in the
-same run, which keeps the neighbours' driving cells.
+reference registers lie within 3 ps of the mean arrival at each corner in
+release 1.5 and within 4 ps in release 1.2.
+Timed flat with the hand-off SPEF and the written SDC, each release reads
+the figures below, against those of sign-off, which keeps the
+neighbours' driving cells. Release 1.5's are from the hand-off reading
+and release 1.2's from the release 1.2 run.
 
-============================= =============== ==================
-Figure (ns)                   Views reading   Sign-off run
-============================= =============== ==================
-func setup, slow              +1.104          +1.104
-func hold, fast               +0.059          +0.063
-shift setup, slow             +18.093         +18.118
-shift hold, fast              -0.005          +0.036
-============================= =============== ==================
+============================= =============== ============== =============== ==============
+Figure (ns)                   1.5, views      1.5, sign-off  1.2, views      1.2, sign-off
+============================= =============== ============== =============== ==============
+func setup, slow              +0.140          +0.140         +1.530          +1.530
+func hold, fast               +0.006          +0.040         +0.065          +0.092
+shift setup, slow             +18.147         +18.181        +18.113         +18.159
+shift hold, fast              +0.006          +0.040         +0.008          +0.065
+============================= =============== ============== =============== ==============
 
-The shift mode's hold at the fast corner is on the reset pins, which the
-tester drives with 0 ns of minimum input delay. The 41 ps between the two
-readings come from the ideal input edge without the ``sg13g2_buf_4``
-driver of sign-off, since both read the same SPEF of each corner. The chip's own drivers
-and the tester's timing replace this environment, so the chip must time
-the reset pins in the shift mode with its real drivers.
+In release 1.5 the hold at the fast corner in both modes is on
+``det_data``, read at +0.006 ns with the written SDC and at +0.040 ns by
+sign-off on ``det_data[10]``. In release 1.2 the least is on the reset
+pins in the shift mode, +0.008 ns. The written SDC has no driving cell
+(section 7.2), so it times these inputs from an ideal edge, where
+sign-off drives them from a ``sg13g2_buf_4``. The chip's own drivers and wire replace both, so the
+chip must time the hold of ``det_data`` and, in the shift mode, of the
+reset pins with its real drivers.
 
-9. Release 1.1
-==============
+9. Releases
+===========
 
-9.1 Registers
--------------
+9.1 Products
+------------
 
-Release 1.1 adds the sticky saturation flag SAT in STATUS[3] and its
-clear SAT_CLEAR in CTRL[4] (write 1, read 0). SAT is set in the clock
-after the compensator writes a Q result that its saturation limited, at
-either limit, and holds until SAT_CLEAR is written. A clip in the clock
-of the clear leaves it set, and only the sample reset clears it. The
-release 1.1 text of the interface document, section 2.2, gives the rule
-in full. In release 1.0 both bits read 0 and CTRL[4] has no effect, so
-software that leaves CTRL[4] at 0 runs unchanged on both. Every other
-register, port and the compensator's outputs and latency are unchanged.
+The releases and the products that they serve are listed below. A chip
+at 122.88 MHz may take release 1.2 or release 1.5. Every port budget is
+given in ns, and timed at 8.138 ns release 1.5's layout has +1.768 ns of
+setup slack at the slow corner and meets hold at the slow and fast
+corners (release run, ``make check-grade-8138``). Release 1.2 draws less
+power there, 9.69 mW with 2.17 mW of clock power on the testbench's
+workload at the typical corner (release 1.2 run), against 12.53 mW with
+2.84 mW for release 1.5 at 153.6 MHz (release run).
 
-9.2 Views
----------
+======= ======= ===================== ================ ==========================================
+Release Commit  Product               clk_sample       Build
+======= ======= ===================== ================ ==========================================
+1.0     f245208 122.88 MHz, replaced  8.138 ns         ``make release-1.0``
+1.1     7ce10c8 122.88 MHz, replaced  8.138 ns         ``make release-1.1``
+1.2     8e0eea6 122.88 MHz            8.138 ns         ``make release-1.2``
+1.3     e451a84 153.6 MHz, replaced   6.510 ns         ``make release-1.3``
+1.4     b99043a 153.6 MHz, replaced   6.510 ns         the tree, ``make views``
+1.5     baa2975 153.6 MHz             6.510 ns         the tree, ``make eco-layout``
+======= ======= ===================== ================ ==========================================
 
-Release 1.1 is an ECO on the routed layout of release 1.0, so the chip's
-floorplan, supply and clock connections stand as they are. In the release
-run of release 1.1 (``make signoff`` from a clean checkout of commit
-7ce10c8), the sign-off frozen check found no change of ports, pin shapes,
-pin order or outline and no start cell moved. The LEF of release 1.1
-equals that of release 1.0 line for line but for the antenna areas of
-``rst_ctrl_n``, whose wire a hold buffer of the ECO changed
-(``make check-eco-lef`` at commit 7ce10c8). Its antenna ratio on Metal3
-falls from 18.5 to 7.1. The chip must take the new GDS, netlist, SPEF,
-timing models and SDC, which ``make release-1.1`` writes into
-``build/releases/1.1/src/build/eco/pnr/views/``.
+9.2 What each release changed for the chip
+------------------------------------------
 
-The same run read the release 1.1 views as section 8.2 describes. Each
-model's interface slacks lie within 1 ps of the table in section 8.2.
-The flat figures with the written SDC are listed below, against those of
-sign-off in the same run.
+Each release kept the outline, ports, pin shapes, pin order and supply
+pins of the one before, as sign-off's frozen check and the comparison of
+the LEF with the one before found in its release run, so the chip's
+floorplan, supply and pin connections stand from release 1.0 on. Each release needs its own GDS, netlist, SPEF,
+timing models and SDC, and, where placed anew, its own LEF (antenna areas
+only) and test patterns.
 
-============================= =============== ==================
-Figure (ns)                   Views reading   Sign-off run
-============================= =============== ==================
-func setup, slow              +1.056          +1.056
-func hold, fast               +0.059          +0.063
-shift setup, slow             +18.094          +18.120
-shift hold, fast              +0.031          +0.072
-============================= =============== ==================
+1. Release 1.1 added the sticky saturation flag SAT in STATUS[3] and its
+   clear in CTRL[4], by an ECO on release 1.0's routed layout. Its LEF
+   differed from release 1.0's only in the antenna areas of
+   ``rst_ctrl_n``.
+2. Release 1.2 gated the clocks of the registers that hold while the
+   block streams (specification, section 16), with the same function and
+   registers. Power fell from 19.10 to 9.69 mW. It was placed and routed
+   anew, so its LEF differs from release 1.1's in the antenna areas of
+   117 pins, its clock tree and mean arrivals are new and its SRAM clocks
+   are advanced by 1.0 ns.
+3. Release 1.3 closed the same RTL at 6.510 ns (153.6 MHz), with the SRAM
+   clocks advanced by 1.2 ns. Times that software counts in sample
+   clocks became 20% shorter. It was placed anew, and its LEF differs
+   from release 1.2's in the antenna areas of 135 pins.
+4. Release 1.4 added 1,002 spare cells in the base layers (section 9.3),
+   with release 1.3's RTL and netlist. It was placed anew, its LEF
+   differs from release 1.3's in the antenna areas of 153 pins, and its
+   mean clock arrivals are about 0.12 ns earlier than release 1.3's.
+5. Release 1.5 added the CLEAR command and the revision 0x02 (section 5)
+   on 23 of release 1.4's spare cells, in Metal1 to Metal5 and Via1 to
+   Via4 alone. A chip built on release 1.4's base wafers takes it with
+   new masks for those layers. Its LEF equals release 1.4's, antenna
+   areas included, its mean clock arrivals are within 1 ps of release
+   1.4's and its scan chains are unchanged, but the logic cones of nine
+   registers changed, so test patterns come from its own netlist (release
+   run).
 
-The shift mode's hold on the reset pins now meets without the
-neighbours' drivers too. The ECO's timing repair times the shift mode
-with the hand-off SDC, which has no driving cell, and inserted one buffer
-on the control reset's path, so the views time clean as handed off. The
-functional setup slack falls from +1.104 to +1.056 ns, to the path into
-the new clip register.
+9.3 Spare cells
+---------------
 
-
-10. Release 1.2
-===============
-
-10.1 Function and power
------------------------
-
-Release 1.2 gates the clocks of the registers that hold while the block
-streams (specification, section 16). Ports, registers, function, latency
-and the behaviour of every port in the functional mode are those of
-release 1.1, so software and the chip's logic run unchanged. The power
-figures of the release run, ``make signoff`` from a clean checkout of
-commit 8e0eea6 (run record *Release 1.2 run*), on the
-testbench's workload at the typical corner, are listed below.
-
-===================== =========== ===========
-Figure                Release 1.1 Release 1.2
-===================== =========== ===========
-Power                 19.10 mW    9.69 mW
-Clock power           4.62 mW     2.17 mW
-===================== =========== ===========
-
-In the shift mode every clock gate passes the clock, so every register
-shifts as before. The chains keep their pins and their lengths of 458
-and 459 flops, but the flops are placed anew, so the chip's test
-patterns must be generated from the release 1.2 netlist. After functional
-operation the chains hold other values than in release 1.1, because some
-gated registers keep older values while their clock is stopped.
-
-10.2 Pins, outline and abstract
--------------------------------
-
-Release 1.2 is placed and routed anew from its RTL, within the outline,
-pins and floorplan of release 1.1. In the release run the sign-off frozen
-check against release 1.1's final DEF found no change of ports, pin
-shapes, pin order or outline. The LEF equals release 1.1's line for
-line but for the antenna areas of 117 pins, which follow the new
-wiring behind them (``make check-lef``). The chip's floorplan, supply and
-pin connections therefore stand as they are. The chip must take the new
-GDS, LEF, netlist, SPEF, timing models and SDC, which ``make views``
-writes into ``build/pnr/views/``.
-
-10.3 Clocks and timing
-----------------------
-
-The clock tree is new. Each gate roots a subtree of its own, and the SRAM
-clocks are advanced by about 1.0 ns, where release 1.1 had 0.6 ns. The
-mean clock arrivals, from which the port budgets count and at which the
-chip must clock the neighbours' registers, are listed below (views
-reading of the release run).
-
-=========== ====================== ====================== ======================
-Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
-=========== ====================== ====================== ======================
-clk_sample  2.147 ns               1.339 ns               0.884 ns
-clk_ctrl    2.097 ns               1.301 ns               0.871 ns
-=========== ====================== ====================== ======================
-
-The same run's flat figures with the written SDC are listed below,
-against those of sign-off.
-
-============================= =============== ==================
-Figure (ns)                   Views reading   Sign-off run
-============================= =============== ==================
-func setup, slow              +1.530          +1.530
-func hold, fast               +0.065          +0.092
-shift setup, slow             +18.113         +18.159
-shift hold, fast              +0.008          +0.065
-============================= =============== ==================
-
-The shift mode's hold at the fast corner is on the reset pins, as in
-release 1.1. The ECO stage repairs it with the hand-off SDC, which has no
-driving cells, so the views time clean as handed off. The interface
-slacks of each model change with the new clock tree, and ``make
-check-views`` holds every one of them to the budgets of section 7.1.
-
-11. Release 1.3
-===============
-
-11.1 Products
--------------
-
-Release 1.3 is the 153.6 MHz speed grade of release 1.2, closed at
-6.510 ns on ``clk_sample``. Its figures come from the release run,
-``make signoff`` from a clean checkout of commit e451a84 (run record
-*Release 1.3 run*). The releases serve the products below.
-
-=========== ===================== ================ =========================
-Release     Product               clk_sample       Build
-=========== ===================== ================ =========================
-1.2         122.88 MHz            8.138 ns         ``make release-1.2``
-1.3         153.6 MHz             6.510 ns         the tree, ``make views``
-=========== ===================== ================ =========================
-
-Every port budget of section 7.1 is given in ns and is the same in both
-releases, so release 1.3 also meets every 122.88 MHz constraint. Timed at
-8.138 ns, its layout has +1.738 ns of setup slack at the slow corner and
-the same hold slack (``make check-grade-8138``, run record *Release 1.3
-run*). A chip at 122.88 MHz may therefore take either release. Release
-1.2 draws less power there, 9.69 mW against an estimate of 10.1 mW for
-release 1.3, its 153.6 MHz figure scaled by frequency.
-
-11.2 Function, power and calibration time
------------------------------------------
-
-The RTL is that of release 1.2. Ports, registers, function, the latency of
-8 clocks and the behaviour of every port in every clock are unchanged, so
-software and the chip's logic run as before. Times that software counts
-in sample clocks stay the same number of clocks and so become 20%
-shorter. The calibration length in clocks is now stated in the interface
-document, section 2.4, and is that of release 1.2. Power on the
-testbench's workload at the typical corner is 12.66 mW at 153.6 MHz,
-with 2.99 mW of clock power, against a goal of 13.3 mW. The chain lengths
-and scan pins are those of release 1.2, but the flops are placed anew, so
-test patterns must be generated from the release 1.3 netlist.
-
-11.3 Pins, outline and abstract
--------------------------------
-
-Release 1.3 is synthesized, placed and routed anew within release 1.2's
-outline, pins and floorplan. The sign-off frozen check against release
-1.2's final DEF found no change of ports, pin shapes, pin order or
-outline, and the LEF equals release 1.2's line for line but for the
-antenna areas of 135 pins (``make check-lef``). The chip's floorplan,
-supply and pin connections stand as they are, and it takes the new GDS,
-LEF, netlist, SPEF, timing models and SDC from ``make views``.
-
-11.4 Clocks and timing
-----------------------
-
-The functional SDC sets the sample period once, and every crossing,
-lockup and reset bound is that period. The SRAM clocks are advanced by
-1.2 ns, where release 1.2 had 1.0 ns. The mean clock arrivals, from which
-the port budgets count and at which the chip must clock the neighbours'
-registers, are listed below (views reading of the release run).
-
-=========== ====================== ====================== ======================
-Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
-=========== ====================== ====================== ======================
-clk_sample  2.100 ns               1.315 ns               0.880 ns
-clk_ctrl    2.137 ns               1.326 ns               0.889 ns
-=========== ====================== ====================== ======================
-
-The same run's flat figures with the written SDC are listed below,
-against those of sign-off.
-
-============================= =============== ==================
-Figure (ns)                   Views reading   Sign-off run
-============================= =============== ==================
-func setup, slow              +0.110          +0.110
-func hold, fast               +0.050          +0.083
-shift setup, slow             +18.011         +18.056
-shift hold, fast              +0.012          +0.053
-============================= =============== ==================
-
-The interface slacks of the models are smaller than in release 1.2, since
-the budgets are unchanged and the period is shorter. ``make check-views``
-holds each of them to the budgets of section 7.1 at 6.510 ns. The tightest
-is the BIST read data output, with +0.79 ns of setup at the slow corner in
-the model.
-
-12. Release 1.4
-===============
-
-12.1 Products
--------------
-
-Release 1.4 is release 1.3 with spare cells in the base layers, so that a
-later functional fix can be made in the metal and via layers alone. Its
-figures come from the release run, ``make signoff`` from a clean
-checkout of commit b99043a (run record *Release 1.4 run*). Release 1.4
-replaces release 1.3 for 153.6 MHz. The releases serve the products below.
-
-=========== ===================== ================ =========================
-Release     Product               clk_sample       Build
-=========== ===================== ================ =========================
-1.2         122.88 MHz            8.138 ns         ``make release-1.2``
-1.3         153.6 MHz, replaced   6.510 ns         ``make release-1.3``
-1.4         153.6 MHz             6.510 ns         the tree, ``make views``
-=========== ===================== ================ =========================
-
-Like release 1.3, release 1.4 meets every 122.88 MHz constraint. Timed at
-8.138 ns, its layout has +1.823 ns of setup slack at the slow corner and
-the same hold slack (``make check-grade-8138``). A chip at 122.88 MHz
-that may later need a metal-only fix should take release 1.4.
-
-12.2 Spare cells
-----------------
-
-The block holds 69 clusters of spare cells, 1,002 cells in all, in three
-staggered rows in each of the west region and the strips under each size
-of SRAM (specification, section 18). Every functional register is within
-150 um of a spare of each logic kind, and every register of the register
-file, the register port and the solver's sequencer within 300 um of a
-spare flop on its own clock. The mix of a cluster is listed below.
+Release 1.5 holds release 1.4's 69 clusters of spare cells, 1,002 cells
+in all, in three staggered rows in each of the west region and the
+strips under each size of SRAM (specification, section 18). The mix of a
+cluster is listed below.
 
 =============== ========================================= ===================
 Kind            Cell                                      Per cluster
@@ -718,17 +637,19 @@ Kind            Cell                                      Per cluster
 =============== ========================================= ===================
 
 Cells are named ``spare_<cluster>_<kind>_<n>``, with the cluster number in
-two digits, and the tie nets ``spare_<cluster>_low_<n>``. Every input is
-tied low by a tie cell of the same cluster, every output is open, and
-every spare is fixed. ``make views`` writes the list of spare cells with
-kind, cell, cluster, place, orientation and clock (``iqcal_spares.csv``),
-and ``make check-views`` reads it against the netlist and the settings.
+two digits, and the tie nets ``spare_<cluster>_low_<n>``. Every input of
+a free spare is tied low by a tie cell of the same cluster, every output
+is open, and every spare is fixed. The views' spare list
+(``iqcal_spares.csv``) gives kind, cell, cluster, place, orientation and
+clock of each, and the views check reads it against the netlist and the
+settings (hand-off reading).
 
 The 24 spare flops stand in 12 control clusters. Their D, scan input,
 scan enable and reset are tied low, so each holds 0, and none is on a
 scan chain. Each is clocked on the tree of the unit that it stands in, as
 listed below, so that a spare flop put to use is timed at once and needs
-no new clock wire.
+no new clock wire. A flop's clock pin stays on its tree while it is
+spare, so the gated clocks' power includes the spare flops' clock pins.
 
 ======== ==================== ======================================= =======
 Cluster  Place (um)           Clock                                   Flops
@@ -747,149 +668,9 @@ Cluster  Place (um)           Clock                                   Flops
 49       1,932.96, 204.12     ``clk_sample`` behind ``u_solver_cg``    2
 ======== ==================== ======================================= =======
 
-Places are those of the flops' lower left corners. A flop's clock pin
-stays on its tree while it is spare, so the gated clocks' power includes
-the spare flops' clock pins.
-
-12.3 Metal-only changes
------------------------
-
-A later release may change Metal1 to Metal5 and Via1 to Via4 only.
-TopVia1 and TopMetal1, which carry the supply grid and the supply pins,
-TopMetal2, and every layer below Metal1 stay exactly as in release 1.4, so
-that the base layers and the chip's supply and pin connections are reused.
-Such a release follows the procedure below.
-
-1. The RTL change is a patch that make applies to a copy of release
-   1.4's RTL. It is synthesized, and the changed registers' fan-in cones
-   are compared with release 1.4's netlist to list the gates to add.
-2. release 1.4's routed database is rebuilt from its commit, and a
-   scripted ECO stage maps each new gate onto a spare of its kind near
-   its loads, within the reach given in section 12.2. It takes the used
-   inputs off their tie nets, connects the spares' pins to the functional
-   nets, and lifts dont_touch from the used spares only. No cell is
-   added, removed, moved or resized, and the fill stays as it is.
-3. A spare flop put to use keeps its clock. If it must be on a scan
-   chain, it is stitched by metal into the chain beside it, and the chain
-   lengths stay within 10% of their mean.
-4. Only the changed nets are rerouted, on Metal2 to Metal5, and the
-   layout is extracted again.
-5. Sign-off runs with the same locked limits and a ``[frozen]`` table
-   that starts from release 1.4's final DEF and keeps ports, pins, pin
-   order, outline and the base layers, with TopVia1 and TopMetal1 as kept
-   layers. Equivalence is proved against the patched RTL, and every
-   target of release 1.4 must hold again.
-
-12.4 Pins, outline, abstract and timing
----------------------------------------
-
-Release 1.4 is placed and routed anew within release 1.3's outline, pins
-and floorplan, with release 1.3's RTL and netlist. The sign-off frozen
-check against release 1.3's final DEF found no change of ports, pin
-shapes, pin order or outline, and the LEF equals release 1.3's line for
-line but for the antenna areas of 153 pins (``make check-lef``). The
-chip's floorplan, supply and pin connections stand as they are, and it
-takes the new GDS, LEF, netlist, SPEF, timing models and SDC from ``make
-views``. Test patterns must be generated from the release 1.4 netlist,
-since the flops are placed anew.
-
-The mean clock arrivals, from which the port budgets count, are listed
-below (views reading of the release run).
-
-=========== ====================== ====================== ======================
-Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
-=========== ====================== ====================== ======================
-clk_sample  1.976 ns               1.235 ns               0.822 ns
-clk_ctrl    1.961 ns               1.218 ns               0.817 ns
-=========== ====================== ====================== ======================
-
-The clocks arrive about 0.12 ns earlier than in release 1.3 at the slow
-corner, so the neighbours' registers must be clocked at these figures, not
-at release 1.3's.
-
-The same run's flat figures with the written SDC are listed below,
-against those of sign-off.
-
-============================= =============== ==================
-Figure (ns)                   Views reading   Sign-off run
-============================= =============== ==================
-func setup, slow              +0.195          +0.195
-func hold, fast               +0.006          +0.040
-shift setup, slow             +18.146         +18.182
-shift hold, fast              +0.006          +0.040
-============================= =============== ==================
-
-The function, registers, latency, calibration length and scan chain
-lengths are those of release 1.3. Power on the testbench's workload at
-the typical corner is 12.53 mW at 153.6 MHz, with 2.84 mW of clock power
-and 0.007 mW in the spare cells, against a goal of 13.3 mW.
-
-
-13. Release 1.5
-===============
-
-13.1 Products
--------------
-
-Release 1.5 is release 1.4 with the CLEAR command (CTRL[5]) and the
-revision 0x02 in ID[15:8] (interface, sections 2.2 and 2.3). It is made
-on release 1.4's routed layout in the metal and via layers alone, so a
-chip built on release 1.4's base wafers takes it with new Metal1 to
-Metal5 and Via1 to Via4 masks. Its figures come from the release run,
-``make signoff`` from a clean checkout of commit baa2975 (run record
-*Release 1.5 run*). Release 1.5 replaces release 1.4 for
-153.6 MHz and, like it, meets every 122.88 MHz constraint. The releases
-serve the products below.
-
-=========== ===================== ================ ==============================
-Release     Product               clk_sample       Build
-=========== ===================== ================ ==============================
-1.2         122.88 MHz            8.138 ns         ``make release-1.2``
-1.3         153.6 MHz, replaced   6.510 ns         ``make release-1.3``
-1.4         153.6 MHz, replaced   6.510 ns         the tree, ``make views``
-1.5         153.6 MHz             6.510 ns         the tree, ``make eco-layout``
-=========== ===================== ================ ==============================
-
-13.2 The change as carried out
-------------------------------
-
-The procedure of section 12.3 was followed with one difference in its
-first step. A fresh synthesis of the patched RTL builds the changed cones
-(the read data bits, the solver's error priority logic and the clock gate
-enable) anew, with gates and names that no cluster holds. The change was
-therefore written against release 1.4's netlist: each changed register
-input keeps its old driver net and gains only the new term, built from
-inverters, nand2 and nor2 gates and named by release 1.4's nets
-(specification, section 19.3). The patched RTL is synthesized only as
-the reference of the equivalence checks.
-
-1. ``make eco-src`` applies ``eco/release_1_5_rtl.patch`` and
-   ``eco/release_1_5_tb.patch`` to a copy of the tree in
-   ``build/eco/src``.
-2. ``make eco-layout`` runs ``eco/clear_cmd.tcl`` on release 1.4's
-   ``6_final.odb`` of the tree. It maps the 23 gates onto the free spares
-   of their kinds nearest to their loads, takes the used inputs off their
-   tie nets, connects the spares to the functional nets and lifts
-   dont_touch from the 23 used spares. It destroys the wires of the 47
-   touched nets and routes them again with the incremental global route
-   and the detailed route on Metal2 to Metal5. The stage fails on any
-   router or antenna violation and on any cell added, removed, resized or
-   moved. It then extracts, times, streams the GDS and writes the views.
-3. ``make signoff`` signs off release 1.5 with ``signoff/iqcal_eco.toml``
-   and runs the project's own checks on its database.
-
-The router moved no wire beyond the 47 touched nets, and no clock net. The
-changed wiring lies on Metal1 to Metal5 and Via1 to Via4 (``make
-check-eco-routes``). The frozen check found every cell, fill included, and
-every shape on TopVia1 and TopMetal1 unchanged. The bound of rerouted nets
-is 60, the 47 touched nets with a quarter more for neighbours that the
-router may move.
-
-13.3 Spares used and left
--------------------------
-
-The change uses 23 spares in 7 clusters, listed below. Every other spare
-stays as in release 1.4, with its inputs tied and its output open.
+Places are those of the flops' lower left corners. Release 1.5 uses 23
+spares in 7 clusters, listed below. Every other spare stays as release
+1.4 left it.
 
 ======== ====================================== ===========================
 Cluster  Used                                   Function
@@ -908,37 +689,54 @@ Cluster  Used                                   Function
 ======== ====================================== ===========================
 
 Left free are 127 inverters, 134 nand2, 130 nor2 and every xor2, mux2,
-a21oi, o21ai, buffer and spare flop, 760 of 783 spares. Every functional
-register is still within 132.6 um of a nand2, xor2, mux2, a21oi, o21ai
-and buffer that is free. For inverters and nor2 gates the worst distance
-to a free one is now 190.0 um and 186.1 um, beyond 150 um for 55 and 53
-registers around the used clusters. A later change there takes its
-inverters and nor2 gates from the next clusters or builds them from nand2
-gates (``make check-spares`` lists the reach of the free spares).
+a21oi, o21ai, buffer and spare flop, 760 of 783 spares (release run and hand-off
+reading, ``make check-spares``). Every functional register is within 132.6 um of a
+free nand2, xor2, mux2, a21oi, o21ai and buffer. For inverters and nor2
+gates the worst distance to a free one is now 190.0 um and 186.1 um,
+beyond 150 um for 55 and 53 registers around the used clusters, so a
+later change there takes its inverters and nor2 gates from the next
+clusters or builds them from nand2 gates. Every register of the register
+file, the register port and the solver's sequencer is within 300 um of a
+free spare flop on its own clock, at most 235.0 um (hand-off reading).
 
-13.4 Pins, outline, abstract and timing
----------------------------------------
+9.4 Metal-only changes
+----------------------
 
-Ports, pin shapes, pin order and outline are unchanged (frozen check),
-and the LEF equals release 1.4's line for line, antenna areas included
-(``make check-eco-lef``). The chip takes the new GDS, netlist, SPEF,
-timing models and SDC from the views in ``build/eco/pnr/views``. The scan
-chains are unchanged. Test patterns must be generated from the release
-1.5 netlist, since the logic cones of nine registers changed.
+A later release may change Metal1 to Metal5 and Via1 to Via4 only.
+TopVia1 and TopMetal1, which carry the supply grid and the supply pins,
+TopMetal2, and every layer below Metal1 stay exactly as in release 1.4,
+so that the base layers and the chip's supply and pin connections are
+reused. Release 1.5 was made this way, and a later release follows the
+same procedure.
 
-The mean clock arrivals differ from release 1.4's by 1 ps at most and
-are listed below (views reading).
+1. The RTL and testbench changes are patches that make applies to a copy
+   of the tree (``make eco-src``). The change is written against the
+   routed netlist. Each changed register input keeps its old driver net
+   and gains only the new term, built from gates of the spare kinds and
+   named by that netlist's nets (specification, section 19.3). A fresh
+   synthesis of the patched RTL builds the changed cones anew with gates
+   and names that no cluster holds, so it serves only as the reference of
+   the equivalence checks.
+2. A scripted stage maps each gate onto the free spare of its kind nearest
+   to its loads, takes the used inputs off their tie nets, connects the
+   spares to the functional nets and lifts dont_touch from the used
+   spares only. No cell is added, removed, moved or resized, and the fill
+   stays as it is.
+3. A spare flop put to use keeps its clock. If it must be on a scan
+   chain, it is stitched by metal into the chain beside it, and the chain
+   lengths stay within 10% of their mean. Release 1.5 used no flop, so
+   this step is untried.
+4. Only the touched nets are rerouted, on Metal2 to Metal5, by the
+   incremental global route and the detailed route, and the layout is
+   extracted again. The stage fails on any router or antenna violation.
+5. Sign-off runs with the same locked limits and a ``[frozen]`` table
+   that starts from the routed final DEF and keeps ports, pins, pin order,
+   outline and the base layers, with TopVia1 and TopMetal1 as kept
+   layers, and goals of no cell added, removed, resized or moved.
+   Equivalence is proved against the patched RTL and its synthesis, and
+   every target must hold again.
 
-=========== ====================== ====================== ======================
-Clock       Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
-=========== ====================== ====================== ======================
-clk_sample  1.976 ns               1.235 ns               0.823 ns
-clk_ctrl    1.962 ns               1.218 ns               0.817 ns
-=========== ====================== ====================== ======================
-
-The new paths are the block's slowest at the slow corner. The CLEAR term
-reaches the GATE pin of the solver's clock gate, which hangs near the
-root of the sample clock tree, so its edge comes about 1.4 ns earlier
-than that of the register that launches the path. Setup slack there is
-+0.140 ns at the slow corner, against +0.195 ns for release 1.4's worst
-path, and hold slack through every used spare is at least +0.278 ns.
+Release 1.5 touched 47 nets against a bound of 60, the 23 outputs of the
+new gates, 9 nets that lost a pin to them, 5 that gained a load and 10
+tie nets. The router moved no other wire and no clock net (release run,
+``make check-eco-routes``).
