@@ -185,10 +185,8 @@ the tester drives both clock ports from one clock.
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree must clock the neighbours' registers at
-that arrival. The mean arrivals at each corner are listed below, those of
-release 1.5 from the hand-off reading and those of release 1.2 from the
-release 1.2 run, which the views check of release 1.2 in the hand-off
-reading repeats. The control clock's tree is delayed at its root to meet
+that arrival. The mean arrivals at each corner are listed below, from the
+views checks of both releases in the hand-off reading. The control clock's tree is delayed at its root to meet
 the sample clock's mean arrival.
 
 =========== ======== ====================== ====================== ======================
@@ -269,9 +267,9 @@ latency that this section gives.
 ----------
 
 The scan structure is given in the specification, section 15 (Test).
-The chains are stitched before placement and the spare cells are on no
-chain, so release 1.5's chains are those of release 1.4's layout, on
-which it was made. They are listed below, with their lengths and the
+The chains are stitched at global placement, before the spare cells are
+inserted, and no spare is on a chain, so release 1.5's chains are those
+of release 1.4's layout, on which it was made. They are listed below, with their lengths and the
 span of their flops from the placement log of release 1.4 in the hand-off
 reading, and their pins from the views. Six lockup latches
 (``scan_lockup_*``, ``sg13g2_dllrq_1``) stand where a chain passes
@@ -292,8 +290,8 @@ Chain  Flops   Span of flops (x um) ``scan_in`` and ``scan_out`` pins (x um)
 
 The 3,668 flops shift through every chain in the project's gate-level
 shift simulation of release 1.5's netlist (hand-off reading). Release
-1.2 has the same pins and chain lengths, but its flops are placed by its
-own layout, so the chip's test patterns must be generated from the
+1.2 has the same pins and chains of 458 and 459 flops, but its flops are
+placed by its own layout, so the chip's test patterns must be generated from the
 netlist of the release that it takes.
 
 6.2 Shift mode
@@ -494,7 +492,7 @@ BIST in         1.375        0.261       0.091       1.234, 0.220, 0.068
 At the inputs the models read up to 0.15 ns more setup slack and up to
 0.10 ns more hold slack than flat timing, because their check arcs hold
 the block's internal paths without the derate. At ``tx_out_*``,
-``bist_rdata`` and ``scan_out`` they read about 0.16 ns more hold slack
+``bist_rdata`` and ``scan_out`` they read about 0.15 ns more hold slack
 at the slow corner and 0.06 ns at the fast one, and at the register
 port's outputs up to 0.11 ns less. The chip must therefore either time
 the block flat with the netlist, SPEF and SDC, or keep these differences
@@ -529,8 +527,9 @@ reference registers lie within 3 ps of the mean arrival at each corner in
 release 1.5 and within 4 ps in release 1.2.
 Timed flat with the hand-off SPEF and the written SDC, each release reads
 the figures below, against those of sign-off, which keeps the
-neighbours' driving cells. Release 1.5's are from the hand-off reading
-and release 1.2's from the release 1.2 run.
+neighbours' driving cells. The views columns and release 1.5's sign-off
+column are from the hand-off reading, and release 1.2's sign-off column
+is from the release 1.2 run.
 
 ============================= =============== ============== =============== ==============
 Figure (ns)                   1.5, views      1.5, sign-off  1.2, views      1.2, sign-off
@@ -560,7 +559,7 @@ The releases and the products that they serve are listed below. A chip
 at 122.88 MHz may take release 1.2 or release 1.5. Every port budget is
 given in ns, and timed at 8.138 ns release 1.5's layout has +1.768 ns of
 setup slack at the slow corner and meets hold at the slow and fast
-corners (release run, ``make check-grade-8138``). Release 1.2 draws less
+corners (release run and hand-off reading, ``make check-grade-8138``). Release 1.2 draws less
 power there, 9.69 mW with 2.17 mW of clock power on the testbench's
 workload at the typical corner (release 1.2 run), against 12.53 mW with
 2.84 mW for release 1.5 at 153.6 MHz (release run).
@@ -588,8 +587,7 @@ only) and test patterns.
 
 1. Release 1.1 added the sticky saturation flag SAT in STATUS[3] and its
    clear in CTRL[4], by an ECO on release 1.0's routed layout. Its LEF
-   differed from release 1.0's only in the antenna areas of
-   ``rst_ctrl_n``.
+   differed from release 1.0's only in the antenna areas of one pin.
 2. Release 1.2 gated the clocks of the registers that hold while the
    block streams (specification, section 16), with the same function and
    registers. Power fell from 19.10 to 9.69 mW. It was placed and routed
@@ -609,9 +607,9 @@ only) and test patterns.
    Via4 alone. A chip built on release 1.4's base wafers takes it with
    new masks for those layers. Its LEF equals release 1.4's, antenna
    areas included, its mean clock arrivals are within 1 ps of release
-   1.4's and its scan chains are unchanged, but the logic cones of nine
-   registers changed, so test patterns come from its own netlist (release
-   run).
+   1.4's and its scan chains are unchanged, but the logic cones of eight
+   registers and of the solver's clock gate changed, so test patterns
+   come from its own netlist (release run).
 
 9.3 Spare cells
 ---------------
@@ -668,7 +666,7 @@ Cluster  Place (um)           Clock                                   Flops
 49       1,932.96, 204.12     ``clk_sample`` behind ``u_solver_cg``    2
 ======== ==================== ======================================= =======
 
-Places are those of the flops' lower left corners. Release 1.5 uses 23
+Places are the lower left corners of each cluster's first flop. Release 1.5 uses 23
 spares in 7 clusters, listed below. Every other spare stays as release
 1.4 left it.
 

@@ -39,6 +39,12 @@ Under 512x32 SRAMs    37        5         533     5,559
 Total                 69        12        1,002   10,756
 ===================== ========= ========= ======= ===========
 
+The picture below shows the final layout with the 69 clusters in yellow
+(``make picture-spares``).
+
+.. image:: spares_layout.png
+   :width: 100%
+
 The spares take 0.63% of the core. Utilization of the routed layout is
 56.9%, against 55.9% for release 1.3, since the tree and repair add
 another 0.4 points around them. The worst distance from a functional
