@@ -622,6 +622,22 @@ $(RELEASES): release-%:
 	RELEASE_DIR=$(RELEASE_DIR) RELEASE_CPUS=$(RELEASE_CPUS) RELEASE_ENV="$(RELEASE_ENV)" \
 	  scripts/build_release.sh $* $(RELEASE_$*_COMMIT) $(RELEASE_$*_LAYOUT) $(RELEASE_$*_GOALS)
 
+# ------------------------------------------------- clock arrival references
+# Reports only (scripts/checks.mk): the clock arrivals of the tree's
+# layout, of release 1.5's and of release 1.2's, from the clock pin and
+# from the chip driver's input, early, late and midway
+.PHONY: clock-references eco-clock-references release-1.2-clock-references
+
+clock-references: views
+	$(MAKE) --no-print-directory read-clock-references
+
+eco-clock-references: eco-layout
+	$(ECO_MAKE) read-clock-references
+
+release-1.2-clock-references: release-1.2
+	$(MAKE) --no-print-directory read-clock-references REF_SRC=$(RELEASE_DIR)/1.2/src \
+	  REF_PNR=$(RELEASE_DIR)/1.2/src/build/pnr REF_DIR=$(OWN_DIR)/references_1.2
+
 # ---------------------------------------------------------------------- CI
 model-test:
 	python3 -m pytest -q tests

@@ -267,6 +267,42 @@ test-clock-check:
 	grep -q "^CLOCK slew of clk_sample limit 100.000 ns" $(OWN_DIR)/clocks_case/loose.log
 	@echo "clock report rejects a missing layout and a clock slew over its limit"
 
+# ------------------------------------------------- clock arrival references
+# A report, not a check: the clock arrivals of a routed layout at each
+# corner under three constraint files, the block's (with the chip's clock
+# driver on the port), the views' input (the block's without driving
+# cells) and the written functional SDC of the views. It shows what the
+# views' mean arrival and the clock report's figures count from. REF_SRC
+# holds the constraints and REF_PNR the layout, its SPEFs and its views.
+REF_SRC       ?= .
+REF_PNR       ?= $(BUILD)/pnr
+REF_DIR       ?= $(OWN_DIR)/references
+REF_CORNERS    = slow typ fast
+REF_SDCS       = block:$(REF_SRC)/constraints/iqcal_func.sdc \
+                 views_input:$(REF_PNR)/views/constraints/iqcal_func.sdc \
+                 views_written:$(REF_PNR)/views/iqcal_func.sdc
+ref_spef       = $(REF_PNR)/final$(if $(filter typ,$(1)),,_$(1)).spef
+
+.PHONY: read-clock-references
+read-clock-references:
+	mkdir -p $(REF_DIR)
+	failed=0; \
+	for entry in $(REF_SDCS); do \
+	  label=$${entry%%:*}; sdc=$${entry#*:}; \
+	  for corner in $(REF_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIB_FILES)" spef=$(call ref_spef,slow);; \
+	      typ) libs="$(TYP_LIB_FILES)" spef=$(call ref_spef,typ);; fast) libs="$(FAST_LIB_FILES)" spef=$(call ref_spef,fast);; esac; \
+	    REF_DEF=$(REF_PNR)/final.def REF_SDC=$$sdc REF_LABEL=$$label REF_CORNER=$$corner REF_LIBS="$$libs" REF_SPEF=$$spef \
+	      TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
+	      timeout $(CHECK_TIME) $(LIMIT_CPUS) $(OPENROAD) -no_init -no_splash -exit scripts/clock_references.tcl \
+	      > $(REF_DIR)/$${label}_$$corner.log 2>&1 && status=0 || status=$$?; \
+	    grep '^REFERENCE' $(REF_DIR)/$${label}_$$corner.log || true; \
+	    grep -q "^REFERENCE done $$label corner $$corner" $(REF_DIR)/$${label}_$$corner.log && test $$status = 0 \
+	      || { echo "REFERENCE FAIL $$label at $$corner, exit $$status"; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed = 0
+
 # ----------------------------------------------------- BIST and calibration
 # Every run of the extra bench in signoff/iqcal.toml from the four-state
 # start, and its power-up run again from a random start
