@@ -40,6 +40,10 @@ hand-off reading     ``make signoff-eco picture-release`` from a clean checkout 
                      checkout (run record *Release 1.5 run*, section 9)
 release 1.2 run      ``make signoff`` from a clean checkout of commit 8e0eea6, the release run of
                      release 1.2 (run record *Release 1.2 run*)
+arrival reading      ``make eco-clock-references release-1.2-clock-references`` from a clean
+                     checkout of commit 1d7c3f7, which adds that report to 22cba0a's tree: the
+                     clock arrivals of both releases' final layouts by reference and corner (run
+                     record *Release 1.5 run*, section 10)
 ==================== ==============================================================================
 
 The hand-off reading rebuilt release 1.5's layout from the committed
@@ -184,10 +188,20 @@ In the functional mode the two clocks are asynchronous. In the shift mode
 the tester drives both clock ports from one clock.
 
 The port budgets count from the mean clock arrival at the block's
-registers, so the chip's tree must clock the neighbours' registers at
-that arrival. The mean arrivals at each corner are listed below, from the
-views checks of both releases in the hand-off reading. The control clock's tree is delayed at its root to meet
-the sample clock's mean arrival.
+registers, so the chip's tree must clock the neighbours' registers at the
+arrival of its edge at the block's clock pin plus that mean. The mean
+arrivals below count from the block's clock pin, with an ideal edge there
+and no driver before it. Each register's arrival is taken midway between
+its early and its late arrival, which the constraints' derates of 0.95
+and 1.05 set apart, and the mean is taken over the registers that the
+budgets refer to: every register clocked on the rising edge, SRAMs, clock
+gates and any register that drives a clock left out, 3,607 of
+``clk_sample`` and 85 of ``clk_ctrl`` in release 1.5, 3,587 and 81 in
+release 1.2. This is the reference of the hand-off views. The timing
+models and the written SDC are both made without a driving cell on the
+clock ports (section 7.2), the models give every arc from the clock pin,
+and the SDC refers each budget to the register nearest this mean (section
+8.1). These are the arrivals that the chip's tree is built to.
 
 =========== ======== ====================== ====================== ======================
 Clock       Release  Slow (1.08 V, 125 C)   Typical (1.2 V, 25 C)  Fast (1.32 V, -40 C)
@@ -198,24 +212,71 @@ clk_sample  1.2      2.147 ns               1.339 ns               0.884 ns
 clk_ctrl    1.2      2.097 ns               1.301 ns               0.871 ns
 =========== ======== ====================== ====================== ======================
 
+The figures are those of the views checks of both releases in the
+hand-off reading. The arrival reading measured the same means with the
+written SDC of each release, within 0.001 ns at every corner. The early
+and late means lie about 5% either side: at the slow corner 1.879 and
+2.076 ns for ``clk_sample`` and 1.863 and 2.060 ns for ``clk_ctrl`` in
+release 1.5 (arrival reading). The control clock's tree is delayed at
+its root to meet the sample clock's mean arrival.
+
+The driver of each clock pin belongs to the chip's tree, and its delay
+counts before the pin. Its slew at the pin still moves the arrivals
+inside the block: the timing models take the clock pin's transition as
+an index of their setup, hold and clock-to-output tables, while the
+figures above assume an ideal edge.
+With the ``sg13g2_buf_8`` and 52 fF that sign-off places at the clock
+ports (section 7.2), the slew at the pin is 0.101 ns for ``clk_sample``
+and 0.062 ns for ``clk_ctrl`` at the slow corner, and the registers' mean
+arrival, counted from the input of the tree's root buffer, is 0.052 ns
+and 0.035 ns later than with an ideal edge (arrival reading, release
+1.5).
+
 The SRAM clock pins are clocked ahead of the registers on purpose, by
 1.2 ns in the plan of release 1.5 (specification, section 13) and by
-1.0 ns in that of release 1.2 (run record *Release 1.2 run*). At the
-slow corner the project's clock report reads the arrivals below, in ns.
+1.0 ns in that of release 1.2 (run record *Release 1.2 run*). The sinks
+of each clock lie at the slow corner as below, in ns, by the groups of
+the project's clock report. The columns "pin, midway" count from the
+block's clock pin with an ideal edge and give midway arrivals, as the
+mean arrivals above do. The columns "driver, late" count from the input
+of the ``sg13g2_buf_8`` that the block's own constraints place before
+the clock port, and give late arrivals. Both are from the arrival
+reading, which read each release's final layout with its SPEF of the
+slow corner under the written SDC and under the block's constraints.
 
-======================================= ====================== ======================
-Sinks                                   Release 1.5            Release 1.2
-======================================= ====================== ======================
-``clk_sample``, always-on registers     2.131 to 2.379         2.274 to 2.575
-``clk_sample``, means of gated groups   2.077 to 2.369         2.343 to 2.481
-SRAM clock pins                         0.995 to 1.154         1.309 to 1.495
-``clk_ctrl`` registers                  2.074 to 2.145         2.216 to 2.289
-======================================= ====================== ======================
+======================================= ============== ============== ============== ==============
+Sinks                                   1.5, pin,      1.5, driver,   1.2, pin,      1.2, driver,
+                                        midway         late           midway         late
+======================================= ============== ============== ============== ==============
+``clk_sample``, registers of the mean   1.844 to 2.146 2.062 to 2.379 2.047 to 2.335 2.274 to 2.575
+``clk_sample``, always-on registers     1.911 to 2.146 2.131 to 2.379 2.047 to 2.335 2.274 to 2.575
+``clk_sample``, means of gated groups   1.859 to 2.137 2.077 to 2.369 2.114 to 2.245 2.343 to 2.481
+SRAM clock pins                         0.828 to 0.981 0.995 to 1.154 1.129 to 1.306 1.309 to 1.495
+``clk_ctrl`` registers                  1.904 to 1.972 2.074 to 2.145 2.039 to 2.108 2.216 to 2.289
+======================================= ============== ============== ============== ==============
 
-Both columns are from the hand-off reading, release 1.2's from ``make
-check-clocks`` in its checkout, which repeats the figures of the release
-1.2 run record. The Liberty models carry the spread of the trees as
-their clock tree paths.
+The two references differ by the modelled driver and by the derate
+(arrival reading). For the mean of ``clk_sample``'s registers in release
+1.5 at the slow corner, the driver adds 0.119 ns, its own delay of
+0.067 ns, which the timer places on the wire from the port to the tree's
+root, and 0.052 ns from its slew in the tree. From midway to late adds a
+further 0.105 ns, so the mean moves from 1.977 to 2.201 ns in that
+reading, by 0.224 ns.
+For ``clk_ctrl`` the two steps are 0.070 and 0.102 ns. In release 1.2
+they are 0.118 and 0.114 ns for ``clk_sample`` and 0.071 and 0.109 ns for
+``clk_ctrl``.
+
+The project's clock report (``make check-clocks``) reads the layout under
+the block's own constraints and reports late arrivals, so its figures
+count from the driver's input. Those of the hand-off reading, release
+1.5's from ``make eco-checks`` and release 1.2's from ``make
+check-clocks`` in its checkout, are the "driver, late" figures of the
+last four rows, and the arrival reading gave the same under the block's
+constraints. The clock report's figures are therefore not the ones to
+build the chip's tree to. Neither it nor the views' mean arrival was
+found wrong: the mean lay below every register of the clock report only
+because the two count from different points. The Liberty models carry the
+spread of the trees as their clock tree paths.
 
 4.2 Resets
 ----------
@@ -266,14 +327,14 @@ latency that this section gives.
 6.1 Chains
 ----------
 
-The scan structure is given in the specification, section 15 (Test).
-The chains are stitched at global placement, before the spare cells are
+The scan structure is given in the specification, section 15 (Test). The
+chains are stitched at global placement, before the spare cells are
 inserted, and no spare is on a chain, so release 1.5's chains are those
-of release 1.4's layout, on which it was made. They are listed below, with their lengths and the
-span of their flops from the placement log of release 1.4 in the hand-off
-reading, and their pins from the views. Six lockup latches
-(``scan_lockup_*``, ``sg13g2_dllrq_1``) stand where a chain passes
-between the sample and control clock trees.
+of release 1.4's layout, on which it was made. They are listed below,
+with their lengths and the span of their flops from the placement log of
+release 1.4 in the hand-off reading, and their pins from the views. Six
+lockup latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) stand where a
+chain passes between the sample and control clock trees.
 
 ====== ======= ==================== ========================================
 Chain  Flops   Span of flops (x um) ``scan_in`` and ``scan_out`` pins (x um)
@@ -545,9 +606,9 @@ In release 1.5 the hold at the fast corner in both modes is on
 sign-off on ``det_data[10]``. In release 1.2 the least is on the reset
 pins in the shift mode, +0.008 ns. The written SDC has no driving cell
 (section 7.2), so it times these inputs from an ideal edge, where
-sign-off drives them from a ``sg13g2_buf_4``. The chip's own drivers and wire replace both, so the
-chip must time the hold of ``det_data`` and, in the shift mode, of the
-reset pins with its real drivers.
+sign-off drives them from a ``sg13g2_buf_4``. The chip's own drivers and
+wire replace both, so the chip must time the hold of ``det_data`` and, in
+the shift mode, of the reset pins with its real drivers.
 
 9. Releases
 ===========
@@ -555,14 +616,14 @@ reset pins with its real drivers.
 9.1 Products
 ------------
 
-The releases and the products that they serve are listed below. A chip
-at 122.88 MHz may take release 1.2 or release 1.5. Every port budget is
+The releases and the products that they serve are listed below. A chip at
+122.88 MHz may take release 1.2 or release 1.5. Every port budget is
 given in ns, and timed at 8.138 ns release 1.5's layout has +1.768 ns of
 setup slack at the slow corner and meets hold at the slow and fast
-corners (release run and hand-off reading, ``make check-grade-8138``). Release 1.2 draws less
-power there, 9.69 mW with 2.17 mW of clock power on the testbench's
-workload at the typical corner (release 1.2 run), against 12.53 mW with
-2.84 mW for release 1.5 at 153.6 MHz (release run).
+corners (release run and hand-off reading, ``make check-grade-8138``).
+Release 1.2 draws less power there, 9.69 mW with 2.17 mW of clock power
+on the testbench's workload at the typical corner (release 1.2 run),
+against 12.53 mW with 2.84 mW for release 1.5 at 153.6 MHz (release run).
 
 ======= ======= ===================== ================ ==========================================
 Release Commit  Product               clk_sample       Build
@@ -581,9 +642,9 @@ Release Commit  Product               clk_sample       Build
 Each release kept the outline, ports, pin shapes, pin order and supply
 pins of the one before, as sign-off's frozen check and the comparison of
 the LEF with the one before found in its release run, so the chip's
-floorplan, supply and pin connections stand from release 1.0 on. Each release needs its own GDS, netlist, SPEF,
-timing models and SDC, and, where placed anew, its own LEF (antenna areas
-only) and test patterns.
+floorplan, supply and pin connections stand from release 1.0 on. Each
+release needs its own GDS, netlist, SPEF, timing models and SDC, and,
+where placed anew, its own LEF (antenna areas only) and test patterns.
 
 1. Release 1.1 added the sticky saturation flag SAT in STATUS[3] and its
    clear in CTRL[4], by an ECO on release 1.0's routed layout. Its LEF
@@ -666,9 +727,9 @@ Cluster  Place (um)           Clock                                   Flops
 49       1,932.96, 204.12     ``clk_sample`` behind ``u_solver_cg``    2
 ======== ==================== ======================================= =======
 
-Places are the lower left corners of each cluster's first flop. Release 1.5 uses 23
-spares in 7 clusters, listed below. Every other spare stays as release
-1.4 left it.
+Places are the lower left corners of each cluster's first flop. Release
+1.5 uses 23 spares in 7 clusters, listed below. Every other spare stays
+as release 1.4 left it.
 
 ======== ====================================== ===========================
 Cluster  Used                                   Function
@@ -687,15 +748,16 @@ Cluster  Used                                   Function
 ======== ====================================== ===========================
 
 Left free are 127 inverters, 134 nand2, 130 nor2 and every xor2, mux2,
-a21oi, o21ai, buffer and spare flop, 760 of 783 spares (release run and hand-off
-reading, ``make check-spares``). Every functional register is within 132.6 um of a
-free nand2, xor2, mux2, a21oi, o21ai and buffer. For inverters and nor2
-gates the worst distance to a free one is now 190.0 um and 186.1 um,
-beyond 150 um for 55 and 53 registers around the used clusters, so a
-later change there takes its inverters and nor2 gates from the next
-clusters or builds them from nand2 gates. Every register of the register
-file, the register port and the solver's sequencer is within 300 um of a
-free spare flop on its own clock, at most 235.0 um (hand-off reading).
+a21oi, o21ai, buffer and spare flop, 760 of 783 spares (release run and
+hand-off reading, ``make check-spares``). Every functional register is
+within 132.6 um of a free nand2, xor2, mux2, a21oi, o21ai and buffer. For
+inverters and nor2 gates the worst distance to a free one is now 190.0 um
+and 186.1 um, beyond 150 um for 55 and 53 registers around the used
+clusters, so a later change there takes its inverters and nor2 gates from
+the next clusters or builds them from nand2 gates. Every register of the
+register file, the register port and the solver's sequencer is within
+300 um of a free spare flop on its own clock, at most 235.0 um (hand-off
+reading).
 
 9.4 Metal-only changes
 ----------------------

@@ -314,3 +314,83 @@ below, among others, the same figures as its release run gave::
 The integration notes give the rest of both views checks' figures, the
 interface slacks of each model and the clock report of each release.
 The mutant draw was the one open check, as in the release run.
+
+10. Arrival reading
+===================
+
+Section 4.1 of the integration notes gave two sets of clock arrivals for
+``clk_sample`` whose reference it did not state: the views checks' mean
+arrival (1.976 ns at the slow corner in release 1.5) and the clock
+report's arrivals of the same registers (2.131 to 2.379 ns for the
+always-on ones), so that the mean lay below every register that it is
+the mean of. A reading was made to find what each figure counts from:
+``make eco-clock-references release-1.2-clock-references`` from a clean
+checkout of commit 1d7c3f7 with an empty HOME and the locked limits
+beside it. That commit adds only the report (``scripts/clock_references.tcl``
+and its targets) to 22cba0a. The run rebuilt release 1.4's and release
+1.5's layouts and release 1.2 from the committed files, took 6 minutes on
+15 CPUs and ended with exit 0. Release 1.5's final DEF and database and
+both releases' written SDC and release 1.2's final DEF equal those of the
+hand-off reading byte for byte.
+
+For each release the report read the final layout with the SPEF of each
+corner, in one session per corner and constraint file, under three
+constraint files: the block's own (``constraints/iqcal_func.sdc``, with a
+``sg13g2_buf_8`` driving each clock port), the copy without the
+``set_driving_cell`` lines from which the views are written, and the
+written functional SDC of the views. It gives the arrival at the clock
+port, at the input of the tree's root buffer and at the registers of the
+port budgets' mean (every rising-edge register, SRAMs, clock gates and
+registers that drive a clock left out), each as the mean of the early,
+the late and the midway arrivals, and the clock report's groups late and
+midway. Release 1.5 at the slow corner read, among others::
+
+   block constraints
+   REFERENCE clk_sample slow  port           1    0.000    0.000    0.000   0.000-0.000 0.000-0.000 slew 0.101
+   REFERENCE clk_sample slow  root_in        1    0.069    0.076    0.073   0.076-0.076 0.073-0.073 clkbuf_0_clk_sample/A
+   REFERENCE clk_sample slow  registers   3607    1.992    2.201    2.096   2.062-2.379 1.963-2.265
+   REFERENCE late clk_sample                495    2.131    2.379    2.172    0.247
+   written SDC of the views
+   REFERENCE clk_sample slow  port           1    0.000    0.000    0.000   0.000-0.000 0.000-0.000 slew 0.000
+   REFERENCE clk_sample slow  root_in        1    0.006    0.006    0.006   0.006-0.006 0.006-0.006 clkbuf_0_clk_sample/A
+   REFERENCE clk_sample slow  registers   3607    1.879    2.076    1.977   1.937-2.254 1.844-2.146
+   REFERENCE clk_sample slow  mean_clock_arrival 1.977
+   REFERENCE midway clk_sample              495    1.911    2.146    1.950
+
+The columns are pins, then the means of the early, late and midway
+arrivals, then the ranges of the late and the midway arrivals.
+
+What the reading showed:
+
+- The views checks' mean arrival counts from the block's clock pin with
+  an ideal edge, since the views are written without driving cells, and
+  is midway between each register's early and late arrival. The written
+  SDC and the copy the views are written from give the same means,
+  within 0.001 ns of the views checks' figures at every corner in both
+  releases (1.977 against 1.976 ns at the slow corner in release 1.5,
+  2.148 against 2.147 ns in release 1.2).
+- The clock report reads the block's own constraints and reports the
+  late arrival, so it counts from the input of the modelled chip driver.
+  The timer puts the driver's delay, 0.067 ns at the slow corner, on the
+  wire from the port to the root buffer (0.073 against 0.006 ns at the
+  root's input), and the driver's slew of 0.101 ns slows the tree by a
+  further 0.052 ns. The registers' mean moves by 0.119 ns from the
+  driver and by 0.105 ns from midway to late, 1.977 to 2.201 ns. For
+  ``clk_ctrl`` the steps are 0.070 and 0.102 ns, and in release 1.2
+  0.118 and 0.114 ns for ``clk_sample`` and 0.071 and 0.109 ns for
+  ``clk_ctrl``.
+- Under the block's constraints the report's late groups equal the clock
+  report's figures that the integration notes gave, in both releases.
+  No figure was wrong. The mean lay below the registers only because the
+  two figures count from different points and one is midway and the
+  other late. Measured from the pin and midway, the registers of the
+  mean lie between 1.844 and 2.146 ns, around their mean of 1.977 ns.
+
+Section 4.1 of the integration notes now names the reference of each
+table, gives the chip the views' mean arrival from the clock pin, and
+lists the sinks from both references. README gives none of these figures
+and is unchanged. The report stops with an error on a missing input and
+on a constraint file that does not read cleanly; both were tried once
+outside this run, on a missing DEF and on a file whose clock port does
+not exist. Not read: the shift mode, whose written SDC refers its
+budgets to the same registers (views check of the hand-off reading).

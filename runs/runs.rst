@@ -112,7 +112,10 @@ stay counted apart, and reroutes 47 nets, the final row the flow's timing
 on the extracted layout, and the sign-off row the full run before the
 record. The row of 3565680 is the hand-off reading, a full sign-off of
 release 1.5 with its own checks from a clean checkout of that commit,
-whose figures the integration notes give.
+whose figures the integration notes give. The arrival reading of
+1d7c3f7, which measured what the clock arrivals of releases 1.5 and 1.2
+count from, made no layout of its own and has no row (run record
+*Release 1.5 run*, section 10).
 
 
 2. Rebuilding the releases
@@ -177,5 +180,9 @@ test-sat-mutants``), runs ``signoff run --only lock,design,bench`` on
 release 1.5's patched copy and requires each of four deliberate faults of
 the CLEAR command to fail the patched testbench (``make
 test-clear-faults``). ``make slack-groups`` lists the setup slack of a
-routed layout by register group. A stage is redone only when the content
-of its inputs changes.
+routed layout by register group. ``make eco-clock-references`` and ``make
+release-1.2-clock-references`` report the clock arrivals of release 1.5's
+and release 1.2's final layouts from the clock pin and from the modelled
+chip driver's input, early, late and midway, at every corner (``make
+clock-references`` for the tree's layout). A stage is redone only when
+the content of its inputs changes.
