@@ -212,6 +212,9 @@ clk_sample  1.2      2.147 ns               1.339 ns               0.884 ns
 clk_ctrl    1.2      2.097 ns               1.301 ns               0.871 ns
 =========== ======== ====================== ====================== ======================
 
+The fast corner times the SRAMs with the kit's only fast view, at 1.32 V
+and -55 C.
+
 The figures are those of the views checks of both releases in the
 hand-off reading. The arrival reading measured the same means with the
 written SDC of each release, within 0.001 ns at every corner. The early
@@ -485,8 +488,9 @@ File                                   Content                                  
                                                                                         kit's black boxes, density rules not run
 ``iqcal.lef``                          abstract, supply pins on the TopMetal1 straps,
                                        Metal1 to TopMetal1 obstructed
-``iqcal_slow.lib``, ``_typ``,          timing model of each corner, functional mode,    the SPEF of its corner
-``_fast``                              no derate inside its arcs
+``iqcal_slow.lib``, ``_typ``,          timing model of each corner, functional mode,    the SPEF of its corner, and at the fast corner
+``_fast``                              no derate inside its arcs                        the SRAMs' timing in the kit's only fast view,
+                                                                                        at 1.32 V and -55 C
 ``iqcal.v``, ``iqcal.pg.v``            final netlist, scan stitched, without and with   LVS against the SRAMs as black boxes
                                        supply pins, no fill cells
 ``iqcal_slow.spef``, ``_typ``,         parasitics of the final layout                   the kit's one RC rule set: nominal at typical,

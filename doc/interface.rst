@@ -59,8 +59,8 @@ the previous one, so a request raised early waits and is not lost.
 ----------------
 
 Addresses are word addresses. Unlisted addresses read as 0 and ignore
-writes. Taps read sign-extended to 32 bits, and a tap write takes bits
-[11:0].
+writes. Bits outside a register's fields read as 0 and ignore writes. Taps
+read sign-extended to 32 bits, and a tap write takes bits [11:0].
 
 ======= ============ ==== ============ ==============================================
 Address Name         Type Reset        Content
@@ -73,7 +73,9 @@ Address Name         Type Reset        Content
                                        release 1.5)
 0x02    STATUS       RO   0x00000000   [0] BUSY, [1] DONE, [2] ERROR, [3] SAT (release
                                        1.1), [7:4] error code, [12:8] point being
-                                       measured
+                                       measured, which keeps its last value from the
+                                       end of the measurements until the next
+                                       accepted START or the sample reset
 0x03    NPOINTS      RW   8            [5:0] frequency points, TAPS to 32
 0x04    FSTART       RW   0x020000     [23:0] tone-1 increment of point 0
 0x05    FSTEP        RW   0x020000     [23:0] tone-1 increment step
@@ -137,13 +139,17 @@ revision first.
 ----------------------
 
 The outcome of each case where a request meets other activity is given
-below.
+below. BUSY in this table is its value in the sample clock before the edge
+at which the register file takes the write, so a START, SWAP, shadow tap or
+configuration write taken at the edge at which a calibration ends is
+ignored.
 
 =================================================== ===============================================
 Case                                                Outcome
 =================================================== ===============================================
 START while BUSY                                    ignored
-START with NPOINTS below TAPS or above 32           refused, ERROR with code POINTS
+START with NPOINTS below TAPS or above 32           refused, ERROR with code POINTS, also while
+                                                    ``bist_en`` is high
 SWAP while BUSY                                     ignored
 SWAP while idle                                     shadow set copied to the active set at once
 shadow tap write while BUSY                         ignored, so the solver's taps stand
@@ -154,7 +160,9 @@ ABORT while BUSY                                    calibration ends, ERROR with
                                                     in the last 2 TAPS + 2 clocks, while the taps
                                                     are written, where it is ignored
 ABORT while idle                                    ignored
-``bist_en`` high during a calibration               calibration ends, ERROR with code BIST
+``bist_en`` high during a calibration               calibration ends, ERROR with code BIST, except
+                                                    in the last 2 TAPS + 2 clocks, where it is
+                                                    ignored (section 2.4)
 START while ``bist_en`` is high                     calibration ends at once, ERROR with code BIST
 START and SWAP in one write                         START acts, SWAP is ignored
 ``reg_req`` held high across a control reset        taken as a new request once the sample
@@ -177,12 +185,14 @@ CLEAR and SAT_CLEAR in one write (release 1.5)      both act
 --------------------
 
 Calibration time is counted in rising edges of ``clk_sample``. Edge 0 is
-the edge at which the solver takes START and BUSY rises. The solver takes a
-START or an ABORT written to CTRL at the third edge after the first edge
-that captures the front end's request, because the request passes a
-two-flop synchronizer and a command register. A calibration that ends with
-DONE ends at edge L, at which BUSY falls, so STATUS reads BUSY for L sample
-clocks. With N = NPOINTS and D = CAP_DELAY, L is
+the edge at which the solver takes START and BUSY rises. The front end
+raises its request at the ``clk_ctrl`` edge that samples ``reg_req`` high
+once the port is free (section 2.1). The solver takes a START or an ABORT
+written to CTRL at the third edge after the first edge that captures the
+front end's request, because the request passes a two-flop synchronizer
+and a command register. A calibration that ends with DONE ends at edge L,
+at which BUSY falls, so STATUS reads BUSY for L sample clocks. With
+N = NPOINTS and D = CAP_DELAY, L is
 
 .. code-block:: text
 
@@ -216,6 +226,12 @@ code ABORT, and both tap sets are unchanged. An ABORT taken at edges
 L - 2 TAPS - 1 to L, the last 2 TAPS + 2 clocks, in which the solver writes
 the taps and requests the swap, is ignored. The calibration then ends at
 edge L with DONE and the new taps.
+
+``bist_en`` acts one edge after the block samples it. Sampled before edge
+L - 2 TAPS - 2, it ends the calibration at the next edge with ERROR and
+code BIST. First sampled at edges L - 2 TAPS - 2 to L - 1, it is ignored
+like an ABORT in those clocks, and the calibration ends at edge L with DONE
+and the new taps.
 
 3. SRAM BIST
 ============

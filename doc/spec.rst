@@ -100,9 +100,11 @@ clock from the active set, so a swap applies to whole samples. Both sets
 reset to the identity set.
 
 While the generator is selected, the multipliers use the identity set in
-place of the active set. The stored sets do not change. A calibration
-therefore always measures the analog path alone, and a second calibration
-gives the same taps as the first.
+place of the active set. An output whose window holds both generator and
+``tx_in`` samples uses the identity set when its newest sample came from
+the generator, and the active set otherwise. The stored sets do not
+change. A calibration therefore always measures the analog path alone, and
+a second calibration gives the same taps as the first.
 
 3.3 Pipeline and latency
 ------------------------
@@ -176,7 +178,10 @@ The solver restarts the generator at every measurement, that is at every
 change of frequency point or of drive level. If the restart is taken at edge
 s, sample g[n] is held in the generator output register from edge s + 2 + n.
 The output held from edge s + 1 is left undefined, and the capture never
-reads it.
+reads it. The restart of measurement 0 is taken at edge 1 of the
+calibration (interface, section 2.4), and the compensator's input register
+takes the generator output at edges 1 to the edge at which the calibration
+ends.
 
 6. Capture
 ==========
@@ -309,9 +314,9 @@ i (i + 1) / 2 + j, and v at address 136 + i.
 8.4 LDL factorization and solution
 ----------------------------------
 
-M = L D L^T is factored in place. L[i][j] (s4.20 in 24 bits) overwrites
-M[i][j] and D[j] (scale 2^20, 32 bits) overwrites M[j][j]. W is a row of
-n 24-bit words held in the solver.
+M = L D L^T is factored in place. L[i][j] (s4.20 in 24 bits, sign-extended
+in its 32-bit word) overwrites M[i][j] and D[j] (scale 2^20, 32 bits)
+overwrites M[j][j]. W is a row of n 24-bit words held in the solver.
 
 .. code-block:: text
 
@@ -342,11 +347,12 @@ A successful calibration writes all 2 TAPS taps into the shadow set, sets
 DONE and, when AUTO_SWAP is set, swaps the shadow set into the active set.
 A calibration is refused at once with error POINTS when NPOINTS is below
 TAPS or above 32, because each point gives two equations for 2 TAPS unknowns.
-On any error, on an abort and on a BIST enable, the solver sets ERROR and the
-error code, leaves the shadow and active sets unchanged, and requests no
-swap. The generator is deselected when the calibration ends. DONE, ERROR
-and the error code then hold until the next START, a CLEAR (release 1.5,
-section 19) or the sample reset.
+On any error, on an abort and on a BIST enable, the solver sets ERROR and
+the error code, leaves the shadow and active sets unchanged, and requests
+no swap. An ABORT or BIST enable in the last 2 TAPS + 2 clocks is ignored
+(interface, section 2.4). The generator is deselected when the calibration
+ends. DONE, ERROR and the error code then hold until the next START, a
+CLEAR (release 1.5, section 19) or the sample reset.
 
 =========== ===== ===================================================
 Error       Code  Cause
@@ -430,6 +436,9 @@ are gated off outside a calibration. From release 1.2 the SRAM BIST stages
 and read registers, the BIST controller, the capture unit, the register file
 and the active tap set are also gated while they hold (section 16).
 
+``clk_sample`` runs without pause. ``clk_ctrl`` may stop while ``reg_req``
+and ``reg_ack`` are low, outside a reset.
+
 Each domain has an asynchronous active-low reset, asserted at once and
 released through a two-flop reset synchronizer on its own clock. The
 sample-domain reset is also synchronized onto ``clk_ctrl`` for the front
@@ -442,6 +451,10 @@ correlator and solver to their reset state. The front end withdraws a request th
 request still held once the sample domain is out of reset. A request that
 was already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls and
 is not repeated.
+
+The compensator's data registers have no reset. From the assertion of the
+sample reset the multipliers use the identity set, so each sample taken
+during the reset leaves the block unchanged 8 clocks later.
 
 A reset of the control domain alone clears only the front end's request and
 handshake state. Configuration, taps, SAT (release 1.1) and a running
