@@ -59,10 +59,13 @@ equiv-netlist: $(LAYOUT_NETLIST) $(REF_NETLIST)
 	  > $(BUILD)/pnr/equiv_netlist.log 2>&1 || { tail -20 $(BUILD)/pnr/equiv_netlist.log; exit 1; }
 	@grep 'Verdict' $(BUILD)/pnr/equiv_netlist.log
 
-# OTHER_NETLIST must be found different, at the port that OTHER_DIFFERS names
+# OTHER_NETLIST must be found different, at the port that OTHER_DIFFERS names,
+# and where OTHER_POINT is given, with that register among the points that
+# the diagnosis finds different
 test-equiv-netlist: $(REF_NETLIST)
 	test -f "$(OTHER_NETLIST)"
 	if REF_NETLIST=$(abspath $(REF_NETLIST)) tools/equiv.sh $(OTHER_NETLIST) $(BUILD)/pnr/equiv_other netlist \
 	  > $(BUILD)/pnr/equiv_other.log 2>&1; then echo "equivalence passed $(OTHER_NETLIST)"; exit 1; fi
 	grep -qF 'Found difference for $(OTHER_DIFFERS)' $(BUILD)/pnr/equiv_other.log
-	@echo "equivalence finds $(notdir $(OTHER_NETLIST)) different at $(OTHER_DIFFERS)"
+	$(if $(OTHER_POINT),grep 'diagnosis: points that differ' $(BUILD)/pnr/equiv_other.log | grep -qF '$(OTHER_POINT)')
+	@echo "equivalence finds $(notdir $(OTHER_NETLIST)) different at $(OTHER_DIFFERS) $(OTHER_POINT)"
