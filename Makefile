@@ -95,17 +95,20 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/cts.hash
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/route.hash
 	$(call run_stage,route)
 
-# Release 1.5 starts from the routed layout of release 1.4, ECO_START, and
-# its metal-only change on the spare cells stands in place of the route and
-# timing ECO stages, which would add cells.
+# A metal-only release starts from the routed layout of the release before
+# it, ECO_START, and its change, ECO_SCRIPT, stands in place of the route
+# and timing ECO stages, which would add cells: release 1.5 on the spare
+# cells of release 1.4, release 1.6 on release 1.5's synchronizers.
 ifdef ECO_START
-INPUTS_clear_cmd = $(ECO_START) $(FLOW_COMMON) eco/clear_cmd.tcl flow/corners.tcl flow/extract.tcl \
+ECO_SCRIPT ?= eco/clear_cmd.tcl
+INPUTS_clear_cmd = $(ECO_START) $(FLOW_COMMON) $(ECO_SCRIPT) flow/corners.tcl flow/extract.tcl \
                    $(ECO_SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
 
 $(PNR_DIR)/clear_cmd.hash: $(ECO_START) $(ECO_SHIFT_SDC) $(PNR_DIR)/views/constraints/iqcal_common.sdc
 
 $(PNR_DIR)/5_1_eco.odb: $(PNR_DIR)/clear_cmd.hash
-	SHIFT_SDC=$(ECO_SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR) eco/clear_cmd.tcl 2>&1 | tee $(PNR_DIR)/logs/clear_cmd.log
+	SHIFT_SDC=$(ECO_SHIFT_SDC) taskset -c $(PNR_CPUS) $(PNR) $(ECO_SCRIPT) 2>&1 \
+	  | tee $(PNR_DIR)/logs/$(basename $(notdir $(ECO_SCRIPT))).log
 
 # The slice registers keep their scripted places of release 1.4
 $(PNR_DIR)/slices.txt: $(dir $(ECO_START))slices.txt
@@ -441,13 +444,15 @@ SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
 
 # Release 1.4's sign-off against the frozen layout of release 1.3 and its
-# own checks, then release 1.5's against release 1.4. The build of release
-# 1.3 runs on its own CPUs beside this tree's layouts when make is given -j.
+# own checks, then release 1.5's against release 1.4 and release 1.6's
+# against release 1.5. The build of release 1.3 runs on its own CPUs
+# beside this tree's layouts when make is given -j.
 signoff: release-1.3 views final-timing final-ir eco-layout eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
 	  check-lef test-lef-check test-sat-mutants power-groups check-grade-8138 test-grade-check
 	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-reset-eco
 
 # The abstract must equal release 1.3's but for the antenna areas of pins,
 # which follow the wires behind them, and a taller outline must fail.
@@ -484,16 +489,21 @@ ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_D
 .PHONY: eco-src eco-synth eco-layout eco-checks signoff-eco signoff-eco-ci picture-eco picture-release check-eco-lef test-eco-lef-check \
         check-eco-routes check-eco-arrivals test-eco-arrivals-check test-eco-faults
 
+# $(1) folder of the copy, $(2) patches in the order they apply
+define patched_copy
+	rm -rf $(1)/src.new
+	mkdir -p $(1)/src.new $(1)/src
+	cp -r $(ECO_TREE) $(1)/src.new/
+	for patch in $(2); do patch -s -p1 -d $(1)/src.new < $$patch; done
+	rsync -rc --delete $(1)/src.new/ $(1)/src/
+	rm -rf $(1)/src.new
+	python3 scripts/eco_design.py $(1)/src/design.json $(1)/src > $(1)/design.json.new
+	cmp -s $(1)/design.json.new $(1)/design.json || mv $(1)/design.json.new $(1)/design.json
+	rm -f $(1)/design.json.new
+endef
+
 eco-src:
-	rm -rf $(ECO_DIR)/src.new
-	mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_DIR)/src.new/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/src.new < $$patch; done
-	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_DIR)/src.new
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_DIR)/design.json.new
-	cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json || mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json
-	rm -f $(ECO_DIR)/design.json.new
+	$(call patched_copy,$(ECO_DIR),$(ECO_PATCHES))
 
 # Synthesis of the patched RTL, the reference of the equivalence checks
 eco-synth: eco-src
@@ -591,6 +601,93 @@ picture-release: eco-layout
 	  's/^FIGURE eco_gate [^ ]* [^ ]* \([^ ]*\) .*/2 \1/p' $(ECO_DIR)/pnr/logs/clear_cmd.log)" \
 	  QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
+# ------------------------------------------------------------ release 1.6
+# Release 1.6 asserts the sample reset through its synchronizers. Its RTL
+# and testbench changes are patches on release 1.5's copy, and its layout
+# a metal-only change of release 1.5's routed layout (eco/reset_sync.tcl).
+R16_DIR     = $(BUILD)/reset_eco
+R16_SRC     = $(R16_DIR)/src
+R16_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/release_1_6_*.patch))
+R16_CFG     = signoff/iqcal_reset_eco.toml
+R16_MAKE    = $(MAKE) --no-print-directory -C $(R16_SRC) BUILD=$(abspath $(R16_DIR)) \
+                NETLIST=$(abspath $(R16_DIR))/synth/iqcal.v STAGES=$(abspath $(R16_DIR))/synth/stages \
+                ECO_START=$(abspath $(ECO_DIR))/pnr/6_final.odb ECO_SCRIPT=eco/reset_sync.tcl
+
+.PHONY: reset-eco-src reset-eco-synth reset-eco-layout reset-eco-checks signoff-reset-eco signoff-reset-eco-ci \
+        reset-timing test-reset-timing check-reset-eco-routes check-reset-eco-arrivals check-reset-eco-lef \
+        test-reset-edge-check
+
+reset-eco-src:
+	$(call patched_copy,$(R16_DIR),$(R16_PATCHES))
+
+reset-eco-synth: reset-eco-src
+	$(R16_MAKE) synth
+
+reset-eco-layout: reset-eco-src eco-layout
+	$(R16_MAKE) views final-timing final-ir
+
+# The project's own checks on release 1.6's database, its equivalence with
+# the patched RTL and with the synthesis of it, which release 1.5's netlist
+# must fail, and the paths through the registers that the sample reset
+# clears
+reset-eco-checks: reset-eco-layout reset-eco-synth
+	$(ECO_MAKE) $(abspath $(ECO_DIR))/pnr/slices.txt
+	$(R16_MAKE) check-final own-checks check-views test-views-check check-grade-8138 clear-timing \
+	  equiv-layout equiv-netlist test-equiv-netlist OTHER_NETLIST=$(abspath $(ECO_DIR))/pnr/final.v \
+	  OTHER_DIFFERS='PO:' OTHER_POINT='$(R16_OTHER_POINT)'
+	$(MAKE) --no-print-directory reset-timing test-reset-timing check-reset-eco-routes check-reset-eco-arrivals \
+	  check-reset-eco-lef test-reset-edge-check
+
+R16_OTHER_POINT = u_sample_rst_ctrl_sync/meta
+
+signoff-reset-eco: reset-eco-layout reset-eco-synth
+	$(SIGNOFF) run $(R16_CFG)
+	$(MAKE) --no-print-directory reset-eco-checks
+
+signoff-reset-eco-ci: reset-eco-src
+	$(SIGNOFF) run $(R16_CFG) --only lock,design,bench --out $(BUILD)/signoff/reset_eco_ci
+
+# Paths from the sample reset's synchronizers through the registers that
+# it clears, at the slow and fast corners in sessions of their own. A
+# sample clock cut to 4 ns must make the check fail.
+
+# $(1) corner, $(2) its libraries, $(3) constraints, $(4) log
+run_reset_timing = BUILD_DIR=$(abspath $(R16_DIR))/pnr TIMING_CORNER=$(1) TIMING_LIBS="$(2)" TIMING_SDC=$(3) \
+                     taskset -c $(PNR_CPUS) $(PNR) eco/reset_timing.tcl > $(4) 2>&1
+
+reset-timing: reset-eco-layout
+	$(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(R16_SRC)/constraints/iqcal_func.sdc,$(R16_DIR)/pnr/logs/reset_timing_slow.log) \
+	  || { grep '^RESET\|rror' $(R16_DIR)/pnr/logs/reset_timing_slow.log; exit 1; }
+	$(call run_reset_timing,fast,$(FAST_LIB_FILES),$(R16_SRC)/constraints/iqcal_func.sdc,$(R16_DIR)/pnr/logs/reset_timing_fast.log) \
+	  || { grep '^RESET\|rror' $(R16_DIR)/pnr/logs/reset_timing_fast.log; exit 1; }
+	grep -h '^FIGURE reset_paths\|^RESET' $(R16_DIR)/pnr/logs/reset_timing_slow.log $(R16_DIR)/pnr/logs/reset_timing_fast.log
+
+test-reset-timing: reset-eco-layout
+	if $(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(abspath tests/cases/comp_timing_tight.sdc),$(R16_DIR)/pnr/logs/reset_timing_bad.log); then \
+	  echo "reset_timing passed a 4 ns sample clock"; exit 1; \
+	fi
+	grep -q '^RESET FAIL slow setup clk_sample slack -' $(R16_DIR)/pnr/logs/reset_timing_bad.log
+	@echo "reset_timing rejects the 4 ns sample clock"
+
+# Nets whose wiring differs from release 1.5
+check-reset-eco-routes: reset-eco-layout
+	python3 scripts/compare_routes.py $(ECO_DIR)/pnr/final.def $(R16_DIR)/pnr/final.def
+
+check-reset-eco-arrivals: reset-eco-layout
+	python3 scripts/compare_arrivals.py $(ECO_DIR)/pnr/reports $(R16_DIR)/pnr/reports $(ECO_CLOCKS)
+
+check-reset-eco-lef: reset-eco-layout
+	python3 scripts/compare_lef.py $(ECO_DIR)/pnr/views/$(DESIGN_NAME).lef $(R16_DIR)/pnr/views/$(DESIGN_NAME).lef
+
+# Release 1.6's rules bench on release 1.5's RTL: the front end's
+# completion term must be seen to change between clk_ctrl edges
+test-reset-edge-check: reset-eco-src eco-src
+	$(MAKE) --no-print-directory -C $(R16_SRC) BUILD=$(abspath $(R16_DIR)) rules-on-rtl RULES_RTL=$(abspath $(ECO_SRC))
+	! grep -q '^exit 0$$' $(R16_DIR)/own/rules_on/top.log
+	grep -q '^RULES FAIL' $(R16_DIR)/own/rules_on/top.log
+	grep -q '^RULES edge: .*u_regport.complete' $(R16_DIR)/own/rules_on/top.log
+	@echo "the rules bench rejects release 1.5's RTL on the front end's completion term"
+
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at
 # build/releases/<version>/src, and its final DEF and LEF are copied to
@@ -659,7 +756,7 @@ equiv-place: $(PNR_DIR)/3_place.odb
 
 ci:
 	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
-	  test-sat-mutants signoff-eco-ci test-clear-faults
+	  test-sat-mutants signoff-eco-ci test-clear-faults signoff-reset-eco-ci test-reset-edge-check
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

@@ -35,7 +35,7 @@ FAST_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 FINAL_DEF      ?= $(BUILD)/pnr/final.def
 FINAL_GDS      ?= $(BUILD)/pnr/iqcal.gds
 
-.PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check check-scan \
+.PHONY: own-checks own-check-tests check-xreset test-xreset-check check-rules test-rules-check rules-on-rtl check-scan \
         test-scan-check check-topmetal2 test-topmetal2-check check-clocks test-clock-check \
         bench-bist-cal test-bench-bist-cal bench-cal-timing release-1.3-power power-groups test-power-groups \
         check-spares test-spares-check test-spares-use-check
@@ -78,7 +78,8 @@ test-xreset-check:
 
 # -------------------------------------------------------- internal rules
 # Capture SRAM enables, solver registers in reset and the divider's
-# handshake, checked every clock through hierarchical references
+# handshake, checked every clock through hierarchical references, and in
+# release 1.6's copy the edge rule of the sample reset's registers
 RULES_BENCH     = tb/iqc_divider_check.sv tb/iqcal_rules_tb.sv
 DIVIDER_BENCH   = tb/iqc_divider_check.sv tb/iqc_divider_tb.sv
 
@@ -119,6 +120,13 @@ check-rules:
 	grep -q '^exit 0$$' $(OWN_DIR)/rules/top.log
 	grep -q '^RULES PASS divider' $(OWN_DIR)/rules/divider.log
 	grep -q '^exit 0$$' $(OWN_DIR)/rules/divider.log
+
+# The rules bench of this tree on the RTL of another tree, RULES_RTL: a
+# report for a failing case, whose caller judges the result
+rules-on-rtl:
+	$(require_sim)
+	test -d $(RULES_RTL)/rtl
+	$(call run_rules,$(OWN_DIR)/rules_on,$(RULES_RTL))
 
 # The four mutants that the sign-off's testbench cannot reach: the read
 # request without its clock enable, corr_start without reset, the step

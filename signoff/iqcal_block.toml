@@ -98,7 +98,7 @@ reason = "loaded before the acknowledge rises and held until the request falls; 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_sample_n", "rst_ctrl_n"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer on each clock that it resets"
+reason = "rst_ctrl_n is asserted at once and released through a two-flop reset synchronizer; rst_sample_n likewise up to release 1.5, and from release 1.6 asserted and released through a two-flop synchronizer on each clock that it resets"
 
 # ------------------------------------------------------- inserted logic
 [[inserted]]
