@@ -590,13 +590,13 @@ picture-eco: eco-layout
 
 ECO_PICTURE_AREA = 760.0 0.0 1700.0 300.0
 
-# README's picture: release 1.5's final layout with the free spares in
+# README's picture: release 1.6's final layout with the free spares in
 # yellow, the 23 used spares in cyan and the 168 compensator slice
 # registers in red beside the SRAM row
 SLICE_CELLS = u_comp?/in_?_q* u_comp?/delay_?_q* u_comp?/result_?_q* u_comp?/out_?_q*
 
-picture-release: eco-layout
-	PICTURE_DEF=$(ECO_DIR)/pnr/final.def PICTURE_PNG=runs/release_layout.png PICTURE_WIDTH=1200 \
+picture-release: reset-eco-layout
+	PICTURE_DEF=$(R16_DIR)/pnr/final.def PICTURE_PNG=runs/release_layout.png PICTURE_WIDTH=1200 \
 	  PICTURE_HIGHLIGHT="spare_*" PICTURE_GROUPS="$(foreach p,$(SLICE_CELLS),3 $(p)) $$(sed -n \
 	  's/^FIGURE eco_gate [^ ]* [^ ]* \([^ ]*\) .*/2 \1/p' $(ECO_DIR)/pnr/logs/clear_cmd.log)" \
 	  QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
@@ -615,7 +615,7 @@ R16_MAKE    = $(MAKE) --no-print-directory -C $(R16_SRC) BUILD=$(abspath $(R16_D
 
 .PHONY: reset-eco-src reset-eco-synth reset-eco-layout reset-eco-checks signoff-reset-eco signoff-reset-eco-ci \
         reset-timing test-reset-timing check-reset-eco-routes check-reset-eco-arrivals check-reset-eco-lef \
-        test-reset-edge-check
+        test-reset-edge-check picture-reset-eco
 
 reset-eco-src:
 	$(call patched_copy,$(R16_DIR),$(R16_PATCHES))
@@ -678,6 +678,16 @@ check-reset-eco-arrivals: reset-eco-layout
 
 check-reset-eco-lef: reset-eco-layout
 	python3 scripts/compare_lef.py $(ECO_DIR)/pnr/views/$(DESIGN_NAME).lef $(R16_DIR)/pnr/views/$(DESIGN_NAME).lef
+
+# The four rerouted nets and the synchronizers' flops on the part of
+# release 1.6 that holds them
+R16_PICTURE_AREA = 1380.0 0.0 1620.0 180.0
+
+picture-reset-eco: reset-eco-layout
+	PICTURE_DEF=$(R16_DIR)/pnr/final.def PICTURE_PNG=runs/reset_eco_detail.png PICTURE_WIDTH=900 \
+	  PICTURE_AREA="$(R16_PICTURE_AREA)" PICTURE_HIGHLIGHT="u_sample_rst_sync?/* u_sample_rst_ctrl_sync?/*" \
+	  PICTURE_NETS="$$(sed -n 's/^eco: .*: reset \([^ ]*\) from .*, constant high \([^ ]*\)$$/\1 \2/p' \
+	  $(R16_DIR)/pnr/logs/reset_sync.log | tr '\n' ' ')" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
 # Release 1.6's rules bench on release 1.5's RTL: the front end's
 # completion term must be seen to change between clk_ctrl edges

@@ -33,3 +33,20 @@ iqcal_eco,stream_throughput,1
 iqcal_eco,synth_cells,32570
 iqcal_eco,timed_endpoints,18630
 iqcal_eco,wire_length_um,2.08721e+06
+iqcal_reset_eco,bench_latency_cycles,8
+iqcal_reset_eco,bench_stream_cycles,8583
+iqcal_reset_eco,bench_stream_samples,8583
+iqcal_reset_eco,cell_area_um2,558598
+iqcal_reset_eco,core_area_um2,1.71636e+06
+iqcal_reset_eco,die_area_um2,1.79507e+06
+iqcal_reset_eco,excepted_endpoints,670
+iqcal_reset_eco,exceptions,12
+iqcal_reset_eco,hold_slack_ns,0.040123
+iqcal_reset_eco,max_delays_ns,6.51
+iqcal_reset_eco,period_ns,6.51
+iqcal_reset_eco,power_mw,12.5341
+iqcal_reset_eco,setup_slack_ns,0.140085
+iqcal_reset_eco,stream_throughput,1
+iqcal_reset_eco,synth_cells,32522
+iqcal_reset_eco,timed_endpoints,18626
+iqcal_reset_eco,wire_length_um,2.08734e+06
