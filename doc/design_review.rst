@@ -69,11 +69,26 @@ The findings are listed below.
      - high
      - A sample-domain reset while the acknowledge is in the control-side
        synchronizer raised ``reg_ack`` during the reset with read data that
-       the reset had cleared, or a mix of old and cleared bits.
-     - The sample-domain reset state is synchronized onto ``clk_ctrl`` and
-       clears the acknowledge synchronizer. The holding registers have no
-       reset. A request still held is carried out after the reset.
-     - Bench run ``test=reset_sample``.
+       the reset had cleared, or a mix of old and cleared bits. With the
+       reset state synchronized onto ``clk_ctrl`` on its release alone, a
+       sample reset falling in the setup window of a ``clk_ctrl`` edge
+       cleared the acknowledge synchronizer and the request between
+       edges, so the set term of ``reg_ack`` and the load of ``reg_rdata``
+       changed there: ``reg_ack`` could go metastable and acknowledge a
+       read with mixed data.
+     - The sample reset is asserted and released through two-flop
+       synchronizers on both clocks (release 1.6), so the front end's
+       completion term and the register file's read data strobe change
+       only in the clock after an edge. The holding registers have no
+       reset. A request still held is carried out after the reset. The
+       control reset is asserted at once: it clears ``reg_ack`` with the
+       request, so read data that it may leave mixed is never
+       acknowledged, and the holding registers reload only the values
+       that the master holds under its request.
+     - Bench run ``test=reset_sample``; the rules bench's edge rule
+       (``make check-rules``), which fails on release 1.5's RTL (``make
+       test-reset-edge-check``); the reset paths report (``make
+       reset-timing``).
    * - R6
      - high
      - A control-domain reset while a request is in the sample-side

@@ -17,11 +17,14 @@ ports and registers in the interface document. These notes say what the
 chip must do to place, supply, clock and test the block, and what each
 hand-off view holds.
 
-The notes state release 1.5, the 153.6 MHz product as shipped. Release
-1.2, the 122.88 MHz product, has the same outline, pins, supply pins,
-port budgets and scan chains, and where it differs a column or a
-sentence gives its figure. Section 9 lists the releases and what each
-changed for the chip.
+The notes state release 1.6, the 153.6 MHz product as shipped. It is
+release 1.5 with the sample reset asserted through its synchronizers and
+four nets routed anew (section 9.2), and the figures of release 1.5's
+runs that these notes give hold for it unchanged, as its release run
+found (section 1.2). Release 1.2, the 122.88 MHz product, has the same
+outline, pins, supply pins, port budgets and scan chains, and where it
+differs a column or a sentence gives its figure. Section 9 lists the
+releases and what each changed for the chip.
 
 1.2 Sources of the figures
 --------------------------
@@ -44,6 +47,9 @@ arrival reading      ``make eco-clock-references release-1.2-clock-references`` 
                      checkout of commit 1d7c3f7, which adds that report to 22cba0a's tree: the
                      clock arrivals of both releases' final layouts by reference and corner (run
                      record *Release 1.5 run*, section 10)
+release 1.6 run      ``make signoff`` from a clean checkout of commit 1d685d6 with an empty HOME,
+                     the release run of release 1.6, which ran the sign-off and the own checks of
+                     releases 1.4, 1.5 and 1.6 (run record *Release 1.6 run*)
 ==================== ==============================================================================
 
 The hand-off reading rebuilt release 1.5's layout from the committed
@@ -51,6 +57,15 @@ files, signed it off, ran the project's own checks on it and read its
 views as the chip's tools would (``make check-views`` in the copy that
 builds release 1.5). Its final DEF equals that of the release run byte
 for byte, and its figures that the release run also gives are the same.
+
+The release 1.6 run rebuilt releases 1.4 and 1.5 from the committed
+files and made release 1.6 on release 1.5's layout. Every figure of release 1.5 that these notes give, read at the
+precision given, is release 1.6's too: setup, hold, power, drop, mean
+clock arrivals, pins, LEF, scan chains and spares, except where a
+sentence gives release 1.6's own. Its timing models differ from release
+1.5's in the check arcs of ``rst_sample_n``, which now hold its fall as
+well as its rise against each clock and are up to 0.09 ns less strict,
+and elsewhere by at most 0.003 ns.
 
 2. Placement
 ============
@@ -284,11 +299,21 @@ spread of the trees as their clock tree paths.
 4.2 Resets
 ----------
 
-``rst_sample_n`` and ``rst_ctrl_n`` are asynchronous, active low and
-released through the block's own synchronizers. Each must be held low for
-at least 100 ns with both clocks running, as the specification, section 9
-(Clocks and resets), derives. A reset of one domain alone is allowed, and
-its effect is given in the same section.
+``rst_sample_n`` and ``rst_ctrl_n`` are asynchronous and active low.
+``rst_ctrl_n`` is asserted at once and released through the block's own
+synchronizer. ``rst_sample_n`` is asserted and released through the
+block's synchronizers on both clocks, so the block takes it two clocks
+after the pin falls or rises. Each must be held low for at least 100 ns
+with both clocks running, as the specification, section 9 (Clocks and
+resets), derives. A reset of one domain alone is allowed, and its effect
+is given in the same section.
+
+Release 1.2 asserts ``rst_sample_n`` at once and keeps the fault of the
+releases before 1.6: a sample reset that falls alone in the setup window
+of a ``clk_ctrl`` edge can make ``reg_ack`` metastable and acknowledge a
+read with mixed data (design review, row R5). A chip on release 1.2
+avoids it by asserting ``rst_sample_n`` only while no register request is
+in flight, or with ``rst_ctrl_n``.
 
 4.3 Detector capture alignment
 ------------------------------
@@ -440,8 +465,8 @@ Paths                                             Exception                     
 ``u_regs/port_ack``, ``port_rdata`` to            max delay of one sample period    acknowledge level into the two-flop
 ``clk_ctrl``                                      without clock latency, no hold    synchronizer of the front end, and the read
                                                   check                             data, held until the request falls
-``rst_sample_n``, ``rst_ctrl_n``                  max delay of one sample period,   asserted asynchronously and released through
-                                                  no hold check                     reset synchronizers on each clock
+``rst_sample_n``, ``rst_ctrl_n``                  max delay of one sample period,   taken by reset synchronizers on each clock,
+                                                  no hold check                     ``rst_ctrl_n`` on its release alone
 through the lockup latches ``scan_lockup_*``      max delay of one sample period    shift data between the clocks, which reaches
                                                   without clock latency, no hold    only scan inputs that ``scan_en`` deselects
                                                   check
@@ -450,8 +475,8 @@ through the lockup latches ``scan_lockup_*``      max delay of one sample period
 One period of ``clk_sample`` bounds each crossing. A qualified word then
 settles within one sample clock of its request or acknowledge, which takes
 at least two clocks of the receiving side to pass its synchronizer. The
-same bound on the reset wires lets every synchronizer of one reset see its
-release within one clock. All these paths lie inside the block, so the
+same bound on the reset wires lets every synchronizer of one reset see
+each of its edges within one clock. All these paths lie inside the block, so the
 timing models hold none of them.
 
 7.4 Netlist names
@@ -587,9 +612,14 @@ BIST in         2.819        0.323       0.091       2.669, 0.273, 0.065
 =============== ============ =========== =========== ====================
 
 Each written SDC times the final netlist exactly as the constraints that
-it was written from, at every corner, with no unconstrained endpoint. Its
-reference registers lie within 3 ps of the mean arrival at each corner in
-release 1.5 and within 4 ps in release 1.2.
+it was written from, at every corner. Releases 1.5 and 1.2 have no
+unconstrained endpoint. In release 1.6 the D pins of the first flops of
+the sample reset's two synchronizers are bound by the reset ports'
+maximum delay alone, since those ports have no input delay: the timer
+times them (+5.79 and +5.98 ns at the slow corner) but counts them as two
+unconstrained endpoints. The reference registers lie within 3 ps of the
+mean arrival at each corner in releases 1.5 and 1.6 and within 4 ps in
+release 1.2.
 Timed flat with the hand-off SPEF and the written SDC, each release reads
 the figures below, against those of sign-off, which keeps the
 neighbours' driving cells. The views columns and release 1.5's sign-off
@@ -621,10 +651,11 @@ the shift mode, of the reset pins with its real drivers.
 ------------
 
 The releases and the products that they serve are listed below. A chip at
-122.88 MHz may take release 1.2 or release 1.5. Every port budget is
-given in ns, and timed at 8.138 ns release 1.5's layout has +1.768 ns of
-setup slack at the slow corner and meets hold at the slow and fast
-corners (release run and hand-off reading, ``make check-grade-8138``).
+122.88 MHz may take release 1.2, with the reset fault of section 4.2, or
+release 1.6. Every port budget is given in ns, and timed at 8.138 ns
+release 1.6's layout has +1.768 ns of setup slack at the slow corner
+and meets hold at the slow and fast corners (release 1.6 run, ``make
+check-grade-8138``).
 Release 1.2 draws less power there, 9.69 mW with 2.17 mW of clock power
 on the testbench's workload at the typical corner (release 1.2 run),
 against 12.53 mW with 2.84 mW for release 1.5 at 153.6 MHz (release run).
@@ -637,7 +668,8 @@ Release Commit  Product               clk_sample       Build
 1.2     8e0eea6 122.88 MHz            8.138 ns         ``make release-1.2``
 1.3     e451a84 153.6 MHz, replaced   6.510 ns         ``make release-1.3``
 1.4     b99043a 153.6 MHz, replaced   6.510 ns         the tree, ``make views``
-1.5     baa2975 153.6 MHz             6.510 ns         the tree, ``make eco-layout``
+1.5     baa2975 153.6 MHz, replaced   6.510 ns         the tree, ``make eco-layout``
+1.6     1d685d6 153.6 MHz             6.510 ns         the tree, ``make reset-eco-layout``
 ======= ======= ===================== ================ ==========================================
 
 9.2 What each release changed for the chip
@@ -675,11 +707,19 @@ where placed anew, its own LEF (antenna areas only) and test patterns.
    1.4's and its scan chains are unchanged, but the logic cones of eight
    registers and of the solver's clock gate changed, so test patterns
    come from its own netlist (release run).
+6. Release 1.6 asserts the sample reset through its synchronizers
+   (specification, section 20) by moving six pins of four flops between
+   four nets in Metal1 to Metal5 and Via1 to Via4, with no spare cell. A
+   chip on release 1.4's base wafers takes it with new masks for those
+   layers. Its LEF equals release 1.5's, antenna areas included, its mean
+   clock arrivals are release 1.5's to the picosecond and its scan chains
+   are unchanged, but the logic cones of the four flops changed, so test
+   patterns come from its own netlist (release 1.6 run).
 
 9.3 Spare cells
 ---------------
 
-Release 1.5 holds release 1.4's 69 clusters of spare cells, 1,002 cells
+Release 1.6 holds release 1.4's 69 clusters of spare cells, 1,002 cells
 in all, in three staggered rows in each of the west region and the
 strips under each size of SRAM (specification, section 18). The mix of a
 cluster is listed below.
@@ -732,8 +772,8 @@ Cluster  Place (um)           Clock                                   Flops
 ======== ==================== ======================================= =======
 
 Places are the lower left corners of each cluster's first flop. Release
-1.5 uses 23 spares in 7 clusters, listed below. Every other spare stays
-as release 1.4 left it.
+1.5 uses 23 spares in 7 clusters, listed below, and release 1.6 uses none.
+Every other spare stays as release 1.4 left it.
 
 ======== ====================================== ===========================
 Cluster  Used                                   Function
@@ -770,17 +810,18 @@ A later release may change Metal1 to Metal5 and Via1 to Via4 only.
 TopVia1 and TopMetal1, which carry the supply grid and the supply pins,
 TopMetal2, and every layer below Metal1 stay exactly as in release 1.4,
 so that the base layers and the chip's supply and pin connections are
-reused. Release 1.5 was made this way, and a later release follows the
-same procedure.
+reused. Releases 1.5 and 1.6 were made this way, each on the routed
+layout of the release before it, and a later release follows the same
+procedure.
 
 1. The RTL and testbench changes are patches that make applies to a copy
-   of the tree (``make eco-src``). The change is written against the
-   routed netlist. Each changed register input keeps its old driver net
-   and gains only the new term, built from gates of the spare kinds and
-   named by that netlist's nets (specification, section 19.3). A fresh
-   synthesis of the patched RTL builds the changed cones anew with gates
-   and names that no cluster holds, so it serves only as the reference of
-   the equivalence checks.
+   of the tree (``make eco-src``, ``make reset-eco-src``). The change is
+   written against the routed netlist. Each changed register input keeps
+   its old driver net and gains only the new term, built from gates of the
+   spare kinds and named by that netlist's nets (specification, section
+   19.3). A fresh synthesis of the patched RTL builds the changed cones
+   anew with gates and names that no cluster holds, so it serves only as
+   the reference of the equivalence checks.
 2. A scripted stage maps each gate onto the free spare of its kind nearest
    to its loads, takes the used inputs off their tie nets, connects the
    spares to the functional nets and lifts dont_touch from the used
@@ -803,4 +844,7 @@ same procedure.
 Release 1.5 touched 47 nets against a bound of 60, the 23 outputs of the
 new gates, 9 nets that lost a pin to them, 5 that gained a load and 10
 tie nets. The router moved no other wire and no clock net (release run,
-``make check-eco-routes``).
+``make check-eco-routes``). Release 1.6 touched 4 nets against a bound
+of 10, the reset and constant high nets of its two synchronizers, and
+the router moved no other wire (release 1.6 run, ``make
+check-reset-eco-routes``).

@@ -95,16 +95,17 @@ and the error code are cleared by every START written while the solver is
 idle, and by CLEAR (release 1.5). A START that is then refused for its
 point count or for ``bist_en`` sets ERROR with its code.
 
-SAT (release 1.1) is a sticky saturation flag. It is set in the clock after
-the compensator writes a Q result that its saturation limited, at either
-limit (section 3.1 of the specification: the rounded sum above 2047 or below
--2048), and it then holds. A result that reaches a limit exactly, or comes
-within one LSB of it, is not limited and does not set SAT. Writing 1 to
-CTRL[4] (SAT_CLEAR) clears SAT; CTRL[4] reads 0 and its write is taken
-whether or not the solver is busy, and a write to CTRL clears nothing while
-its bit 4 is 0. Results written while the sample reset is asserted do not set
-SAT. The sample reset clears SAT; a control reset alone does not. In release
-1.0, STATUS[3] reads 0 and CTRL[4] has no effect.
+SAT (release 1.1) is a sticky saturation flag. It is set in the clock
+after the compensator writes a Q result that its saturation limited, at
+either limit (section 3.1 of the specification: the rounded sum above 2047
+or below -2048), and it then holds. A result that reaches a limit exactly,
+or comes within one LSB of it, is not limited and does not set SAT.
+Writing 1 to CTRL[4] (SAT_CLEAR) clears SAT; CTRL[4] reads 0 and its write
+is taken whether or not the solver is busy, and a write to CTRL clears
+nothing while its bit 4 is 0. Results written while the sample domain is
+in reset (specification, section 9) do not set SAT. The sample reset
+clears SAT; a control reset alone does not. In release 1.0, STATUS[3]
+reads 0 and CTRL[4] has no effect.
 
 CLEAR (release 1.5) acknowledges the outcome of a calibration, or of a
 refused START, without starting another. A write of 1 to CTRL[5] that the
@@ -129,11 +130,11 @@ CLEAR. The resets are unchanged: the sample reset clears DONE, ERROR and
 the error code, a control reset alone does not, and no request is taken
 while the logic behind the port is in reset.
 
-ID[15:8] is the revision, 0x01 in releases 1.0 to 1.4 and 0x02 in release
-1.5, so at ``TAPS`` = 4 ID reads 0x1AC00104 before release 1.5 and
+ID[15:8] is the revision, 0x01 in releases 1.0 to 1.4 and 0x02 in releases
+1.5 and 1.6, so at ``TAPS`` = 4 ID reads 0x1AC00104 before release 1.5 and
 0x1AC00204 from it. In releases 1.0 to 1.4, CTRL[5] has no effect, and
-software that must clear DONE and ERROR without a START reads the
-revision first.
+software that must clear DONE and ERROR without a START reads the revision
+first.
 
 2.3 Requests that meet
 ----------------------

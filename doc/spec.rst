@@ -22,7 +22,7 @@ The number of taps per filter is the package constant ``TAPS`` (4). Every
 format in this document is bit-exact against the reference model
 (``model/iqc_model.py``).
 
-This text specifies release 1.5. Release 1.1 added one function to
+This text specifies release 1.6. Release 1.1 added one function to
 release 1.0, the sticky saturation flag SAT in STATUS[3] with its clear
 SAT_CLEAR in CTRL[4], and each behaviour that it adds is marked as of
 release 1.1. Release 1.2 changes no function. It gates the clocks of the
@@ -33,6 +33,8 @@ spare cells in the base layers and changes no function (section 18).
 Release 1.5 adds the command CLEAR in CTRL[5] and the revision field
 ID[15:8], made in the metal and via layers of release 1.4 alone
 (section 19), and each behaviour that it adds is marked as of release 1.5.
+Release 1.6 asserts the sample reset through its synchronizers, made in
+the metal and via layers of release 1.5 alone (section 20).
 
 The block is divided into the units below.
 
@@ -126,10 +128,10 @@ Edge  Register  Content
 
 A clip flag is registered beside the result (release 1.1). It is 1 after
 edge 6 when that edge wrote a Q result that ``sat12`` limited, that is a
-rounded sum above 2047 or below -2048, and it sets the sticky STATUS[3] SAT
-at edge 7, the edge at which the limited sample leaves the output register.
-The flag is held at 0 while the sample reset is asserted. It changes neither
-the outputs nor the latency.
+rounded sum above 2047 or below -2048, and it sets the sticky STATUS[3]
+SAT at edge 7, the edge at which the limited sample leaves the output
+register. The flag is held at 0 while the sample domain is in reset
+(section 9). It changes neither the outputs nor the latency.
 
 An input sample that the upconverter launches at edge -1 is taken at edge 0
 and leaves the output register at edge 7. The pin-to-pin latency is
@@ -381,7 +383,7 @@ behind the stopped clock, and that request must not reach the SRAMs. A
 capture that has started when a calibration ends runs to its last word, so
 its pair can still change after BUSY falls.
 
-**Solver registers in reset.** While the sample-domain reset is asserted,
+**Solver registers in reset.** While the sample domain is in reset,
 every control register of the solver holds its reset value, whatever state
 the reset arrives in and whether or not the solver's clock runs. These are
 the sequencer's state, indices, counters and flags, its strobes to the
@@ -389,7 +391,7 @@ generator, capture and correlator (``corr_start`` among them), the generator
 and correlator clock enables, the SRAM enables, the tags of the step
 pipeline, and the divider's state, step count, done and overflow. Every
 reset value is zero, and the state is idle. A ``corr_start`` that is high in
-the clock in which the reset is asserted is therefore cleared at once.
+the clock in which the domain enters reset is therefore cleared then.
 
 **Divider handshake.** The divider computes div(a, b) of section 2 on a
 64-bit dividend and a 33-bit divisor, counting edges of the solver's gated
@@ -439,30 +441,52 @@ and the active tap set are also gated while they hold (section 16).
 ``clk_sample`` runs without pause. ``clk_ctrl`` may stop while ``reg_req``
 and ``reg_ack`` are low, outside a reset.
 
-Each domain has an asynchronous active-low reset, asserted at once and
-released through a two-flop reset synchronizer on its own clock. The
-sample-domain reset is also synchronized onto ``clk_ctrl`` for the front
-end. ``scan_mode`` bypasses the synchronizers.
+Each domain has an active-low reset and a two-flop reset synchronizer on
+its own clock. The control reset is asserted at once and released through
+its synchronizer. The sample reset is asserted and released through its
+synchronizer (release 1.6): the sample domain enters reset just after the
+second ``clk_sample`` edge that samples ``rst_sample_n`` low, and leaves
+it just after the second that samples it high. It is also synchronized
+onto ``clk_ctrl``, both ways, for the front end. A register that the
+sample reset clears therefore changes only in the clock after an edge,
+never near one. At the slow corner the clear reaches some of them late in
+that clock, so a register of the sample domain without a reset may take a
+mixed value at the first edge after the domain enters reset, and takes
+whole values from the second. The register file's read data may do so only
+in an access that the reset withdraws, whose acknowledge never rises: read
+data under an acknowledge stays whole, because the clear reaches the load
+strobe from the request synchronizer before it does from ``port_ack``.
+``scan_mode`` bypasses the synchronizers. Releases up to 1.5 assert the
+sample reset at once, in both domains.
 
 A reset of the sample domain alone returns the register file (SAT
 included, release 1.1), both tap sets (identity), the generator, capture,
-correlator and solver to their reset state. The front end withdraws a request that is not yet acknowledged, holds
-``reg_ack`` low for a request that was not acknowledged, and carries out a
-request still held once the sample domain is out of reset. A request that
-was already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls and
-is not repeated.
+correlator and solver to their reset state. The front end takes it at the
+second ``clk_ctrl`` edge that samples ``rst_sample_n`` low. A request that
+it completes up to that edge ends with ``reg_ack`` rising at a ``clk_ctrl``
+edge: a read returns the whole data read before the reset, and a write was
+carried out before the reset, which then clears it. From that edge the
+front end withdraws a request that is not yet acknowledged, holds
+``reg_ack`` low for it, and carries it out once the sample domain is out
+of reset. A request that was already acknowledged keeps ``reg_ack`` high
+until ``reg_req`` falls and is not repeated.
 
-The compensator's data registers have no reset. From the assertion of the
-sample reset the multipliers use the identity set, so each sample taken
-during the reset leaves the block unchanged 8 clocks later.
+The compensator's data registers have no reset. The products taken at
+the first edge after the sample domain enters reset may mix the active
+and identity sets, so that one output sample is undefined. From the
+second edge the multipliers use the identity set, so each sample taken
+from then until the reset ends leaves the block unchanged 8 clocks
+later.
 
 A reset of the control domain alone clears only the front end's request and
-handshake state. Configuration, taps, SAT (release 1.1) and a running
-calibration are not changed. A write whose request had reached the sample domain is completed
-whole, and one whose request had not is not performed. The holding registers
-for address, data and read data have no reset, so neither outcome writes a
-mixed value. After the reset the front end accepts no request until the
-sample domain has dropped its acknowledge.
+handshake state, ``reg_ack`` at once. Configuration, taps, SAT (release
+1.1) and a running calibration are not changed. A write whose request had
+reached the sample domain is completed whole, and one whose request had
+not is not performed. The holding registers for address, data and read
+data have no reset, so neither outcome writes a mixed value. ``reg_rdata``
+is undefined from the reset until the next acknowledged read. After the
+reset the front end accepts no request until the sample domain has
+dropped its acknowledge.
 
 Both resets must be held low for at least 100 ns with both clocks running.
 That covers the compensator pipeline flush of 8 sample clocks (65.1 ns), the
@@ -1147,3 +1171,46 @@ distance to its loads of each gate, the nets rerouted against the 47 that
 the change touches, the setup and hold of the new paths by corner and
 mode, the frozen figures, and the mean clock arrivals and the LEF against
 release 1.4.
+
+20. Release 1.6
+===============
+
+20.1 Change
+-----------
+
+Release 1.6 is release 1.5 with the sample reset asserted as well as
+released through its two synchronizers, on ``clk_sample`` and on
+``clk_ctrl`` (section 9). The control reset is unchanged. No register,
+port, latency or command changes, and ID keeps the revision 0x02 of
+release 1.5. Release 1.6 replaces release 1.5 at 153.6 MHz.
+
+=================== ========================================================
+Module              Change
+=================== ========================================================
+``iqc_reset_sync``  Parameter ``SYNC_ASSERT``: when 1, the pin feeds the
+                    first flop's D and neither flop has a clear
+``iqcal``           ``u_sample_rst_sync`` and ``u_sample_rst_ctrl_sync``
+                    with ``SYNC_ASSERT`` = 1
+=================== ========================================================
+
+20.2 Layout
+-----------
+
+The release is made on release 1.5's routed layout in Metal1 to Metal5
+and Via1 to Via4 alone, with no spare cell. In each of the two
+synchronizers, the first flop's D leaves the constant high net that it
+held for the reset net from ``rst_sample_n``, and both flops' RESET_B
+leave the reset net for that constant net. Six pins of four flops move
+between four nets, whose wires alone are routed again. Every cell, the
+fill, TopVia1, TopMetal1 and every layer below Metal1 are those of
+release 1.5.
+
+The reset wires stay bounded at one sample period from the pin, now to
+the first flops' D. The clear leaves each synchronizer just after its
+clock edge and reaches the registers of the sample domain through the
+reset tree, at the slow corner up to 3.4 ns later. The paths on from the
+cleared registers to the registers and clock gates that the reset does
+not clear are timed by an own report (``make reset-timing``), since
+sign-off stops at the clear pins: on ``clk_ctrl`` each meets its next
+edge, and on ``clk_sample`` each meets its second edge, as section 9
+states. The run record *Release 1.6 run* gives the figures.

@@ -70,6 +70,10 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.5, CLEAR          4    final        37,868   +0.140  0.000   +0.039   n/a       0     56.9%  release_1_5
 1.5, CLEAR          4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_5
 1.5, 3565680        4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_5
+1.6, reset          4    change       37,868   n/a     n/a     n/a      n/a       0     56.9%  release_1_6
+1.6, reset          4    final        37,868   +0.140  0.000   +0.039   n/a       0     56.9%  release_1_6
+1.6, reset          4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_6
+1.6, 1d685d6        4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_6
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -117,18 +121,32 @@ whose figures the integration notes give. The arrival reading of
 count from, made no layout of its own and has no row (run record
 *Release 1.5 run*, section 10).
 
+The release 1.6 rows start from the routed database of release 1.5. The
+change row is the stage that moves six pins of the sample reset's
+synchronizers between four nets and reroutes those nets, the final row
+the flow's timing on the extracted layout, and the sign-off row the run
+with ``--record``. The row of 1d685d6 is the release run, ``make
+signoff`` from a clean checkout of that commit, which ran the sign-off
+and the own checks of releases 1.4, 1.5 and 1.6.
+
 
 2. Rebuilding the releases
 ==========================
 
-The tree holds releases 1.4 and 1.5. ``make gds views`` builds release
+The tree holds releases 1.4, 1.5 and 1.6. ``make gds views`` builds release
 1.4's layout and hand-off views in ``build/pnr``. Release 1.5's RTL and
 testbench changes are the patches ``eco/release_1_5_*.patch``, which
 ``make eco-src`` applies to a copy of the tree in ``build/eco/src``.
 ``make eco-layout`` runs the copy's make, whose change stage
 (``eco/clear_cmd.tcl``) starts from release 1.4's routed database and
 writes release 1.5's layout and views to ``build/eco/pnr``, and ``make
-eco-checks`` runs the project's own checks on that database.
+eco-checks`` runs the project's own checks on that database. Release
+1.6's patches ``eco/release_1_6_*.patch`` follow release 1.5's in a copy
+in ``build/reset_eco/src`` (``make reset-eco-src``). ``make
+reset-eco-layout`` runs that copy's make, whose change stage
+(``eco/reset_sync.tcl``) starts from release 1.5's routed database and
+writes release 1.6's layout and views to ``build/reset_eco/pnr``, and
+``make reset-eco-checks`` runs the own checks on it.
 
 Releases 1.0 to 1.3 are rebuilt from their own commits. ``make
 release-1.0`` to ``make release-1.3`` check out the commit under
@@ -151,16 +169,17 @@ Release Commit   Make goals                              Layout
 ======= ======== ======================================= ===================
 
 The goals of the older releases run in their checkouts on the CPUs given
-by ``RELEASE_CPUS`` (3-8 by default) at the release's own thread count
-of 6, because the router repeats a layout byte for byte only at the
-thread count of the release run. None of this tree's settings reach the
+by ``RELEASE_CPUS`` (3-8 by default) at the release's own thread count of
+6, because the router repeats a layout byte for byte only at the thread
+count of the release run. None of this tree's settings reach the
 checkout's make. Release 1.3 took about five minutes on six CPUs, and its
 final DEF and LEF equal those of its release run. Release 1.4's sign-off
 takes release 1.3's final DEF as its frozen start, so ``make signoff``
 builds release 1.3 first, then signs off release 1.4 and runs the
 project's own checks on it, then signs off release 1.5 and runs ``make
-eco-checks``. ``make power-groups`` runs release 1.3's own power check in
-its checkout and sets its power by group beside the tree's.
+eco-checks``, then runs release 1.6's sign-off and ``make
+reset-eco-checks``. ``make power-groups`` runs release 1.3's own power
+check in its checkout and sets its power by group beside the tree's.
 
 3. The test command
 ===================
@@ -179,7 +198,10 @@ deliberate faults of the SAT flag to fail the testbench (``make
 test-sat-mutants``), runs ``signoff run --only lock,design,bench`` on
 release 1.5's patched copy and requires each of four deliberate faults of
 the CLEAR command to fail the patched testbench (``make
-test-clear-faults``). ``make slack-groups`` lists the setup slack of a
+test-clear-faults``). It runs the same sign-off checks on release 1.6's
+patched copy, and requires release 1.6's rules bench to fail on release
+1.5's RTL at the front end's completion term (``make
+test-reset-edge-check``). ``make slack-groups`` lists the setup slack of a
 routed layout by register group. ``make eco-clock-references`` and ``make
 release-1.2-clock-references`` report the clock arrivals of release 1.5's
 and release 1.2's final layouts from the clock pin and from the modelled
