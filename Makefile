@@ -640,12 +640,9 @@ reset-eco-checks: reset-eco-layout reset-eco-synth
 
 R16_OTHER_POINT = u_sample_rst_ctrl_sync/meta
 
-# The locked pending list holds no row for release 1.6's mutant draw, so
-# its sign-off fails there. The own checks run all the same, and the
-# target ends with the sign-off's status.
 signoff-reset-eco: reset-eco-layout reset-eco-synth
-	status=0; $(SIGNOFF) run $(R16_CFG) || status=$$?; \
-	  $(MAKE) --no-print-directory reset-eco-checks && exit $$status
+	$(SIGNOFF) run $(R16_CFG)
+	$(MAKE) --no-print-directory reset-eco-checks
 
 signoff-reset-eco-ci: reset-eco-src
 	$(SIGNOFF) run $(R16_CFG) --only lock,design,bench --out $(BUILD)/signoff/reset_eco_ci
