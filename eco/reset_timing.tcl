@@ -55,6 +55,7 @@ foreach {sync clock} $launches {
 # first edge after the reset enters (specification, section 9) and must
 # be whole at the second: their setup slack plus one period.
 set report [build_file reports/reset_paths_$corner.rpt]
+set rdata_worst 1e9
 set handle [open $report.new w]
 set failed 0
 foreach {delay label} {max setup min hold} {
@@ -90,6 +91,9 @@ foreach {delay label} {max setup min hold} {
         continue
       }
       incr free
+      if {$label eq "setup" && $clock eq "clk_sample" && [string match u_regs/port_rdata* $pin]} {
+        set rdata_worst [expr {min($rdata_worst, $slack)}]
+      }
       if {$slack < 0} {
         incr late
         puts $handle [format "%-5s %-10s %9.4f ns %s" $label $clock $slack $pin]
@@ -128,21 +132,81 @@ foreach {delay label} {max setup min hold} {
 
 # ------------------------------------------------------- access strobe
 # The register file's read data loads on access = req_sync and not
-# port_ack. Both flops are cleared from one net, and req_sync's fall must
-# reach the strobe's gate before port_ack's, or the strobe pulses high
-# while the read data is taken under the front end's acknowledge. Times
-# count from that net's driver, the last point the two paths share.
-set gate [get_cells {u_regs/_1121_}]
-if {[get_property $gate ref_name] ne "sg13g2_nor2b_1"} {
-  error "reset_timing: the access strobe's gate is not a nor2b"
+# port_ack. If port_ack's clear reaches the strobe's gate before
+# req_sync's, the strobe pulses high while the read data is held under
+# the front end's acknowledge, and the data stays whole only if the pulse
+# has passed port_rdata's data pins by the next edge. The check fails
+# where the order is so and port_rdata's paths from the reset miss the
+# first edge. Times of the order count from the last driver of the reset
+# tree that both clears pass.
+# The strobe's gate is found by its inputs, since synthesis names it: the
+# nor2b with B_N on req_sync and A on port_ack, through repair's buffers.
+proc source_net {net} {
+  for {set step 0} {$step < 20} {incr step} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return $net
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      return $net
+    }
+    set net [get_nets -of_objects [get_pins "[get_full_name $cell]/A"]]
+  }
+  error "reset_timing: more than 20 buffers behind [get_full_name $net]"
 }
 set ack_flop [get_cells {u_regs/port_ack*}]
 set req_flop [get_cells {u_regs/u_req_sync/q*}]
-set clear_net [get_nets -of_objects [get_pins -of_objects $ack_flop -filter "direction == input && name == RESET_B"]]
-if {[get_full_name $clear_net] ne [get_full_name [get_nets -of_objects [get_pins -of_objects $req_flop -filter "name == RESET_B"]]]} {
-  error "reset_timing: port_ack and req_sync are cleared from different nets"
+if {[llength $ack_flop] != 1 || [llength $req_flop] != 1} {
+  error "reset_timing: [llength $ack_flop] port_ack and [llength $req_flop] req_sync flops, expected one each"
 }
-set common [get_full_name [get_pins -of_objects $clear_net -filter "direction == output"]]
+set ack_net [get_full_name [get_nets -of_objects [get_pins -of_objects $ack_flop -filter "name == Q"]]]
+set gates {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $req_flop -filter "name == Q"]]] {
+  if {![regexp {^(.*)/B_N$} [get_full_name $pin] -> name]} {
+    continue
+  }
+  set cell [get_cells $name]
+  if {[get_property $cell ref_name] eq "sg13g2_nor2b_1"
+      && [get_full_name [source_net [get_nets -of_objects [get_pins "$name/A"]]]] eq $ack_net} {
+    lappend gates $cell
+  }
+}
+if {[llength $gates] != 1} {
+  error "reset_timing: [llength $gates] nor2b gates of port_ack and req_sync, expected the access strobe's alone"
+}
+set gate [lindex $gates 0]
+# The drivers on the way from a flop's clear pin back through the reset
+# tree's buffers, nearest first
+proc clear_drivers {flop} {
+  set net [get_nets -of_objects [get_pins -of_objects $flop -filter "name == RESET_B"]]
+  set drivers {}
+  for {set step 0} {$step < 40} {incr step} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "reset_timing: [get_full_name $net] has [llength $driver] drivers"
+    }
+    lappend drivers [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} {
+      return $drivers
+    }
+    set net [get_nets -of_objects [get_pins "[get_full_name $cell]/A"]]
+  }
+  error "reset_timing: more than 40 buffers behind the clear of [get_full_name $flop]"
+}
+# The two legs part at the last driver that both clears pass
+set ack_drivers [clear_drivers $ack_flop]
+set common ""
+foreach driver [clear_drivers $req_flop] {
+  if {[lsearch -exact $ack_drivers $driver] >= 0} {
+    set common $driver
+    break
+  }
+}
+if {$common eq ""} {
+  error "reset_timing: the clears of port_ack and req_sync share no driver"
+}
 set sync_cell [get_cells "u_sample_rst_sync/sync*"]
 
 # The delay of one leg, from the common driver to a pin of the gate, on
@@ -178,9 +242,15 @@ set ack_early [leg $sync_cell $common $ack_pin min]
 set margin [expr {$ack_early - $req_late}]
 puts $handle [format "access strobe: from %s, req_sync at B_N late %.4f ns, port_ack at A early %.4f ns, margin %.4f ns" \
                 $common $req_late $ack_early $margin]
+puts $handle [format "access strobe: port_rdata's data pins at the first edge, worst %.4f ns" $rdata_worst]
 puts "FIGURE reset_paths_${corner}_access_margin_ns [format %.4f $margin]"
-if {$margin < 0} {
-  puts "RESET FAIL $corner access strobe: port_ack's clear leads req_sync's by [format %.4f [expr {-$margin}]] ns"
+puts "FIGURE reset_paths_${corner}_port_rdata_ns [format %.4f $rdata_worst]"
+if {$rdata_worst > 1e8} {
+  error "reset_timing: no path from the reset to port_rdata's data pins"
+}
+if {$margin < 0 && $rdata_worst < 0} {
+  puts "RESET FAIL $corner access strobe: port_ack's clear leads req_sync's by [format %.4f [expr {-$margin}]] ns\
+    and port_rdata misses the first edge by [format %.4f [expr {-$rdata_worst}]] ns"
   set failed 1
 }
 close $handle
