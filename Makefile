@@ -444,15 +444,17 @@ SIGNOFF     ?= signoff
 SIGNOFF_CFG  = signoff/iqcal.toml
 
 # Release 1.4's sign-off against the frozen layout of release 1.3 and its
-# own checks, then release 1.5's against release 1.4 and release 1.6's
-# against release 1.5. The build of release 1.3 runs on its own CPUs
-# beside this tree's layouts when make is given -j.
-signoff: release-1.3 views final-timing final-ir eco-layout eco-synth
+# own checks, then release 1.5's against release 1.4, release 1.6's
+# against release 1.5 and release 1.7's against release 1.2. The builds
+# of releases 1.2 and 1.3 run on their own CPUs beside this tree's layouts
+# when make is given -j.
+signoff: release-1.3 release-1.2 views final-timing final-ir eco-layout eco-synth
 	$(SIGNOFF) run $(SIGNOFF_CFG)
 	$(MAKE) --no-print-directory check-final own-checks mutant-equiv check-views test-views-check \
 	  check-lef test-lef-check test-sat-mutants power-groups check-grade-8138 test-grade-check
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory signoff-reset-eco
+	$(MAKE) --no-print-directory signoff-release-1.7
 
 # The abstract must equal release 1.3's but for the antenna areas of pins,
 # which follow the wires behind them, and a taller outline must fail.
@@ -651,8 +653,9 @@ signoff-reset-eco-ci: reset-eco-src
 # it clears, at the slow and fast corners in sessions of their own. A
 # sample clock cut to 4 ns must make the check fail.
 
-# $(1) corner, $(2) its libraries, $(3) constraints, $(4) log
-run_reset_timing = BUILD_DIR=$(abspath $(R16_DIR))/pnr TIMING_CORNER=$(1) TIMING_LIBS="$(2)" TIMING_SDC=$(3) \
+# $(1) corner, $(2) its libraries, $(3) constraints, $(4) log, $(5) build
+# folder, release 1.6's if not given
+run_reset_timing = BUILD_DIR=$(abspath $(or $(5),$(R16_DIR)))/pnr TIMING_CORNER=$(1) TIMING_LIBS="$(2)" TIMING_SDC=$(3) \
                      taskset -c $(PNR_CPUS) $(PNR) eco/reset_timing.tcl > $(4) 2>&1
 
 reset-timing: reset-eco-layout
@@ -697,6 +700,140 @@ test-reset-edge-check: reset-eco-src eco-src
 	grep -q '^RULES FAIL' $(R16_DIR)/own/rules_on/top.log
 	grep -q '^RULES edge: .*u_regport.complete' $(R16_DIR)/own/rules_on/top.log
 	@echo "the rules bench rejects release 1.5's RTL on the front end's completion term"
+
+# ------------------------------------------------------------ release 1.7
+# Release 1.7 is release 1.2, the 122.88 MHz product, with the sample
+# reset asserted through its synchronizers, as in release 1.6. Its copy is
+# release 1.2's commit with patches: the RTL change of release 1.6, the
+# testbench changes of release 1.6 and a metal-only stage in release 1.2's
+# make. Its layout is the change of eco/reset_sync.tcl on release 1.2's
+# routed layout, which make release-1.2 rebuilds, and its make is release
+# 1.2's own, with its constraints, views and checks.
+R17_DIR     = $(BUILD)/release_1_7
+R17_SRC     = $(R17_DIR)/src
+R17_BASE    = $(RELEASE_1.2_COMMIT)
+R17_PATCHES = $(sort $(wildcard eco/release_1_7_*.patch))
+R17_CFG     = signoff/iqcal_release_1_7.toml
+R17_START   = $(RELEASE_DIR)/1.2/src/build/pnr
+R17_MAKE    = $(MAKE) --no-print-directory -C $(R17_SRC) BUILD=$(abspath $(R17_DIR)) \
+                NETLIST=$(abspath $(R17_DIR))/synth/iqcal.v STAGES=$(abspath $(R17_DIR))/synth/stages \
+                ECO_START=$(abspath $(R17_START))/6_final.odb ECO_SCRIPT=eco/reset_sync.tcl
+
+.PHONY: release-1.7-src release-1.7-synth release-1.7-layout release-1.7-checks signoff-release-1.7 \
+        signoff-release-1.7-ci test-release-1.7-equiv test-release-1.7-reset-timing release-1.7-reset-timing check-release-1.7-routes check-release-1.7-arrivals \
+        check-release-1.7-lef test-release-1.2-edge-check picture-release-1.7
+
+# The copy of release 1.2's commit with the patches, refreshed by content
+# as patched_copy does, and the change script beside them
+release-1.7-src:
+	rm -rf $(R17_DIR)/src.new
+	mkdir -p $(R17_DIR)/src.new/eco $(R17_DIR)/src
+	git archive $(R17_BASE) $(filter-out eco,$(ECO_TREE)) | tar -x -C $(R17_DIR)/src.new
+	for patch in $(R17_PATCHES); do patch -s -p1 -d $(R17_DIR)/src.new < $$patch; done
+	cp eco/reset_sync.tcl $(R17_DIR)/src.new/eco/
+	rsync -rc --delete $(R17_DIR)/src.new/ $(R17_SRC)/
+	rm -rf $(R17_DIR)/src.new
+	python3 scripts/eco_design.py $(R17_SRC)/design.json $(R17_SRC) > $(R17_DIR)/design.json.new
+	cmp -s $(R17_DIR)/design.json.new $(R17_DIR)/design.json || mv $(R17_DIR)/design.json.new $(R17_DIR)/design.json
+	rm -f $(R17_DIR)/design.json.new
+
+# Synthesis of the patched RTL by release 1.2's script, the reference of
+# the equivalence checks
+release-1.7-synth: release-1.7-src
+	$(R17_MAKE) synth
+
+# Release 1.7's layout, final timing, drop and views
+release-1.7-layout: release-1.7-src release-1.2
+	$(R17_MAKE) views final-timing final-ir
+
+# Release 1.2's own checks on release 1.7's database, its equivalence with
+# the patched RTL, which release 1.2's netlist must fail, and from this
+# tree the paths through the registers that the sample reset clears and
+# the comparisons with release 1.2
+release-1.7-checks: release-1.7-layout release-1.7-synth
+	$(R17_MAKE) check-final own-checks check-views test-views-check equiv-layout
+	$(MAKE) --no-print-directory test-release-1.7-equiv release-1.7-reset-timing test-release-1.7-reset-timing \
+	  check-release-1.7-routes \
+	  check-release-1.7-arrivals check-release-1.7-lef test-release-1.2-edge-check
+
+# Release 1.2's layout netlist against the patched RTL must differ, with a
+# synchronizer's first flop among the suspects of the diagnosis
+R17_OTHER = $(R17_DIR)/equiv_release_1_2
+
+test-release-1.7-equiv: release-1.7-synth release-1.2
+	mkdir -p $(R17_OTHER)/pnr
+	if $(R17_MAKE) equiv-layout BUILD=$(abspath $(R17_OTHER)) SYNTH_DIR=$(abspath $(R17_DIR))/synth \
+	   LAYOUT_NETLIST=$(abspath $(R17_START))/final.v > $(R17_OTHER)/make.log 2>&1; then \
+	  echo "equivalence passed release 1.2's netlist against release 1.7's RTL"; exit 1; \
+	fi
+	grep -q 'Found difference' $(R17_OTHER)/pnr/equiv.log
+	grep 'diagnosis: suspect: ' $(R17_OTHER)/pnr/equiv.log | grep -qF '$(R17_OTHER_POINT)'
+	@echo "equivalence finds release 1.2's netlist different from release 1.7's RTL, suspect $(R17_OTHER_POINT)"
+
+R17_OTHER_POINT = u_sample_rst_sync/meta
+
+# The locked pending list holds no row for release 1.7's mutant draw, so
+# its sign-off fails there. The own checks run all the same, and the
+# target ends with the sign-off's status.
+signoff-release-1.7: release-1.7-layout release-1.7-synth
+	status=0; $(SIGNOFF) run $(R17_CFG) || status=$$?; \
+	  $(MAKE) --no-print-directory release-1.7-checks && exit $$status
+
+signoff-release-1.7-ci: release-1.7-src
+	$(SIGNOFF) run $(R17_CFG) --only lock,design,bench --out $(BUILD)/signoff/release_1_7_ci
+
+release-1.7-reset-timing: release-1.7-layout
+	$(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(R17_SRC)/constraints/iqcal_func.sdc,$(R17_DIR)/pnr/logs/reset_timing_slow.log,$(R17_DIR)) \
+	  || { grep '^RESET\|rror' $(R17_DIR)/pnr/logs/reset_timing_slow.log; exit 1; }
+	$(call run_reset_timing,fast,$(FAST_LIB_FILES),$(R17_SRC)/constraints/iqcal_func.sdc,$(R17_DIR)/pnr/logs/reset_timing_fast.log,$(R17_DIR)) \
+	  || { grep '^RESET\|rror' $(R17_DIR)/pnr/logs/reset_timing_fast.log; exit 1; }
+	grep -h '^FIGURE reset_paths\|^RESET' $(R17_DIR)/pnr/logs/reset_timing_slow.log $(R17_DIR)/pnr/logs/reset_timing_fast.log
+
+# On release 1.7's layout the strobe's order is the wrong way, so a
+# sample clock cut to 4 ns must make the access part fail too
+test-release-1.7-reset-timing: release-1.7-layout
+	if $(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(abspath tests/cases/comp_timing_tight.sdc),$(R17_DIR)/pnr/logs/reset_timing_bad.log,$(R17_DIR)); then \
+	  echo "reset_timing passed a 4 ns sample clock"; exit 1; \
+	fi
+	grep -q '^RESET FAIL slow setup clk_sample slack -' $(R17_DIR)/pnr/logs/reset_timing_bad.log
+	grep -q "^RESET FAIL slow access strobe: port_ack's clear leads req_sync's by .* and port_rdata misses the first edge" \
+	  $(R17_DIR)/pnr/logs/reset_timing_bad.log
+	@echo "reset_timing rejects the 4 ns sample clock and the access strobe's order with it"
+
+# Nets whose wiring differs from release 1.2, its mean clock arrivals and
+# its abstract
+check-release-1.7-routes: release-1.7-layout
+	python3 scripts/compare_routes.py $(R17_START)/final.def $(R17_DIR)/pnr/final.def
+
+check-release-1.7-arrivals: release-1.7-layout
+	python3 scripts/compare_arrivals.py $(R17_START)/reports $(R17_DIR)/pnr/reports $(ECO_CLOCKS)
+
+check-release-1.7-lef: release-1.7-layout
+	python3 scripts/compare_lef.py $(R17_START)/views/$(DESIGN_NAME).lef $(R17_DIR)/pnr/views/$(DESIGN_NAME).lef
+
+# Release 1.7's rules bench on release 1.2's RTL: the front end's
+# completion term must be seen to change between clk_ctrl edges. On
+# release 1.7's own RTL the same bench passes in check-rules.
+test-release-1.2-edge-check: release-1.7-src
+	rm -rf $(R17_DIR)/release_1_2
+	mkdir -p $(R17_DIR)/release_1_2
+	git archive $(R17_BASE) rtl | tar -x -C $(R17_DIR)/release_1_2
+	$(MAKE) --no-print-directory -C $(R17_SRC) BUILD=$(abspath $(R17_DIR)) rules-on-rtl \
+	  RULES_RTL=$(abspath $(R17_DIR))/release_1_2
+	! grep -q '^exit 0$$' $(R17_DIR)/own/rules_on/top.log
+	grep -q '^RULES FAIL' $(R17_DIR)/own/rules_on/top.log
+	grep -q '^RULES edge: .*u_regport.complete' $(R17_DIR)/own/rules_on/top.log
+	@echo "the rules bench rejects release 1.2's RTL on the front end's completion term"
+
+# The two synchronizers and the rerouted nets on the part of release 1.7
+# that holds them
+R17_PICTURE_AREA = 1380.0 0.0 1620.0 180.0
+
+picture-release-1.7: release-1.7-layout
+	PICTURE_DEF=$(R17_DIR)/pnr/final.def PICTURE_PNG=runs/release_1_7_detail.png PICTURE_WIDTH=900 \
+	  PICTURE_AREA="$(R17_PICTURE_AREA)" PICTURE_HIGHLIGHT="u_sample_rst_sync?/* u_sample_rst_ctrl_sync?/*" \
+	  PICTURE_NETS="$$(sed -n 's/^eco: .*: reset \([^ ]*\) from .*, constant high \([^ ]*\)$$/\1 \2/p' \
+	  $(R17_DIR)/pnr/logs/reset_sync.log | tr '\n' ' ')" QT_QPA_PLATFORM=offscreen $(CHECK) -gui scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------- releases
 # Each release is rebuilt by the make of its own commit, in a checkout at
@@ -766,7 +903,8 @@ equiv-place: $(PNR_DIR)/3_place.odb
 
 ci:
 	scripts/ci.sh model-test signoff-ci mutant-equiv ci-flow equiv-place signoff-early own-check-tests \
-	  test-sat-mutants signoff-eco-ci test-clear-faults signoff-reset-eco-ci test-reset-edge-check
+	  test-sat-mutants signoff-eco-ci test-clear-faults signoff-reset-eco-ci test-reset-edge-check \
+	  signoff-release-1.7-ci test-release-1.2-edge-check
 
 # Any script in the router with the flow's settings, such as a look at a stage
 tcl:

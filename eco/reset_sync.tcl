@@ -1,10 +1,12 @@
 # ============================================================================
-# reset_sync.tcl : release 1.6 sample reset asserted through its synchronizers
+# reset_sync.tcl : sample reset asserted through its synchronizers
 # ============================================================================
-# Release 1.5's two synchronizers of rst_sample_n clear their flops from the
-# pin. In release 1.6 the pin feeds the first flop's D and both flops take
-# the constant high net that the first flop's D held, on RESET_B. Pins move
-# between two nets in each synchronizer; no cell is added or moved.
+# The change of release 1.6 on release 1.5's routed layout and of release
+# 1.7 on release 1.2's, ECO_START. There the two synchronizers of
+# rst_sample_n clear their flops from the pin. After it the pin feeds the
+# first flop's D and both flops take the constant high net that the first
+# flop's D held, on RESET_B. Pins move between two nets in each
+# synchronizer; no cell is added or moved.
 
 source [file join $::env(FLOW_DIR) setup.tcl]
 
@@ -20,7 +22,7 @@ proc db_name {name} {
 proc find_cell {name} {
   set inst [$::block findInst [db_name $name]]
   if {$inst eq "NULL"} {
-    error "eco: no cell $name in release 1.5"
+    error "eco: no cell $name in $::env(ECO_START)"
   }
   return $inst
 }
@@ -158,7 +160,8 @@ detailed_route -output_drc [build_file reports/reset_sync_route_drc.rpt] \
 
 # ----------------------------------------------------------------- checks
 # The router's own checker and the antenna check must both be clean, and
-# no cell may differ from release 1.5 in master, place or orientation.
+# no cell may differ from the starting layout in master, place or
+# orientation.
 with_output_to_variable route_check {
   detailed_route -check_only -output_drc [build_file reports/reset_sync_drc.rpt]
 }

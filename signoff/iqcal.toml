@@ -9,6 +9,15 @@ synth = "build/synth/iqcal.v"
 def   = "build/pnr/final.def"
 gds   = "build/pnr/iqcal.gds"
 
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/iqcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iqcal_shift.sdc"]
+
 # ---------------------------------------------------------------- frozen
 # Release 1.4 is release 1.3 with spare cells in the base layers and drops
 # in for it. make release-1.3 rebuilds release 1.3's final layout from its

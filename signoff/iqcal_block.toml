@@ -2,7 +2,8 @@
 # iqcal_block.toml : macros, supplies, modes and budgets of iqcal
 # ============================================================================
 # Shared by the sign-off of each release: what follows the implementation
-# and stays the same from one release to the next.
+# and stays the same from one release to the next. The modes and their
+# constraints are each release's own.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -39,15 +40,6 @@ sources.VSS = [
   ["TopMetal1",  2448.18, 2.0], ["TopMetal1",  2523.78, 2.0], ["TopMetal1",  2599.38, 2.0], ["TopMetal1",  2674.98, 2.0],
   ["TopMetal1",  2750.58, 2.0], ["TopMetal1",  2826.18, 2.0], ["TopMetal1",  2901.78, 2.0]
 ]
-
-# ---------------------------------------------------------------- modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/iqcal_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/iqcal_shift.sdc"]
 
 # ---------------------------------------------------------- port budgets
 # Drivers and loads of the neighbours, derived in the integration notes
@@ -98,7 +90,7 @@ reason = "loaded before the acknowledge rises and held until the request falls; 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_sample_n", "rst_ctrl_n"]
-reason = "rst_ctrl_n is asserted at once and released through a two-flop reset synchronizer; rst_sample_n likewise up to release 1.5, and from release 1.6 asserted and released through a two-flop synchronizer on each clock that it resets"
+reason = "rst_ctrl_n is asserted at once and released through a two-flop reset synchronizer; rst_sample_n is asserted and released through a two-flop synchronizer on each clock that it resets in releases 1.6 and 1.7, and asserted at once and released likewise in the releases before them"
 
 # ------------------------------------------------------- inserted logic
 [[inserted]]

@@ -9,6 +9,16 @@ synth = "build/eco/synth/iqcal.v"
 def   = "build/eco/pnr/final.def"
 gds   = "build/eco/pnr/iqcal.gds"
 
+# ---------------------------------------------------------------- modes
+# Release 1.4's constraints, which the change leaves as they are
+[[mode]]
+name = "func"
+sdc  = ["constraints/iqcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iqcal_shift.sdc"]
+
 # ---------------------------------------------------------------- frozen
 [frozen]
 start  = "build/pnr/final.def"

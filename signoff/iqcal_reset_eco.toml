@@ -9,6 +9,17 @@ synth = "build/reset_eco/synth/iqcal.v"
 def   = "build/reset_eco/pnr/final.def"
 gds   = "build/reset_eco/pnr/iqcal.gds"
 
+# ---------------------------------------------------------------- modes
+# The copy's constraints, release 1.4's with the comments of the reset
+# exceptions of release 1.6
+[[mode]]
+name = "func"
+sdc  = ["build/reset_eco/src/constraints/iqcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/reset_eco/src/constraints/iqcal_shift.sdc"]
+
 # ---------------------------------------------------------------- frozen
 [frozen]
 start  = "build/eco/pnr/final.def"
