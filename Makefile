@@ -654,9 +654,10 @@ signoff-reset-eco-ci: reset-eco-src
 # sample clock cut to 4 ns must make the check fail.
 
 # $(1) corner, $(2) its libraries, $(3) constraints, $(4) log, $(5) build
-# folder, release 1.6's if not given
+# folder, release 1.6's if not given, $(6) report name, reset_paths if not
+# given
 run_reset_timing = BUILD_DIR=$(abspath $(or $(5),$(R16_DIR)))/pnr TIMING_CORNER=$(1) TIMING_LIBS="$(2)" TIMING_SDC=$(3) \
-                     taskset -c $(PNR_CPUS) $(PNR) eco/reset_timing.tcl > $(4) 2>&1
+                     TIMING_NAME=$(or $(6),reset_paths) taskset -c $(PNR_CPUS) $(PNR) eco/reset_timing.tcl > $(4) 2>&1
 
 reset-timing: reset-eco-layout
 	$(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(R16_SRC)/constraints/iqcal_func.sdc,$(R16_DIR)/pnr/logs/reset_timing_slow.log) \
@@ -666,7 +667,7 @@ reset-timing: reset-eco-layout
 	grep -h '^FIGURE reset_paths\|^RESET' $(R16_DIR)/pnr/logs/reset_timing_slow.log $(R16_DIR)/pnr/logs/reset_timing_fast.log
 
 test-reset-timing: reset-eco-layout
-	if $(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(abspath tests/cases/comp_timing_tight.sdc),$(R16_DIR)/pnr/logs/reset_timing_bad.log); then \
+	if $(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(abspath tests/cases/comp_timing_tight.sdc),$(R16_DIR)/pnr/logs/reset_timing_bad.log,,reset_paths_bad); then \
 	  echo "reset_timing passed a 4 ns sample clock"; exit 1; \
 	fi
 	grep -q '^RESET FAIL slow setup clk_sample slack -' $(R16_DIR)/pnr/logs/reset_timing_bad.log
@@ -792,7 +793,7 @@ release-1.7-reset-timing: release-1.7-layout
 # On release 1.7's layout the strobe's order is the wrong way, so a
 # sample clock cut to 4 ns must make the access part fail too
 test-release-1.7-reset-timing: release-1.7-layout
-	if $(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(abspath tests/cases/comp_timing_tight.sdc),$(R17_DIR)/pnr/logs/reset_timing_bad.log,$(R17_DIR)); then \
+	if $(call run_reset_timing,slow,$(SLOW_LIB_FILES),$(abspath tests/cases/comp_timing_tight.sdc),$(R17_DIR)/pnr/logs/reset_timing_bad.log,$(R17_DIR),reset_paths_bad); then \
 	  echo "reset_timing passed a 4 ns sample clock"; exit 1; \
 	fi
 	grep -q '^RESET FAIL slow setup clk_sample slack -' $(R17_DIR)/pnr/logs/reset_timing_bad.log
@@ -827,7 +828,7 @@ test-release-1.2-edge-check: release-1.7-src
 
 # The two synchronizers and the rerouted nets on the part of release 1.7
 # that holds them
-R17_PICTURE_AREA = 1380.0 0.0 1620.0 180.0
+R17_PICTURE_AREA = 1420.0 0.0 1580.0 90.0
 
 picture-release-1.7: release-1.7-layout
 	PICTURE_DEF=$(R17_DIR)/pnr/final.def PICTURE_PNG=runs/release_1_7_detail.png PICTURE_WIDTH=900 \

@@ -54,7 +54,9 @@ foreach {sync clock} $launches {
 # the clear late in the clock, so those may take mixed values at the
 # first edge after the reset enters (specification, section 9) and must
 # be whole at the second: their setup slack plus one period.
-set report [build_file reports/reset_paths_$corner.rpt]
+# A failing case names its report apart, so that it leaves the run's own
+set name [expr {[info exists ::env(TIMING_NAME)] ? $::env(TIMING_NAME) : "reset_paths"}]
+set report [build_file reports/${name}_$corner.rpt]
 set rdata_worst 1e9
 set handle [open $report.new w]
 set failed 0
