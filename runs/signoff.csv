@@ -33,6 +33,23 @@ iqcal_eco,stream_throughput,1
 iqcal_eco,synth_cells,32570
 iqcal_eco,timed_endpoints,18630
 iqcal_eco,wire_length_um,2.08721e+06
+iqcal_release_1_7,bench_latency_cycles,8
+iqcal_release_1_7,bench_stream_cycles,8383
+iqcal_release_1_7,bench_stream_samples,8383
+iqcal_release_1_7,cell_area_um2,524449
+iqcal_release_1_7,core_area_um2,1.71636e+06
+iqcal_release_1_7,die_area_um2,1.79507e+06
+iqcal_release_1_7,excepted_endpoints,656
+iqcal_release_1_7,exceptions,12
+iqcal_release_1_7,hold_slack_ns,0.066836
+iqcal_release_1_7,max_delays_ns,8.138
+iqcal_release_1_7,period_ns,8.138
+iqcal_release_1_7,power_mw,9.69489
+iqcal_release_1_7,setup_slack_ns,1.5303
+iqcal_release_1_7,stream_throughput,1
+iqcal_release_1_7,synth_cells,31098
+iqcal_release_1_7,timed_endpoints,18626
+iqcal_release_1_7,wire_length_um,2.01077e+06
 iqcal_reset_eco,bench_latency_cycles,8
 iqcal_reset_eco,bench_stream_cycles,8583
 iqcal_reset_eco,bench_stream_samples,8583
