@@ -77,18 +77,19 @@ The findings are listed below.
        changed there: ``reg_ack`` could go metastable and acknowledge a
        read with mixed data.
      - The sample reset is asserted and released through two-flop
-       synchronizers on both clocks (release 1.6), so the front end's
-       completion term and the register file's read data strobe change
-       only in the clock after an edge. The holding registers have no
+       synchronizers on both clocks (releases 1.6 and 1.7), so the front
+       end's completion term and the register file's read data strobe
+       change only in the clock after an edge. The holding registers have no
        reset. A request still held is carried out after the reset. The
        control reset is asserted at once: it clears ``reg_ack`` with the
        request, so read data that it may leave mixed is never
        acknowledged, and the holding registers reload only the values
        that the master holds under its request.
      - Bench run ``test=reset_sample``; the rules bench's edge rule
-       (``make check-rules``), which fails on release 1.5's RTL (``make
-       test-reset-edge-check``); the reset paths report (``make
-       reset-timing``).
+       (``make check-rules``), which fails on the RTL of releases 1.5
+       and 1.2 (``make test-reset-edge-check`` and ``make
+       test-release-1.2-edge-check``); the reset paths report (``make
+       reset-timing`` and ``make release-1.7-reset-timing``).
    * - R6
      - high
      - A control-domain reset while a request is in the sample-side

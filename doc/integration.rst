@@ -19,12 +19,16 @@ hand-off view holds.
 
 The notes state release 1.6, the 153.6 MHz product as shipped. It is
 release 1.5 with the sample reset asserted through its synchronizers and
-four nets routed anew (section 9.2), and the figures of release 1.5's
-runs that these notes give hold for it unchanged, as its release run
-found (section 1.2). Release 1.2, the 122.88 MHz product, has the same
-outline, pins, supply pins, port budgets and scan chains, and where it
-differs a column or a sentence gives its figure. Section 9 lists the
-releases and what each changed for the chip.
+four nets routed anew (section 9.2), and the figures of release 1.5's runs
+that these notes give hold for it unchanged, as its release run found
+(section 1.2). Release 1.7, the 122.88 MHz product, is release 1.2 with
+the same change of the sample reset in two nets (section 9.2). Release
+1.2's figures that these notes give hold for release 1.7, as its release
+run found, with the exceptions that section 1.2 lists, and columns and
+sentences marked 1.2 therefore give release 1.7's figures too. It has the
+same outline, pins, supply pins, port budgets and scan chains as release
+1.6, and where it differs a column or a sentence gives its figure. Section
+9 lists the releases and what each changed for the chip.
 
 1.2 Sources of the figures
 --------------------------
@@ -50,6 +54,9 @@ arrival reading      ``make eco-clock-references release-1.2-clock-references`` 
 release 1.6 run      ``make signoff`` from a clean checkout of commit 1d685d6 with an empty HOME,
                      the release run of release 1.6, which ran the sign-off and the own checks of
                      releases 1.4, 1.5 and 1.6 (run record *Release 1.6 run*)
+release 1.7 run      ``make signoff`` from a clean checkout of commit 0fcb76a with an empty HOME,
+                     the release run of release 1.7, which ran the sign-off and the own checks of
+                     releases 1.4 to 1.7 (run record *Release 1.7 run*)
 ==================== ==============================================================================
 
 The hand-off reading rebuilt release 1.5's layout from the committed
@@ -66,6 +73,19 @@ sentence gives release 1.6's own. Its timing models differ from release
 1.5's in the check arcs of ``rst_sample_n``, which now hold its fall as
 well as its rise against each clock and are up to 0.09 ns less strict,
 and elsewhere by at most 0.003 ns.
+
+The release 1.7 run rebuilt release 1.2 from its commit and made release
+1.7 on its layout. Every figure of release 1.2 that these notes give, read
+at the precision given, is release 1.7's too: setup, power, mean clock
+arrivals, pins, LEF and scan chains, except the hold of the reset pins in
+the shift mode (section 8.2) and where a sentence gives release 1.7's own.
+Its timing models differ from release 1.2's in the check arcs of
+``rst_sample_n``, which now hold its fall as well as its rise against each
+clock; the rest of the models was not compared. The views check of release
+1.7 read the same figures as that of release 1.2 but for the reset pins,
+whose hold in the shift mode is +0.017 ns at the fast corner where release
+1.2 had +0.008 ns, and two D pins that its written SDC leaves
+unconstrained, as in release 1.6 (section 8.1).
 
 2. Placement
 ============
@@ -162,7 +182,8 @@ typical corner, sign-off's static drop is 0.18% on VDD and 0.15% on
 VSS (hand-off reading), against the block's limit of 2% per rail.
 The chip's own drop up to the south edge adds to it, so the chip must
 keep its share within what its own budget leaves above these figures.
-Release 1.2 passed the same check in its release run.
+Release 1.2 passed the same check in its release run, and release 1.7
+reads 0.12% on VDD and 0.11% on VSS (release 1.7 run).
 
 3.2 TopMetal2
 -------------
@@ -308,12 +329,9 @@ with both clocks running, as the specification, section 9 (Clocks and
 resets), derives. A reset of one domain alone is allowed, and its effect
 is given in the same section.
 
-Release 1.2 asserts ``rst_sample_n`` at once and keeps the fault of the
-releases before 1.6: a sample reset that falls alone in the setup window
-of a ``clk_ctrl`` edge can make ``reg_ack`` metastable and acknowledge a
-read with mixed data (design review, row R5). A chip on release 1.2
-avoids it by asserting ``rst_sample_n`` only while no register request is
-in flight, or with ``rst_ctrl_n``.
+Both products, releases 1.6 and 1.7, take the resets so. The releases
+before them, 1.2 among them, asserted ``rst_sample_n`` at once (design
+review, row R5).
 
 4.3 Detector capture alignment
 ------------------------------
@@ -339,10 +357,10 @@ and a request may be raised at any time after reset, since the front end
 holds it until the sample domain is ready.
 
 Release 1.5 adds the CLEAR command in CTRL[5] and reads the revision 0x02
-in ID[15:8]. Release 1.2 reads the revision 0x01 and ignores CTRL[5], so
-software that serves both reads the revision before it uses CLEAR
-(interface, section 2.2). Both releases have the SAT flag in STATUS[3]
-and its clear in CTRL[4].
+in ID[15:8], and release 1.6 keeps both. Release 1.7 reads the revision
+0x01 and ignores CTRL[5], so software that serves both products reads
+the revision before it uses CLEAR (interface, section 2.2). Both have
+the SAT flag in STATUS[3] and its clear in CTRL[4].
 
 The SRAM BIST port runs on ``clk_sample`` and is specified in the
 interface document, section 3 (SRAM BIST). The chip's BIST controller
@@ -496,15 +514,16 @@ these paths. The SRAMs are ``u_sram_meas/u_macro``,
 -----------
 
 ``make eco-layout`` writes every view of release 1.5 from its one routed
-database into ``build/eco/pnr/views/``, and ``make release-1.2`` those of
-release 1.2 into ``build/releases/1.2/src/build/pnr/views/``. Each timing
-model is written in a router session with only its own corner loaded,
-because with several corners loaded the fast model takes the slow
-corner's clock-to-output. The SDC of both modes is written in one session
-with all three corners and their parasitics loaded, so that the register
-that the port budgets refer to lies nearest the mean clock arrival at
-every corner. The views and the estimates that they rest on are listed
-below.
+database into ``build/eco/pnr/views/``, ``make reset-eco-layout`` those of
+release 1.6 into ``build/reset_eco/pnr/views/`` and ``make
+release-1.7-layout`` those of release 1.7 into
+``build/release_1_7/pnr/views/``. Each timing model is written in a router
+session with only its own corner loaded, because with several corners
+loaded the fast model takes the slow corner's clock-to-output. The SDC of
+both modes is written in one session with all three corners and their
+parasitics loaded, so that the register that the port budgets refer to
+lies nearest the mean clock arrival at every corner. The views and the
+estimates that they rest on are listed below.
 
 ====================================== ================================================ ==================================================
 File                                   Content                                          Rests on
@@ -613,18 +632,17 @@ BIST in         2.819        0.323       0.091       2.669, 0.273, 0.065
 
 Each written SDC times the final netlist exactly as the constraints that
 it was written from, at every corner. Releases 1.5 and 1.2 have no
-unconstrained endpoint. In release 1.6 the D pins of the first flops of
-the sample reset's two synchronizers are bound by the reset ports'
-maximum delay alone, since those ports have no input delay: the timer
-times them (+5.79 and +5.98 ns at the slow corner) but counts them as two
-unconstrained endpoints. The reference registers lie within 3 ps of the
-mean arrival at each corner in releases 1.5 and 1.6 and within 4 ps in
-release 1.2.
-Timed flat with the hand-off SPEF and the written SDC, each release reads
-the figures below, against those of sign-off, which keeps the
-neighbours' driving cells. The views columns and release 1.5's sign-off
-column are from the hand-off reading, and release 1.2's sign-off column
-is from the release 1.2 run.
+unconstrained endpoint. In releases 1.6 and 1.7 the D pins of the first
+flops of the sample reset's two synchronizers are bound by the reset
+ports' maximum delay alone, since those ports have no input delay: the
+timer times them (in release 1.6 +5.79 and +5.98 ns at the slow corner)
+but counts them as two unconstrained endpoints. The reference registers
+lie within 3 ps of the mean arrival at each corner in releases 1.5 and 1.6
+and within 4 ps in release 1.2. Timed flat with the hand-off SPEF and the
+written SDC, each release reads the figures below, against those of
+sign-off, which keeps the neighbours' driving cells. The views columns and
+release 1.5's sign-off column are from the hand-off reading, and release
+1.2's sign-off column is from the release 1.2 run.
 
 ============================= =============== ============== =============== ==============
 Figure (ns)                   1.5, views      1.5, sign-off  1.2, views      1.2, sign-off
@@ -638,11 +656,13 @@ shift hold, fast              +0.006          +0.040         +0.008          +0.
 In release 1.5 the hold at the fast corner in both modes is on
 ``det_data``, read at +0.006 ns with the written SDC and at +0.040 ns by
 sign-off on ``det_data[10]``. In release 1.2 the least is on the reset
-pins in the shift mode, +0.008 ns. The written SDC has no driving cell
-(section 7.2), so it times these inputs from an ideal edge, where
-sign-off drives them from a ``sg13g2_buf_4``. The chip's own drivers and
-wire replace both, so the chip must time the hold of ``det_data`` and, in
-the shift mode, of the reset pins with its real drivers.
+pins in the shift mode, +0.008 ns; in release 1.7 it is +0.017 ns there
+with the written SDC and +0.067 ns by sign-off (release 1.7 run), and the
+other figures of the table are release 1.2's. The written SDC has no
+driving cell (section 7.2), so it times these inputs from an ideal edge,
+where sign-off drives them from a ``sg13g2_buf_4``. The chip's own drivers
+and wire replace both, so the chip must time the hold of ``det_data`` and,
+in the shift mode, of the reset pins with its real drivers.
 
 9. Releases
 ===========
@@ -651,25 +671,25 @@ the shift mode, of the reset pins with its real drivers.
 ------------
 
 The releases and the products that they serve are listed below. A chip at
-122.88 MHz may take release 1.2, with the reset fault of section 4.2, or
-release 1.6. Every port budget is given in ns, and timed at 8.138 ns
-release 1.6's layout has +1.768 ns of setup slack at the slow corner
-and meets hold at the slow and fast corners (release 1.6 run, ``make
-check-grade-8138``).
-Release 1.2 draws less power there, 9.69 mW with 2.17 mW of clock power
-on the testbench's workload at the typical corner (release 1.2 run),
-against 12.53 mW with 2.84 mW for release 1.5 at 153.6 MHz (release run).
+122.88 MHz takes release 1.7, or release 1.6. Every port budget is given
+in ns, and timed at 8.138 ns release 1.6's layout has +1.768 ns of setup
+slack at the slow corner and meets hold at the slow and fast corners
+(release 1.6 run, ``make check-grade-8138``). Release 1.7 draws less
+power there, 9.69 mW with 2.17 mW of clock power on the testbench's
+workload at the typical corner (release 1.7 run), against 12.53 mW with
+2.84 mW for release 1.6 at 153.6 MHz (release 1.6 run).
 
 ======= ======= ===================== ================ ==========================================
 Release Commit  Product               clk_sample       Build
 ======= ======= ===================== ================ ==========================================
 1.0     f245208 122.88 MHz, replaced  8.138 ns         ``make release-1.0``
 1.1     7ce10c8 122.88 MHz, replaced  8.138 ns         ``make release-1.1``
-1.2     8e0eea6 122.88 MHz            8.138 ns         ``make release-1.2``
+1.2     8e0eea6 122.88 MHz, replaced  8.138 ns         ``make release-1.2``
 1.3     e451a84 153.6 MHz, replaced   6.510 ns         ``make release-1.3``
 1.4     b99043a 153.6 MHz, replaced   6.510 ns         the tree, ``make views``
 1.5     baa2975 153.6 MHz, replaced   6.510 ns         the tree, ``make eco-layout``
 1.6     1d685d6 153.6 MHz             6.510 ns         the tree, ``make reset-eco-layout``
+1.7     0fcb76a 122.88 MHz            8.138 ns         the tree, ``make release-1.7-layout``
 ======= ======= ===================== ================ ==========================================
 
 9.2 What each release changed for the chip
@@ -715,6 +735,15 @@ where placed anew, its own LEF (antenna areas only) and test patterns.
    clock arrivals are release 1.5's to the picosecond and its scan chains
    are unchanged, but the logic cones of the four flops changed, so test
    patterns come from its own netlist (release 1.6 run).
+7. Release 1.7 makes the change of release 1.6 on release 1.2's layout
+   (specification, section 21): six pins of the same four flops move
+   between two nets in Metal1 to Metal5 and Via1 to Via4, with no spare
+   cell. A chip on release 1.2's base wafers takes it with new masks for
+   those layers. Its LEF equals release 1.2's, antenna areas included,
+   its mean clock arrivals are release 1.2's to the picosecond and its
+   scan chains are unchanged, but the logic cones of the four flops
+   changed, so test patterns come from its own netlist (release 1.7
+   run).
 
 9.3 Spare cells
 ---------------

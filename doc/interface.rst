@@ -130,11 +130,12 @@ CLEAR. The resets are unchanged: the sample reset clears DONE, ERROR and
 the error code, a control reset alone does not, and no request is taken
 while the logic behind the port is in reset.
 
-ID[15:8] is the revision, 0x01 in releases 1.0 to 1.4 and 0x02 in releases
-1.5 and 1.6, so at ``TAPS`` = 4 ID reads 0x1AC00104 before release 1.5 and
-0x1AC00204 from it. In releases 1.0 to 1.4, CTRL[5] has no effect, and
-software that must clear DONE and ERROR without a START reads the revision
-first.
+ID[15:8] is the revision, 0x01 in releases 1.0 to 1.4 and 1.7 and 0x02
+in releases 1.5 and 1.6, so at ``TAPS`` = 4 ID reads 0x1AC00104 in the
+first and 0x1AC00204 in the second. Release 1.7 is release 1.2 with the
+reset change of release 1.6 and has no CLEAR. Where the revision is 0x01,
+CTRL[5] has no effect, and software that must clear DONE and ERROR
+without a START reads the revision first.
 
 2.3 Requests that meet
 ----------------------

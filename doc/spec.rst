@@ -7,8 +7,9 @@ iqcal: IQ imbalance calibrator specification
 
 ``iqcal`` is the frequency-dependent IQ imbalance calibrator of a
 single-chain wideband transmitter. It is hardened as one macro on IHP SG13G2
-and runs at the transmit sample rate of 153.6 MHz. Release 1.2, the same
-block closed at 122.88 MHz, remains the product for that rate.
+and runs at the transmit sample rate of 153.6 MHz. Release 1.7, release
+1.2 closed at 122.88 MHz with the reset change of release 1.6, is the
+product for that rate.
 
 In normal operation the compensator corrects every transmitted complex
 sample. I passes through a matched delay and Q is replaced by the sum of two
@@ -34,7 +35,9 @@ Release 1.5 adds the command CLEAR in CTRL[5] and the revision field
 ID[15:8], made in the metal and via layers of release 1.4 alone
 (section 19), and each behaviour that it adds is marked as of release 1.5.
 Release 1.6 asserts the sample reset through its synchronizers, made in
-the metal and via layers of release 1.5 alone (section 20).
+the metal and via layers of release 1.5 alone (section 20). Release 1.7
+makes the same change in the metal and via layers of release 1.2 and
+has neither CLEAR nor the revision 0x02 (section 21).
 
 The block is divided into the units below.
 
@@ -431,7 +434,7 @@ that restart moved first.
 ====================
 
 ``clk_sample`` runs at 153.6 MHz (6.510 ns, 122.88 MHz and 8.138 ns in
-release 1.2) and clocks every unit except
+releases 1.2 and 1.7) and clocks every unit except
 the register port front end, which runs on ``clk_ctrl`` at 40 MHz (25 ns).
 The two clocks are asynchronous. The generator, correlator and solver clocks
 are gated off outside a calibration. From release 1.2 the SRAM BIST stages
@@ -444,19 +447,22 @@ and ``reg_ack`` are low, outside a reset.
 Each domain has an active-low reset and a two-flop reset synchronizer on
 its own clock. The control reset is asserted at once and released through
 its synchronizer. The sample reset is asserted and released through its
-synchronizer (release 1.6): the sample domain enters reset just after the
-second ``clk_sample`` edge that samples ``rst_sample_n`` low, and leaves
-it just after the second that samples it high. It is also synchronized
-onto ``clk_ctrl``, both ways, for the front end. A register that the
-sample reset clears therefore changes only in the clock after an edge,
-never near one. At the slow corner the clear reaches some of them late in
-that clock, so a register of the sample domain without a reset may take a
-mixed value at the first edge after the domain enters reset, and takes
-whole values from the second. The register file's read data may do so only
-in an access that the reset withdraws, whose acknowledge never rises: read
-data under an acknowledge stays whole, because the clear reaches the load
-strobe from the request synchronizer before it does from ``port_ack``.
-``scan_mode`` bypasses the synchronizers. Releases up to 1.5 assert the
+synchronizer (releases 1.6 and 1.7): the sample domain enters reset just
+after the second ``clk_sample`` edge that samples ``rst_sample_n`` low,
+and leaves it just after the second that samples it high. It is also
+synchronized onto ``clk_ctrl``, both ways, for the front end. A register
+that the sample reset clears therefore changes only in the clock after an
+edge, never near one. At the slow corner the clear reaches some of them
+late in that clock, so a register of the sample domain without a reset may
+take a mixed value at the first edge after the domain enters reset, and
+takes whole values from the second. Read data under an acknowledge stays
+whole. In release 1.6 the register file's read data may take a mixed value
+only in an access that the reset withdraws, whose acknowledge never rises,
+because the clear reaches its load strobe from the request synchronizer
+before it does from ``port_ack``. In release 1.7 the clear reaches the
+strobe from ``port_ack`` first, and the strobe's pulse has passed the read
+data's inputs before the next edge, at which the read data holds.
+``scan_mode`` bypasses the synchronizers. Releases 1.0 to 1.5 assert the
 sample reset at once, in both domains.
 
 A reset of the sample domain alone returns the register file (SAT
@@ -1214,3 +1220,41 @@ not clear are timed by an own report (``make reset-timing``), since
 sign-off stops at the clear pins: on ``clk_ctrl`` each meets its next
 edge, and on ``clk_sample`` each meets its second edge, as section 9
 states. The run record *Release 1.6 run* gives the figures.
+
+
+21. Release 1.7
+===============
+
+21.1 Change
+-----------
+
+Release 1.7 is release 1.2 with the change of release 1.6 (section
+20.1): the sample reset asserted as well as released through its two
+synchronizers, on ``clk_sample`` and on ``clk_ctrl`` (section 9). It
+keeps release 1.2's function, registers, 8.138 ns clock, clock gating
+and revision 0x01, and has neither the CLEAR command nor the spare cells
+of releases 1.4 to 1.6. Release 1.7 replaces release 1.2 at 122.88 MHz.
+
+21.2 Layout
+-----------
+
+The release is made on release 1.2's routed layout in Metal1 to Metal5
+and Via1 to Via4 alone. Release 1.2 has no spare cells, and the change
+needs none: in each of the two synchronizers, the first flop's D leaves
+the constant high net that it held for the reset net from
+``rst_sample_n``, and both flops' RESET_B leave the reset net for that
+constant net. In release 1.2 both synchronizers hang on one reset net
+and one constant net, so six pins of four flops move between two nets,
+whose wires alone are routed again. Every cell, the fill, TopVia1,
+TopMetal1 and every layer below Metal1 are those of release 1.2.
+
+The own report of the paths through the cleared registers (``make
+release-1.7-reset-timing``) finds, at the slow corner, that the front
+end's paths on ``clk_ctrl`` meet their next edge and that those on
+``clk_sample`` meet the second edge after the domain enters reset, as
+section 9 states, some of them missing the first. The paths from the
+reset into the register file's read data meet the first edge at both
+corners, so the order of the clears at its load strobe, which is
+``port_ack``'s first in this layout, does not reach the read data. The
+run record *Release 1.7 run* gives the figures.
+

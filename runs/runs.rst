@@ -74,6 +74,10 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.6, reset          4    final        37,868   +0.140  0.000   +0.039   n/a       0     56.9%  release_1_6
 1.6, reset          4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_6
 1.6, 1d685d6        4    sign-off     37,868   +0.140  0.000   +0.040   0         0     56.9%  release_1_6
+1.7, reset          4    change       34,880   n/a     n/a     n/a      n/a       0     54.9%  release_1_7
+1.7, reset          4    final        34,880   +1.530  0.000   +0.066   n/a       0     54.9%  release_1_7
+1.7, reset          4    sign-off     34,880   +1.530  0.000   +0.067   0         0     54.9%  release_1_7
+1.7, 0fcb76a        4    sign-off     34,880   +1.530  0.000   +0.067   0         0     54.9%  release_1_7
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -129,11 +133,20 @@ with ``--record``. The row of 1d685d6 is the release run, ``make
 signoff`` from a clean checkout of that commit, which ran the sign-off
 and the own checks of releases 1.4, 1.5 and 1.6.
 
+The release 1.7 rows start from the routed database of release 1.2,
+which ``make release-1.2`` rebuilds. The change row is the same stage as
+release 1.6's, which moves six pins of the sample reset's synchronizers
+between two nets and reroutes them, the final row the flow's timing on
+the extracted layout at 8.138 ns, and the sign-off row the run with
+``--record``. The row of 0fcb76a is the release run, ``make signoff``
+from a clean checkout of that commit, which ran the sign-off and the own
+checks of releases 1.4 to 1.7.
+
 
 2. Rebuilding the releases
 ==========================
 
-The tree holds releases 1.4, 1.5 and 1.6. ``make gds views`` builds release
+The tree holds releases 1.4 to 1.7. ``make gds views`` builds release
 1.4's layout and hand-off views in ``build/pnr``. Release 1.5's RTL and
 testbench changes are the patches ``eco/release_1_5_*.patch``, which
 ``make eco-src`` applies to a copy of the tree in ``build/eco/src``.
@@ -147,6 +160,18 @@ reset-eco-layout`` runs that copy's make, whose change stage
 (``eco/reset_sync.tcl``) starts from release 1.5's routed database and
 writes release 1.6's layout and views to ``build/reset_eco/pnr``, and
 ``make reset-eco-checks`` runs the own checks on it.
+
+Release 1.7 is made on release 1.2 with release 1.2's own make. ``make
+release-1.7-src`` writes the files of release 1.2's commit to
+``build/release_1_7/src`` and applies the patches
+``eco/release_1_7_*.patch``: release 1.6's RTL and testbench changes on
+release 1.2's files, a change stage in release 1.2's make and a target
+that runs its rules bench on another RTL. ``make release-1.7-layout``
+runs that make, whose change stage (``eco/reset_sync.tcl``, copied in)
+starts from release 1.2's routed database and writes release 1.7's
+layout and views to ``build/release_1_7/pnr``, and ``make
+release-1.7-checks`` runs release 1.2's own checks on it with the
+comparisons and reports of this tree.
 
 Releases 1.0 to 1.3 are rebuilt from their own commits. ``make
 release-1.0`` to ``make release-1.3`` check out the commit under
@@ -178,7 +203,8 @@ takes release 1.3's final DEF as its frozen start, so ``make signoff``
 builds release 1.3 first, then signs off release 1.4 and runs the
 project's own checks on it, then signs off release 1.5 and runs ``make
 eco-checks``, then runs release 1.6's sign-off and ``make
-reset-eco-checks``. ``make power-groups`` runs release 1.3's own power
+reset-eco-checks``, then builds release 1.2 and runs release 1.7's
+sign-off and ``make release-1.7-checks``. ``make power-groups`` runs release 1.3's own power
 check in its checkout and sets its power by group beside the tree's.
 
 3. The test command
@@ -201,7 +227,10 @@ the CLEAR command to fail the patched testbench (``make
 test-clear-faults``). It runs the same sign-off checks on release 1.6's
 patched copy, and requires release 1.6's rules bench to fail on release
 1.5's RTL at the front end's completion term (``make
-test-reset-edge-check``). ``make slack-groups`` lists the setup slack of a
+test-reset-edge-check``). It runs the same sign-off checks on release
+1.7's copy and requires release 1.7's rules bench to fail on release
+1.2's RTL in the same way (``make test-release-1.2-edge-check``); both
+copies of release 1.7 are taken from release 1.2's commit with git. ``make slack-groups`` lists the setup slack of a
 routed layout by register group. ``make eco-clock-references`` and ``make
 release-1.2-clock-references`` report the clock arrivals of release 1.5's
 and release 1.2's final layouts from the clock pin and from the modelled
