@@ -773,12 +773,11 @@ test-release-1.7-equiv: release-1.7-synth release-1.2
 
 R17_OTHER_POINT = u_sample_rst_sync/meta
 
-# The locked pending list holds no row for release 1.7's mutant draw, so
-# its sign-off fails there. The own checks run all the same, and the
-# target ends with the sign-off's status.
+# Release 1.7's sign-off ends SIGNOFF OPEN: every check passes but the
+# mutant draw, which signoff/pending lists. Its own checks follow.
 signoff-release-1.7: release-1.7-layout release-1.7-synth
-	status=0; $(SIGNOFF) run $(R17_CFG) || status=$$?; \
-	  $(MAKE) --no-print-directory release-1.7-checks && exit $$status
+	$(SIGNOFF) run $(R17_CFG)
+	$(MAKE) --no-print-directory release-1.7-checks
 
 signoff-release-1.7-ci: release-1.7-src
 	$(SIGNOFF) run $(R17_CFG) --only lock,design,bench --out $(BUILD)/signoff/release_1_7_ci
