@@ -78,6 +78,7 @@ release, f245208    4    sign-off     35,842   +1.104  0.000   +0.036   0       
 1.7, reset          4    final        34,880   +1.530  0.000   +0.066   n/a       0     54.9%  release_1_7
 1.7, reset          4    sign-off     34,880   +1.530  0.000   +0.067   0         0     54.9%  release_1_7
 1.7, 0fcb76a        4    sign-off     34,880   +1.530  0.000   +0.067   0         0     54.9%  release_1_7
+1.7, d96278f        4    sign-off     34,880   +1.530  0.000   +0.067   0         0     54.9%  release_1_7
 =================== ==== ============ ======== ======= ======= ======== ========= ===== ====== =================
 
 The release 1.1 rows start from the routed database of release 1.0. SAT
@@ -140,7 +141,9 @@ between two nets and reroutes them, the final row the flow's timing on
 the extracted layout at 8.138 ns, and the sign-off row the run with
 ``--record``. The row of 0fcb76a is the release run, ``make signoff``
 from a clean checkout of that commit, which ran the sign-off and the own
-checks of releases 1.4 to 1.7.
+checks of releases 1.4 to 1.7. The row of d96278f is ``make
+signoff-release-1.7`` from a clean checkout of that commit, the first
+with release 1.7's draw listed, which ended SIGNOFF OPEN.
 
 
 2. Rebuilding the releases
